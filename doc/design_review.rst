@@ -1,0 +1,106 @@
+CORTES-MC design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through it, and a second review added four cases.
+Each row gives the failing case, its severity, the fix, and the testbench run or flow check that covers it.
+The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 7 31 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Back-to-back 16x16 bi-predicted HEVC blocks fill bank A with 48 tiles. The next pass does not fit, bank B is empty, and an immediate swap let the V side read the last L1 lines 10 to 20 cycles before they were written.
+     - High
+     - The V side starts a bank only after its written flag has returned, the write side moves only to a drained bank, and tiles return to the bank they were charged to.
+     - workload, standards
+   * - O2
+     - HEVC 8-bit bi-prediction at fraction 2 on both axes, with 255 wherever the row and column taps share a sign, gives an L0 value of 33,150, beyond a signed 16-bit word (33,247 at 10 bits, 36,956 for AV1 sharp at 10 bits).
+     - High
+     - HEVC and AV1 store the L0 value less 8,192, and the weighting adds it back.
+     - standards, weighted
+   * - O3
+     - The V side finishes row 0 of the last strip of a 16x16 sub-block at cycle 48, so a raster output order needed a store of about 3,000 bits.
+     - High
+     - The prediction stream carries the V order, two rows of one 4-column strip a beat.
+     - sizes
+   * - O4
+     - At 6 lanes the 10-bit reference stream needs 138 beats against 127. At 5 lanes the H side needs 148 of 152 cycles, 2 per pass switch.
+     - Medium
+     - ``LANES`` is 3 or 4, set by the first placed cell count.
+     - workload
+   * - O5
+     - At the switch from L0 to L1 the first L1 reads of the weighting SRAM (from cycle s + 62) meet the last L0 writes (s + 62 to s + 64).
+     - Low
+     - Three idle V cycles between the passes, 131 port cycles per 16x16 sub-block, and a wrapper assertion.
+     - workload, standards
+   * - L1
+     - With ``pred_tready`` low the packer's clock gate is closed, a core reset never reaches its flops, and after release it offers a stale beat and shifts every later one.
+     - High
+     - Each clock gate's enable includes the local reset, the minimum reset counts one gated edge, and the flops behind ``pred_tvalid``, ``cmd_ready`` and ``ref_tready`` run on the ungated clock.
+     - reset_core, backpressure
+   * - L2
+     - A core reset alone returned the core's modes to their defaults while the ring still read the programmed value, and a ring reset alone left the old modes in the core. Six core cycles could pass unseen by the ring clock.
+     - High
+     - Each side reloads the whole set on leaving reset, modes apply at command accept, and each minimum reset covers three periods of the other clock.
+     - reset_core, reset_ring, reset_min
+   * - L3
+     - Back-to-back 16x16 uni-predicted blocks: an idle swap sent the later tiles of a pass charged to bank A into bank B, and a second swap sent its last two lines back to A.
+     - High
+     - The issue decision picks and charges the bank of each pass, and banks change only between passes.
+     - workload, sizes
+   * - L4
+     - The 8x6 and 6x8 HEVC 4:2:0 chroma blocks of an asymmetric 16x16 split were refused, because sides had to be multiples of 4.
+     - High
+     - Even sides are legal, and a side of 6 uses a half-used tile column.
+     - sizes, standards
+   * - L5
+     - Releasing a ring reset on the data word of a frame made the node take it as a header and corrupt a downstream write for the rest of the burst.
+     - Medium
+     - An idle cycle between frames, only two-word runs taken, an idle cycle required after reset, and frames during a ring reset lost.
+     - ring, reset_ring
+   * - B1
+     - The 84 um SRAMs fix a core of 312 rows. At 53% with about 6,500 um2 of cells the outline is about 4.2:1, and 4.5:1 needs about 7,500 um2.
+     - Medium
+     - The 53% utilization binds, the core is 312 rows unless 4.5:1 gives more, "about 4.5:1" is read as 4.05 to 4.95, and the measured ratio is reported.
+     - ``scripts/check_floorplan.py`` on the first floorplan from the measured area
+   * - B2
+     - With a centre-fed spine the command, window and output registers at its ends arrive about 51 ps from the mean, beyond the port bar of 45 ps, while total skew meets 80 ps.
+     - Medium
+     - A second clock target puts every port register within 40 ps of the mean at SS and FF, and the spine ends are tapped early.
+     - Sign-off's clock check and ``scripts/clock_skew.tcl`` on the first clock tree
+   * - B3
+     - The SRAMs leave 0.24 um above them, less than one row, so a channel between two macros had supply only from M5 straps that happened to land in it.
+     - Medium
+     - A VDD and VSS M5 strap pair, found by query, in each channel walled by macros, with channels of about 8 um.
+     - ``check_power_grid`` in the floorplan stage, and sign-off's power grid check
+   * - B4
+     - The typical-only SRAM views put 50 ps of hold on every SRAM input at FF, about 15 ps beyond a scan flop's clock-to-output.
+     - Low
+     - One hold buffer per SRAM input (1,154) is counted in the channel widths and the cell estimate.
+     - The FF hold report after the clock tree, with the number of hold cells inserted
+   * - Second review, case 1
+     - Both banks are empty and one uni-predicted 16x16 HEVC block arrives at the end of a picture. Its pass takes 24 of 64 tiles, no later pass comes, the bank never moves and the prediction never leaves. A run of H.264 4x4 chroma passes (2 tiles each) uses up the four V credits while the next pass still fits, and hangs too.
+     - High
+     - Fixed by the bank move rule. The write side also moves when the other bank is drained and the write bank holds a pass.
+     - review_cases, workload
+   * - Second review, case 2
+     - Chroma blocks with a side of 2 (8x2 from a 16x4 HEVC split, 4x2 and 2x4 from 8x4 and 4x8 luma, 2x2 from H.264 4x4) were rejected, so these blocks got no chroma prediction.
+     - High
+     - Fixed in the specification. Chroma sides from 2 to 64 are legal, a side of 2 uses a half-used tile column, and its beats are defined.
+     - sizes, illegal, review_cases
+   * - Second review, case 3
+     - With non-default modes in the ring, a core reset alone with a command waiting let the core accept that command with its reset modes before the requested mode set arrived.
+     - High
+     - Fixed by holding ``cmd_ready`` low after a core reset until the requested mode set has arrived, and applying that set to the first command.
+     - reset_core, review_cases
+   * - Second review, case 4
+     - A core reset after 30 of the 69 beats of a 10-bit 16x16 window let the block take the remaining 39 beats as the first window of the next command, and every later window went to the wrong pass.
+     - High
+     - Settled in the specification. The reference cache, the motion-vector unit and reconstruction discard all transfers in flight on a core reset, and the first reference beat after it starts the first window of the first command after it.
+     - reset_core, review_cases

@@ -1,0 +1,698 @@
+CORTES-MC specification
+=======================
+
+CORTES-MC interpolates inter-prediction blocks for HEVC, H.264, VP9 and AV1.
+It takes one command per prediction block, reads the reference windows that the reference cache streams in, filters each window horizontally and then vertically through a transpose buffer, applies the bi-prediction weights and offsets, and streams the predictions to reconstruction.
+Samples are 8 or 10 bits, and the outputs are bit-exact to the formulas below.
+
+The block is one flat hard macro in ASAP7, closed at 1.1 GHz at the slow corner, with about 50,000 placed standard cells and seven SRAM macros.
+The SoC places one copy in each of its two decoder cores.
+We keep it flat because one sign-off run covers it and a partition boundary would cut the scheduler's broadcast, which is the path that sets the clock.
+
+The ports, the command word, both streams and the register ring are specified in *CORTES-MC interface*.
+This document gives the arithmetic, the microarchitecture, the clocking and the floorplan.
+
+Data flow
+---------
+
+::
+
+   cmd_* --> command intake --> scheduler ==== registered broadcast ====+
+                                                                         |
+   ref_* --> window SRAMs 0..3 --> H lanes --> transpose bank 0 / 1 --> V lanes --> weighting --> packer --> pred_*
+                                                                                  (256x64 SRAM)
+   ring_in --> ring node and registers --> ring_out      modes and status cross by handshake
+
+The units, in the order of the data:
+
+* **Command intake** (``cmc_cmd_intake``) decodes the command word, checks its legality and snapshots the mode set.
+  It holds a queue of ``CMDQ_DEPTH`` = 2 commands with two read ports, one for the scheduler and one for the window sequencer.
+  An entry leaves when both have popped it.
+* **Window buffer** (``cmc_window_buffer``) holds four 256x128 SRAMs, an A and a B slot for each list (list 0 in SRAM 0 and 1, list 1 in SRAM 2 and 3).
+  One word is one reference beat.
+  Its window sequencer walks the pass order of the queued commands and steers each window into the next slot of its list, so one slot fills while the H side reads the other.
+* **Scheduler** (``cmc_scheduler``) splits blocks into sub-blocks and passes, and runs the issue loop.
+* **H side** (``cmc_hside``) reads a window row by row through the row aligner, which presents ``LANES`` + T - 1 consecutive samples to ``LANES`` eight-tap multiply-add lanes that share one coefficient set.
+  Staging registers gather four rows of intermediates (double-buffered) and write them as tiles.
+* **Transpose buffer** (``cmc_tp_buffer``) holds two 64x256 SRAMs in ping-pong, bank 0 and bank 1.
+  A word is a 4x4 tile of 16-bit signed intermediates.
+* **V side** (``cmc_vside``) reads tiles down each 4-column strip into a window register and produces ``LANES`` predictions a cycle, with a second fixed six-tap filter per lane for H.264 luma.
+* **Weighting** (``cmc_weight``) weights, offsets, rounds and clips.
+  One 256x64 SRAM holds the L0 pass of a bi-predicted sub-block until its L1 pass arrives.
+* **Output packer** (``cmc_packer``) puts two rows of four predictions into each 128-bit beat.
+* **Ring node and registers** (``cmc_ring_node``, ``cmc_ring_regs``, ``cmc_core_regs``, ``cmc_handshake``) run on ``ring_clk``.
+  Modes cross to the core, and status crosses to the ring, by four-phase handshakes.
+
+Sub-blocks and windows
+----------------------
+
+The scheduler cuts a block into sub-blocks of at most 16x16 in raster order.
+Along each axis the sides are 16, 16 and so on, followed by the remainder (the side modulo 16) when it is not 0.
+For example 24x8 gives 16x8 and then 8x8, 18x2 gives 16x2 and then 2x2, and 64x64 gives sixteen 16x16 sub-blocks.
+
+A uni-predicted sub-block has one pass (list 0).
+A bi-predicted one has two, L0 and then L1, back to back.
+The reference cache sends one window per pass, in pass order (sub-block 0 L0, sub-block 0 L1, sub-block 1 L0 and so on).
+
+The tap count T and the fraction unit depend on the standard and the component:
+
+==========  ===============  ========================
+Standard    Luma             Chroma
+==========  ===============  ========================
+HEVC        8 taps, 1/4      4 taps, 1/8
+H.264       6 taps, 1/4      2 taps, 1/8
+VP9         8 taps, 1/16     8 taps, 1/16
+AV1         8 taps, 1/16     8 taps, 1/16
+==========  ===============  ========================
+
+The window of a pass has sh + T - 1 rows of sw + T - 1 samples for a sub-block of sw x sh.
+Window column 0 lies T/2 - 1 samples left of the sub-block's integer position and row 0 lies T/2 - 1 rows above it.
+The reference cache computes the positions, so the block sees only windows.
+A 16x16 luma window of HEVC, VP9 or AV1 is 23 x 23 samples, which takes 23 rows of 3 beats (69 beats) at 10 bits.
+
+Arithmetic
+----------
+
+Notation
+~~~~~~~~
+
+``>>>`` is an arithmetic (floor) shift of a signed value.
+clip(x) = min(max(x, 0), 2^bd - 1) with bd = 8 or 10, and avg(a, b) = (a + b + 1) >> 1.
+The H pass makes intermediates I[r][c] for window row r (0 to sh + T - 2) and output column c (0 to sw - 1) from the window samples R[r][c] to R[r][c + T - 1].
+The V pass makes the prediction P[y][c] for y from 0 to sh - 1 from I[y][c] to I[y + T - 1][c].
+A coefficient vector k[0..7] applies as acc = sum of k[i] x R[r][c + i].
+Taps beyond T have k = 0, and their samples are not read.
+
+Coefficients
+~~~~~~~~~~~~
+
+HEVC luma, by quarter-sample fraction f:
+
+=  ==  ==  ===  ==  ==  ===  ==  ==
+f  k0  k1   k2  k3  k4   k5  k6  k7
+=  ==  ==  ===  ==  ==  ===  ==  ==
+0   0   0    0  64   0    0   0   0
+1  -1   4  -10  58  17   -5   1   0
+2  -1   4  -11  40  40  -11   4  -1
+3   0   1   -5  17  58  -10   4  -1
+=  ==  ==  ===  ==  ==  ===  ==  ==
+
+HEVC chroma, by eighth-sample fraction f, in k[0..3]:
+
+=  ==  ==  ==  ==
+f  k0  k1  k2  k3
+=  ==  ==  ==  ==
+0   0  64   0   0
+1  -2  58  10  -2
+2  -4  54  16  -2
+3  -6  46  28  -4
+4  -4  36  36  -4
+5  -4  28  46  -6
+6  -2  16  54  -4
+7  -2  10  58  -2
+=  ==  ==  ==  ==
+
+H.264 luma uses the six-tap [1, -5, 20, 20, -5, 1] in k[0..5] whatever the fraction.
+H.264 chroma uses [8 - f, f] in k[0..1] for the eighth-sample fraction f.
+
+VP9 and AV1 use the tables below by sixteenth-sample fraction f and the command's filter type (``filt_x`` for the H pass, ``filt_y`` for the V pass).
+Bilinear is [0, 0, 0, 128 - 8f, 8f, 0, 0, 0].
+
+Regular:
+
+==  ==  ==  ===  ===  ===  ===  ==  ==
+ f  k0  k1   k2   k3   k4   k5  k6  k7
+==  ==  ==  ===  ===  ===  ===  ==  ==
+ 0   0   0    0  128    0    0   0   0
+ 1   0   2   -6  126    8   -2   0   0
+ 2   0   2  -10  122   18   -4   0   0
+ 3   0   2  -12  116   28   -8   2   0
+ 4   0   2  -14  110   38  -10   2   0
+ 5   0   2  -14  102   48  -12   2   0
+ 6   0   2  -16   94   58  -12   2   0
+ 7   0   2  -14   84   66  -12   2   0
+ 8   0   2  -14   76   76  -14   2   0
+ 9   0   2  -12   66   84  -14   2   0
+10   0   2  -12   58   94  -16   2   0
+11   0   2  -12   48  102  -14   2   0
+12   0   2  -10   38  110  -14   2   0
+13   0   2   -8   28  116  -12   2   0
+14   0   0   -4   18  122  -10   2   0
+15   0   0   -2    8  126   -6   2   0
+==  ==  ==  ===  ===  ===  ===  ==  ==
+
+Sharp:
+
+==  ==  ==  ===  ===  ===  ===  ==  ==
+ f  k0  k1   k2   k3   k4   k5  k6  k7
+==  ==  ==  ===  ===  ===  ===  ==  ==
+ 0   0   0    0  128    0    0   0   0
+ 1  -2   2   -6  126    8   -2   2   0
+ 2  -2   6  -12  124   16   -6   4  -2
+ 3  -2   8  -18  120   26  -10   6  -2
+ 4  -4  10  -22  116   38  -14   6  -2
+ 5  -4  10  -22  108   48  -18   8  -2
+ 6  -4  10  -24  100   60  -20   8  -2
+ 7  -4  10  -24   90   70  -22  10  -2
+ 8  -4  12  -24   80   80  -24  12  -4
+ 9  -2  10  -22   70   90  -24  10  -4
+10  -2   8  -20   60  100  -24  10  -4
+11  -2   8  -18   48  108  -22  10  -4
+12  -2   6  -14   38  116  -22  10  -4
+13  -2   6  -10   26  120  -18   8  -2
+14  -2   4   -6   16  124  -12   6  -2
+15   0   2   -2    8  126   -6   2  -2
+==  ==  ==  ===  ===  ===  ===  ==  ==
+
+Smooth:
+
+==  ==  ==  ==  ===  ==  ==  ==  ==
+ f  k0  k1  k2   k3  k4  k5  k6  k7
+==  ==  ==  ==  ===  ==  ==  ==  ==
+ 0   0   0   0  128   0   0   0   0
+ 1   0   2  28   62  34   2   0   0
+ 2   0   0  26   62  36   4   0   0
+ 3   0   0  22   62  40   4   0   0
+ 4   0   0  20   60  42   6   0   0
+ 5   0   0  18   58  44   8   0   0
+ 6   0   0  16   56  46  10   0   0
+ 7   0  -2  16   54  48  12   0   0
+ 8   0  -2  14   52  52  14  -2   0
+ 9   0   0  12   48  54  16  -2   0
+10   0   0  10   46  56  16   0   0
+11   0   0   8   44  58  18   0   0
+12   0   0   6   42  60  20   0   0
+13   0   0   4   40  62  22   0   0
+14   0   0   4   36  62  26   0   0
+15   0   0   2   34  62  28   2   0
+==  ==  ==  ==  ===  ==  ==  ==  ==
+
+AV1 replaces regular and sharp by the four-tap regular table, and smooth by the four-tap smooth table, in the H pass when the block width is 4 or less and in the V pass when the block height is 4 or less.
+The width and height are those of the command, not of the sub-block.
+Bilinear stays bilinear, and VP9 never uses the four-tap tables.
+
+Four-tap regular:
+
+==  ==  ==  ===  ===  ===  ===  ==  ==
+ f  k0  k1   k2   k3   k4   k5  k6  k7
+==  ==  ==  ===  ===  ===  ===  ==  ==
+ 0   0   0    0  128    0    0   0   0
+ 1   0   0   -4  126    8   -2   0   0
+ 2   0   0   -8  122   18   -4   0   0
+ 3   0   0  -10  116   28   -6   0   0
+ 4   0   0  -12  110   38   -8   0   0
+ 5   0   0  -12  102   48  -10   0   0
+ 6   0   0  -14   94   58  -10   0   0
+ 7   0   0  -12   84   66  -10   0   0
+ 8   0   0  -12   76   76  -12   0   0
+ 9   0   0  -10   66   84  -12   0   0
+10   0   0  -10   58   94  -14   0   0
+11   0   0  -10   48  102  -12   0   0
+12   0   0   -8   38  110  -12   0   0
+13   0   0   -6   28  116  -10   0   0
+14   0   0   -4   18  122   -8   0   0
+15   0   0   -2    8  126   -4   0   0
+==  ==  ==  ===  ===  ===  ===  ==  ==
+
+Four-tap smooth:
+
+==  ==  ==  ==  ===  ==  ==  ==  ==
+ f  k0  k1  k2   k3  k4  k5  k6  k7
+==  ==  ==  ==  ===  ==  ==  ==  ==
+ 0   0   0   0  128   0   0   0   0
+ 1   0   0  30   62  34   2   0   0
+ 2   0   0  26   62  36   4   0   0
+ 3   0   0  22   62  40   4   0   0
+ 4   0   0  20   60  42   6   0   0
+ 5   0   0  18   58  44   8   0   0
+ 6   0   0  16   56  46  10   0   0
+ 7   0   0  14   54  48  12   0   0
+ 8   0   0  12   52  52  12   0   0
+ 9   0   0  12   48  54  14   0   0
+10   0   0  10   46  56  16   0   0
+11   0   0   8   44  58  18   0   0
+12   0   0   6   42  60  20   0   0
+13   0   0   4   40  62  22   0   0
+14   0   0   4   36  62  26   0   0
+15   0   0   2   34  62  30   0   0
+==  ==  ==  ==  ===  ==  ==  ==  ==
+
+Horizontal pass
+~~~~~~~~~~~~~~~
+
+I[r][c] is 16-bit signed.
+
+=============  ==============================================================================
+Standard       I[r][c]
+=============  ==============================================================================
+HEVC           ``acc >>> (bd - 8)``
+H.264 chroma   ``acc`` (coefficients 8 - f and f)
+H.264 luma     plane 0: ``b1 - 16384`` with b1 the six-tap acc.
+               Plane 1: the integer sample ``R[r][c + 2 + (frac_x == 3)]``
+VP9            ``clip((acc + 64) >>> 7)``
+AV1            ``(acc + 4) >>> 3``
+=============  ==============================================================================
+
+Vertical pass
+~~~~~~~~~~~~~
+
+=============  ==============================================================================
+Standard       P[y][c]
+=============  ==============================================================================
+HEVC           ``acc >>> 6`` (14-bit precision, not clipped)
+H.264 chroma   ``(acc + 32) >>> 6``
+VP9            ``clip((acc + 64) >>> 7)``
+AV1 uni        ``clip((acc + 1024) >>> 11)``
+AV1 bi         ``(acc + 64) >>> 7`` (not clipped)
+H.264 luma     from the two planes, below
+=============  ==============================================================================
+
+H.264 luma
+~~~~~~~~~~
+
+H.264 quarter positions average a half-sample with an integer sample or with another half-sample, and some of those half-samples are vertical filters of the integer samples.
+The H pass therefore writes two planes.
+Plane 0 holds the unrounded horizontal half-sample b1 less 16,384, and plane 1 holds the integer sample, taken one column to the right when frac_x = 3.
+Each V lane has a second, fixed six-tap filter (h6 = [1, -5, 20, 20, -5, 1]) for plane 1, so these positions cost no lane cycles.
+
+With B[r] = plane 0 + 16,384 and G[r] = plane 1 at column c:
+
+* j = clip((sum over i = 0..5 of h6[i] x B[y + i] + 512) >>> 10)
+* b = clip((B[y + 2] + 16) >>> 5) and s = clip((B[y + 3] + 16) >>> 5)
+* h = clip((sum over i = 0..5 of h6[i] x G[y + i] + 16) >>> 5)
+* g = G[y + 2] and m = G[y + 3]
+
+P is selected by (frac_x, frac_y):
+
+=========  =============  =============  =============  =============
+           frac_y 0       frac_y 1       frac_y 2       frac_y 3
+=========  =============  =============  =============  =============
+frac_x 0   g              avg(g, h)      h              avg(m, h)
+frac_x 1   avg(g, b)      avg(b, h)      avg(h, j)      avg(s, h)
+frac_x 2   b              avg(b, j)      j              avg(j, s)
+frac_x 3   avg(g, b)      avg(b, h)      avg(j, h)      avg(s, h)
+=========  =============  =============  =============  =============
+
+For frac_x = 3, plane 1 was taken one column to the right, so g and h here are the standard's integer sample to the right and its vertical half-sample m.
+
+The bias keeps plane 0 inside 16 bits.
+At 10 bits b1 reaches (20 + 20 + 1 + 1) x 1023 = 42,966 and falls to -(5 + 5) x 1023 = -10,230.
+The maximum exceeds 32,767, but the span of 53,196 is below 65,536, so b1 - 16,384 (from -26,614 to 26,582) fits a signed 16-bit word.
+
+Weighting
+~~~~~~~~~
+
+o' = o << (bd - 8) for both offsets.
+P0 comes from the L0 pass and P1 from the L1 pass.
+For HEVC, L = denom + 14 - bd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 23 23 23 23
+
+   * - Standard
+     - Uni, default
+     - Uni, weighted
+     - Bi, default
+     - Bi, weighted
+   * - HEVC
+     - ``clip((P0 + 2^(13-bd)) >>> (14-bd))``
+     - ``clip(((P0*w0 + 2^(L-1)) >>> L) + o0')``
+     - ``clip((P0 + P1 + 2^(14-bd)) >>> (15-bd))``
+     - ``clip((P0*w0 + P1*w1 + ((o0' + o1' + 1) << L)) >>> (L + 1))``
+   * - H.264
+     - ``P0``
+     - denom >= 1: ``clip(((P0*w0 + 2^(denom-1)) >>> denom) + o0')``.
+       denom 0: ``clip(P0*w0 + o0')``
+     - ``avg(P0, P1)``
+     - ``clip(((P0*w0 + P1*w1 + 2^denom) >>> (denom + 1)) + ((o0' + o1' + 1) >>> 1))``
+   * - VP9
+     - ``P0``
+     - ``P0``
+     - ``avg(P0, P1)``
+     - ``avg(P0, P1)``
+   * - AV1
+     - ``P0``
+     - ``P0``
+     - ``clip((((P0 + P1) >>> 1) + 8) >>> 4)``
+     - ``clip((((P0*w0 + P1*w1) >>> 4) + 8) >>> 4)``, w unsigned
+
+For AV1 the weighted flag selects the distance-weighted compound, and it is ignored for uni-prediction.
+VP9 ignores it.
+
+Storage of the first list
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weighting SRAM keeps P0 of a bi-predicted sub-block as 16 bits.
+H.264 and VP9 store P0 as it is, since it is already a clipped sample.
+HEVC and AV1 store P0 - 8,192 and the weighting adder adds 8,192 back, because their two-pass values exceed 32,767.
+The extremes come from the fraction with the largest tap sums on both axes, with each input at its maximum under a positive tap and at its minimum under a negative one:
+
+* HEVC at 10 bits, fraction 2 on both axes ([-1, 4, -11, 40, 40, -11, 4, -1], positive taps 88, negative taps -24).
+  I ranges from (-24 x 1023) >>> 2 = -6,138 to (88 x 1023) >>> 2 = 22,506.
+  P0 ranges from (-24 x 22,506 - 88 x 6,138) >>> 6 = -16,880 to (88 x 22,506 + 24 x 6,138) >>> 6 = 33,247.
+  At 8 bits the same pattern gives 33,150.
+* AV1 at 10 bits, sharp fraction 8 on both axes ([-4, 12, -24, 80, 80, -24, 12, -4], positive taps 184, negative taps -56).
+  I ranges from (-56 x 1023 + 4) >>> 3 = -7,161 to (184 x 1023 + 4) >>> 3 = 23,529.
+  P0 ranges from (-56 x 23,529 - 184 x 7,161 + 64) >>> 7 = -20,588 to (184 x 23,529 + 56 x 7,161 + 64) >>> 7 = 36,956.
+
+Less 8,192, HEVC lies between -25,072 and 25,055 and AV1 between -28,780 and 28,764, so both fit a signed 16-bit word.
+
+Issue loop
+----------
+
+The issue decision is the one path that must close in one cycle.
+A second cycle would put a bubble on each pass switch, which small blocks cannot absorb.
+Each cycle the scheduler does four things:
+
+1. Takes the next pass's tile need, which the splitter computed one cycle earlier.
+2. Checks that the pass's window slot is full, that a V credit (a free slot of the V descriptor queue) is free, and that the tiles fit the write bank, or the other bank when the write side moves in this cycle.
+3. Moves the write bank if the bank rule below says so, then issues or holds, subtracts the tiles and the credit, and adds the tiles and credits returned in this cycle.
+4. Advances the splitter.
+
+Only registers leave the loop.
+The decision goes out as one registered broadcast word (``bcast_t``), which carries a close event, the issue flag and the pass descriptor with its bank, epoch, tile base and tile count.
+The word is registered at the scheduler and passes through one more ``cmc_pipe`` stage per 150 um or so of wire to each consumer (the window read controls and H descriptor queue, the transpose write controls and the V descriptor queue).
+Inputs to the loop also arrive registered: the window fill toggles ``win_fill_tog[3:0]`` (one per list and slot, toggled each time a window completes), ``vq_credit_ret`` and the tile returns ``tile_ret_*``.
+A tile or credit counts as free only once its return reaches the scheduler, so the counts are conservative.
+
+The loop's registers sit in one region of about 20 um at the middle of the block, between the H lanes and the transpose buffer.
+The H descriptor queue (``HQ_DEPTH`` = 4) lets the scheduler issue ahead of the H side, so the broadcast latency adds no cycles between passes.
+The row aligner prefetches the first row of the next window for the same reason.
+
+Transpose buffer
+----------------
+
+Tiles and lines
+~~~~~~~~~~~~~~~
+
+A tile is a 4x4 block of intermediates, and one SRAM word of 256 bits holds one tile.
+Sample (row r, column q) of a tile lies at bits [16(4r + q) + 15 : 16(4r + q)].
+A line is one 4-row stripe of a pass, ceil(sw/4) tiles wide, and we count lines in tiles.
+A pass takes ceil((sh + T - 1)/4) stripes x ceil(sw/4) tile columns x planes, with two planes for H.264 luma and one otherwise.
+At 16x16 that is 24 tiles for HEVC, VP9 and AV1 luma, 48 for H.264 luma, and 20 for HEVC and H.264 chroma, so any pass fits one bank of 64 tiles.
+Sides of 2, 6, 10 and 14 leave the last tile column half used.
+
+The tiles of a pass lie at tile_base + (stripe x planes + plane) x ceil(sw/4) + tile column, where tile_base is the number of tiles already charged to the bank in its current session.
+
+Bank rule
+~~~~~~~~~
+
+The scheduler charges each pass to one bank when it issues it, so a pass never spans two banks.
+One bank is the write bank.
+The other bank is drained when all tiles charged to it have returned.
+The write side moves to the other bank when that bank is drained and either of these holds:
+
+* the next pass does not fit in the write bank
+* the write bank holds at least one pass
+
+The second condition matters at the end of a picture and for small passes.
+Without it a lone pass would wait for a later pass that never comes, and many small passes (an H.264 4x4 chroma pass takes 2 tiles, so 32 fit one bank) could use up the four V credits while the bank still had room, with no credit able to return.
+With it, the V side always receives the bank it needs.
+
+A move closes the old bank.
+The close event rides in the same broadcast word as a pass issued in that cycle and takes effect ahead of it, so that pass goes into the new bank.
+A close can also go out alone, in a word without a pass.
+
+Written flag
+~~~~~~~~~~~~
+
+The V side must not read a bank before its last tile write.
+The H side toggles ``bank_written_tog[b]`` when it processes the close of bank b, after all tile writes of that bank.
+The scheduler keeps an epoch bit for each bank, toggled at each close of that bank, and each pass carries the bank and epoch it was charged to.
+The V side starts a pass of bank b and epoch e when its registered copy of ``bank_written_tog[b]`` differs from e.
+Both bits start at 0, so the passes of the first session (epoch 0) start once the first close has toggled the flag to 1, and those of the second session (epoch 1) once the second close has toggled it back.
+
+Returns
+~~~~~~~
+
+When the V side has read the last tile of a pass, it returns the pass's tile count with its bank on ``tile_ret_valid``, ``tile_ret_bank`` and ``tile_ret_count``.
+A V credit returns on ``vq_credit_ret`` when the pass's descriptor leaves the V descriptor queue.
+Tiles go back to the bank they were charged to.
+
+A bank is written only in its write session and read only after its close has been written, and it becomes the write bank again only after all its tiles have returned through registers.
+Neither SRAM therefore sees a read and a write in one cycle, and the buffer asserts this.
+
+V side
+------
+
+The V descriptor queue holds ``VQ_DEPTH`` = 4 passes, one per V credit.
+For each pass the V side waits for the written flag, then walks the 4-column strips left to right.
+For each strip it reads the tiles of that column top to bottom (both planes for H.264 luma) into a window register and produces one output row of four predictions a cycle, rows top to bottom.
+A read returns its tile on ``tpr_data`` exactly 3 cycles after ``tpr_en``.
+Lanes for columns at or beyond the sub-block width produce values that the packer replaces by 0.
+
+The V side leaves three idle cycles between the L0 and L1 passes of a bi-predicted sub-block, for the weighting SRAM below.
+It stalls when the output packer has no credit left.
+
+Weighting SRAM
+--------------
+
+The L0 pass of a bi-predicted sub-block writes its P0 values into the 256x64 SRAM, four 16-bit values a word, one word per V output cycle and in V output order.
+A 16x16 sub-block takes 64 words.
+The L1 pass reads the words back in the same order, and the weighting combines P0 with P1 by the formulas above.
+Uni-predicted passes do not use the SRAM.
+
+Because the SRAM's inputs and outputs are registered, the L1 pass requests its reads ahead of its outputs while the L0 writes trail the V outputs.
+Without a gap, the first L1 reads of a 16x16 pass (from cycle s + 62 of the L0 start s) would meet the last L0 writes (s + 62 to s + 64).
+Three idle cycles between the passes separate them, and the port is busy for 64 + 3 + 64 = 131 cycles per 16x16 bi-predicted sub-block.
+The wrapper asserts that a read and a write are not requested together.
+
+Output packer
+-------------
+
+The packer pairs two V output rows of one strip into one beat (lanes 0 to 3 from the even row, lanes 4 to 7 from the odd row) and zeroes lanes beyond the sub-block width.
+This is the order of *CORTES-MC interface*, section Predictions, and it needs no reorder store.
+The packer returns a credit to the V side for each beat that leaves, drives ``pred_tlast`` and ``pred_tuser`` from the pass descriptor, and pulses ``block_done`` for ``BLOCK_COUNT`` when a block's last beat leaves.
+The flops behind ``pred_tvalid`` run on the ungated clock.
+
+Lanes and throughput
+--------------------
+
+``LANES`` (L) is the number of samples per cycle per pass.
+It is planned at 4, and 3 to 6 are accepted.
+We set it after the first placed cell count, to 3 or 4, whichever gives nearer 50,000 placed cells.
+At L = 4 all luma widths are multiples of 4, so no lane idles at a row end.
+The H side spends max(ceil(sw/L), beats per row) cycles on a window row, since the aligner reads each beat once.
+
+A 16x16 bi-predicted luma block with 8 taps needs the following at L = 4:
+
+===========================  ======================================  ======
+Resource                     Work per block                          Cycles
+===========================  ======================================  ======
+H lanes                      2 passes x 23 rows x 16 / 4             184
+V lanes                      2 passes x 256 predictions / 4          128
+Weighting SRAM port          64 writes, 3 idle, 64 reads             131
+Reference stream, 10 bits    2 windows x 23 rows x 3 beats           138
+Reference stream, 8 bits     2 windows x 23 rows x 2 beats           92
+Prediction stream            256 predictions / 8 a beat              32
+===========================  ======================================  ======
+
+The target is 190 x 4 / L cycles, 190 at L = 4.
+The H lanes bind and may lose at most 6 cycles per block, 3 per pass switch, so the scheduler issues a pass in the cycle after the previous one.
+
+Other lane counts fail or run close:
+
+* At L = 6 the 10-bit reference stream alone needs 138 beats against 190 x 4 / 6 = 127.
+* At L = 5 the H lanes need ceil(736 / 5) = 148 cycles against 152, which leaves 2 per switch.
+* At L = 3 the H lanes need 246 cycles against 253, and only by packing positions across row ends.
+
+Small blocks bind on the reference stream and on window reads.
+At 10 bits a 4x8 window is 15 rows of 11 samples and an 8x4 window 11 rows of 15, both 2 beats a row:
+
+===================  =================================  =================================
+Resource             4x8 bi                             8x4 bi
+===================  =================================  =================================
+Reference stream     2 x 15 rows x 2 beats = 60         2 x 11 rows x 2 beats = 44
+H side               2 x 15 rows x 2 reads = 60         2 x 11 rows x 2 reads = 44
+V lanes              2 x 32 / 4 = 16                    16
+Weighting SRAM port  8 + 3 + 8 = 19                     19
+===================  =================================  =================================
+
+Each block must take at most 72 cycles.
+The 4x8 block binds with 60 cycles and two pass switches, so window intake must overlap filtering completely and a pass switch may cost at most (72 - 60) / 2 = 6 cycles.
+
+Throughput figures
+~~~~~~~~~~~~~~~~~~
+
+The workload run of the testbench prints three figures:
+
+* ``FIGURE lanes 4``, the value of ``LANES``.
+* ``FIGURE large_block_cycles X`` for HEVC luma at 10 bits, 16x16 bi-predicted, fractions not 0 on both axes and both lists, back to back, with the reference stream always valid and ``pred_tready`` always 1.
+  X = (cycle of ``pred_tlast`` of block k + N - cycle of ``pred_tlast`` of block k) / N over N >= 8 blocks after at least 2 blocks of warm-up.
+  The target is 190 x 4 / ``LANES``.
+* ``FIGURE small_block_cycles Y`` under the same conditions for alternating 4x8 and 8x4 bi-predicted HEVC luma blocks at 10 bits, Y per block over N >= 16 blocks after warm-up.
+  The target is 72.
+
+Timing targets
+--------------
+
+Timing closes at SS, 0.63 V, 100 C with 5% OCV, and hold also closes at FF.
+Setup uncertainty is 3% of the period and hold uncertainty 8 ps.
+LVT is the base flavour, SLVT is used only on critical paths and stays at or below 32% of cells, and RVT may be used for leakage.
+The SRAM timing views are typical only, so each SRAM input comes straight from a register, each output is registered next to the macro, and SRAM arcs take a 10% derate.
+Figures that rest on these views are estimates.
+
+Clocks, resets and modes
+------------------------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+============  ==========  ============  ============================================
+Clock         func        shift         Reaches
+============  ==========  ============  ============================================
+``core_clk``  0.909 ns    10 ns         datapath, control and all SRAMs
+``ring_clk``  5.0 ns      10 ns         ring node, ring registers, ring side of handshakes
+============  ==========  ============  ============================================
+
+The two clocks are asynchronous.
+The modes are ``func`` and ``shift`` (scan shift with ``scan_en`` = 1 and ``scan_mode`` = 1, both clocks at 100 MHz).
+Crossings use ``cmc_sync`` (two flops per bit) on single bits and handshakes.
+Data that crosses is held stable in a register of the sending domain while the handshake runs.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` assert asynchronously and release through ``cmc_reset_sync`` in their own domain, two ``clk`` edges after they rise.
+These are the only asynchronous flops, because no scan flop of the kit has an asynchronous reset.
+All other flops use the active-high synchronous ``rst``, fanned out through two registered stages.
+Each clock gate's enable includes the local reset, so gated flops see it, and the flops behind ``cmd_ready``, ``ref_tready`` and ``pred_tvalid`` run on the ungated clock.
+
+A core reset alone clears the whole core, including its mode copy, its counters and all commands, windows and blocks in flight.
+On leaving reset the core requests a mode set from the ring and holds ``cmd_ready`` and ``ref_tready`` low until that set has arrived, so the first command uses the modes that the ring holds.
+The ring keeps running, and its status copy reads as cleared while it sees the core in reset.
+
+A ring reset alone returns the ring registers to their defaults and loses the frames on the ring.
+The core keeps running.
+Once the ring is out of reset and sees the core out of reset, it sends its default mode set.
+Commands accepted before that set arrives keep the modes that the core held.
+
+When both are reset, the release order is free.
+The core waits for the ring to leave reset and send its defaults before it accepts a command.
+A mode or status transfer cut by a reset of either side is abandoned, and the whole set is sent again once both sides are out of reset, so the two copies always agree in the end.
+The behaviour at the ports is given in *CORTES-MC interface*, section Resets.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must last long enough to pass its own synchronizer and fan-out stages, to give each gated flop one clock edge, and to be seen by the other domain through a two-flop synchronizer, which takes up to three periods of the other clock:
+
+* The core reset needs 2 synchronizer + 2 fan-out + 1 gated edge = 5 core cycles, plus 3 ring periods = 15 ns = 16.5 core cycles, in total 21.5 core cycles.
+  We require 24 core cycles (21.8 ns).
+* The ring reset needs 2 synchronizer + 2 fan-out + 1 gated edge = 5 ring cycles, plus 3 core periods = 2.73 ns = 0.55 ring cycles, in total 5.55 ring cycles.
+  We require 8 ring cycles (40 ns).
+
+Mode and status crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring sends the mode set (``standard`` and ``bd10``) by a four-phase handshake after each MODE write, after the ring leaves reset and on the core's request after a core reset.
+A write during a running transfer is sent when that transfer completes, so the last value written always reaches the core.
+The core applies a mode set only to commands accepted after it arrives, and a command keeps the modes it was accepted with.
+
+Status (busy, core ready and the three counters) crosses the other way by a repeating four-phase handshake, the whole set at once from one core cycle.
+One round trip takes four synchronized crossings, each at most 3 cycles of the receiving clock plus one register, which is 8 ring cycles and 8 core cycles (47 ns, under 10 ring cycles).
+Adding the delivery of the newest snapshot (4 ring cycles) and the node's read gives about 16 ring cycles.
+We specify 24 ring cycles as the bound for the crossings seen at the ports.
+
+Scan and clock gates
+--------------------
+
+All flops are scan flops except the asynchronous flops of the two reset synchronizers.
+There are nine chains: eight on ``core_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``), balanced in length, and one on ``ring_clk`` (``scan_in[8]``, ``scan_out[8]``).
+The RTL ties ``scan_out`` to 0.
+The flops are swapped for scan flops after the floorplan and stitched by location after the first global placement.
+``scan_en`` is also the test enable of the clock gates, and ``scan_mode`` is held at 0 in functional mode.
+
+Clock gates are instantiated in the RTL through ``cmc_icg`` for five groups: the H lanes, the transpose staging, the V lanes, the weighting datapath and the output packer.
+Each enable includes the local reset.
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrapper modules.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The 256x128 SRAMs are 84.0 um tall and stand upright, because their pins are on M4 along one side edge and their supply stripes run on M4.
+The core is therefore at least ceil(84.0 / 0.27) = 312 rows tall, 84.24 um, which leaves 0.24 um above the macros, less than one row.
+
+Utilization counts cells and macros over the core area, and the starting utilization of 53% binds.
+At 312 rows the core width is (cell area + 9,432 um2) / (0.53 x 84.24 um).
+With the planning estimate of 6,500 um2 of cells that is about 357 um, a ratio of about 4.2:1, and the ratio reaches 4.5:1 at about 7,500 um2.
+If 4.5:1 at 53% gives a core taller than 312 rows, we take that height.
+Below about 5,800 um2 of cells the ratio at 312 rows falls under 4.05.
+We read "about 4.5:1" as 4.05 to 4.95 and report the measured ratio of the die.
+
+The cell area and the final outline are set at RTL freeze from the measured area.
+
+Macros
+~~~~~~
+
+===================  =====  =====================  ==========  ===========
+Macro                Count  Size (um)              Each (um2)  Total (um2)
+===================  =====  =====================  ==========  ===========
+``fakeram_256x128``  4      16.72 x 84.0           1,404.48    5,617.92
+``fakeram7_64x256``  2      33.25 x 46.8           1,556.10    3,112.20
+``fakeram_256x64``   1      16.72 x 42.0           702.24      702.24
+Total                7                                         9,432.36
+===================  =====  =====================  ==========  ===========
+
+The macros have their signal pins on M4 along the west edge in R0, so a macro whose pins face east is placed MY.
+The macros obstruct M1 to M4.
+
+West to east
+~~~~~~~~~~~~
+
+1. Command intake, under the ``cmd_*`` pins.
+2. The four window SRAMs as two back-to-back pairs (SRAM 0 in R0 against SRAM 1 in MY, then SRAM 2 in R0 against SRAM 3 in MY), with the ``ref_*`` pins above them.
+   Each pin edge faces a channel of about 8 um that holds that SRAM's address, write-data and read-data registers, their hold buffers, and a VDD and VSS strap pair.
+   The middle channel serves SRAM 1 and SRAM 2.
+3. The row aligner and the H lanes.
+4. The scheduler, at the middle of the die.
+5. The transpose buffer.
+   Its SRAMs are 46.8 um tall, so two cannot stack in 84.24 um.
+   They face one channel from either side, bank 0 in MY flush with the south edge and bank 1 in R0 flush with the north edge, and their pin edges overlap over only 9.36 um of height, so the two pin groups mostly use different tracks.
+   The channel holds the tile staging registers and the V window registers, and the space beside each SRAM takes standard cells.
+6. The V lanes.
+7. The weighting SRAM flush with the south edge, pins facing west (R0), with the weighting logic and the output packer under the ``pred_*`` pins.
+8. The ring node, the reset synchronizers and the clock entry at the east edge.
+
+The macros form walls across the block, so only M6 runs east-west over them (M1 to M4 are obstructed and M7 runs north-south).
+The broadcast and the transpose read buses compete for tracks beside the transpose buffer, so the broadcast runs on M6 and M7 there.
+The typical-only SRAM views put 50 ps of hold on each SRAM input at FF, about 15 ps beyond a scan flop's clock-to-output, so we count one hold buffer for each of the 1,154 SRAM inputs (4 x 138 + 2 x 264 + 74) in the channel widths and the cell estimate.
+
+Pins
+~~~~
+
+===========  ======================================================  ====
+Edge         Ports                                                   Pins
+===========  ======================================================  ====
+North        ``ref_*``                                               131
+South        ``pred_*``                                              139
+West         ``cmd_*``                                               98
+East         ``ring_*``, clocks, resets, ``scan_*``                  58
+===========  ======================================================  ====
+
+North and south pins are on M5, east and west pins on M4.
+Signals route on M1 to M7.
+
+Clock tree
+----------
+
+``core_clk`` enters at the east edge and runs on a buffered M6 and M7 trunk to the middle of the die.
+There it feeds a spine along the length of the block, with local trees under the spine.
+The SRAM clock pins hang on the register tree and are not balanced separately.
+The spine ends are tapped early, so the port registers at the west, north and south edges arrive with the rest.
+
+The targets are core-domain skew within 80 ps, SRAM clock pins included, and every port register within 40 ps of the core mean arrival at SS and FF, inside sign-off's bar of 45 ps.
+``ring_clk`` enters at the east edge and feeds a small local tree under the ring node.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails along the rows, M5 straps north-south, M6 straps east-west across the whole block (over the macros too), and M7 straps north-south that are the block's supply pins.
+The macros' M4 supply stripes connect to the M5 straps above them.
+Each channel walled by macros on both sides gets a VDD and VSS M5 strap pair of its own, found by query, because the 0.24 um above the macros leaves no other path into it.
+The static drop stays within 3% per rail, counting 3 mW for each active SRAM.
+The sources of the drop analysis sit on the M7 straps, where the SoC grid's vias land, so the limit applies whole at this one level.
