@@ -1,0 +1,79 @@
+// Core-domain side of the registers: the mode copy and the status counters.
+module cmc_core_regs
+  import cmc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        mode_recv_valid,
+  input  mode_t       mode_recv_data,
+  output mode_t       mode,
+  output logic        mode_valid,
+  output logic        mode_request,       // to the ring domain
+  input  logic        stat_accept,
+  input  logic        stat_error,
+  input  logic        block_done,
+  input  logic        busy,               // work held in the units
+  input  logic        status_send_ready,
+  output logic        status_send_start,
+  output logic [48:0] status_send_data    // busy, CMD_COUNT, ERROR_COUNT, BLOCK_COUNT
+);
+
+  // MODE COPY
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode <= '0;
+    end else if (mode_recv_valid) begin
+      mode <= mode_recv_data;
+    end
+  end
+
+  // Commands wait after every core reset until a whole mode set has arrived
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode_valid <= 1'b0;
+    end else if (mode_recv_valid) begin
+      mode_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode_request <= 1'b0;
+    end else begin
+      mode_request <= !mode_valid && !mode_recv_valid;
+    end
+  end
+
+  // STATUS COUNTERS
+  // A legal command stays counted as busy from its count until its block's last beat
+  // has left, so the units only report what they hold ahead of the count.
+  logic        busy_held;
+  logic [15:0] cmd_count;
+  logic [15:0] error_count;
+  logic [15:0] block_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy_held <= 1'b0;
+      cmd_count <= '0;
+      error_count <= '0;
+      block_count <= '0;
+    end else begin
+      busy_held <= busy || (cmd_count != block_count);
+      if (stat_accept) begin
+        cmd_count <= cmd_count + 16'd1;
+      end
+      if (stat_error) begin
+        error_count <= error_count + 16'd1;
+      end
+      if (block_done) begin
+        block_count <= block_count + 16'd1;
+      end
+    end
+  end
+
+  // The status word is sent again as soon as the previous one is acknowledged
+  assign status_send_start = status_send_ready;
+  assign status_send_data = {busy_held, cmd_count, error_count, block_count};
+
+endmodule
