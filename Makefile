@@ -1,0 +1,61 @@
+BUILD := build/cortes_mc
+SYNTH_DIR := $(BUILD)/synth
+LAYOUT_DIR := $(BUILD)/layout
+EQCHECK_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
+FUNC_SDC := constraints/cortes_mc_func.sdc
+RTL_FILES := rtl/cmc_pkg.sv $(sort $(filter-out rtl/cmc_pkg.sv,$(wildcard rtl/*.sv)))
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place early eqcheck check-floorplan FORCE
+.DELETE_ON_ERROR:
+
+synth: $(SYNTH_DIR)/cortes_mc.v
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+place: $(LAYOUT_DIR)/placed.def
+
+# INPUT DIGESTS
+# A digest file changes only when the content of its inputs does, so a stage reruns only then
+define digest
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(digest)
+
+$(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/cortes_mc.v $(FUNC_SDC) flow/libraries.tcl flow/floorplan.tcl FORCE
+	$(digest)
+
+$(LAYOUT_DIR)/scan_swap.sha256: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl FORCE
+	$(digest)
+
+$(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/scan_swap.odb flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(digest)
+
+# STAGES
+$(SYNTH_DIR)/cortes_mc.v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(run_synthesis)
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
+	$(call run_layout_stage,floorplan)
+
+$(LAYOUT_DIR)/scan_swap.odb: $(LAYOUT_DIR)/scan_swap.sha256
+	$(call run_layout_stage,scan_swap)
+
+$(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/place.sha256
+	$(call run_layout_stage,place)
+
+# CHECKS
+check-floorplan: $(LAYOUT_DIR)/placed.def
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
+
+early: $(LAYOUT_DIR)/placed.def
+	signoff run signoff/cortes_mc.toml --early $(LAYOUT_DIR)/placed.def
+
+eqcheck: $(SYNTH_DIR)/cortes_mc.v
+	$(run_eqcheck)
+
+FORCE:

@@ -1,0 +1,74 @@
+source [file dirname [info script]]/libraries.tcl
+
+set out $::env(FLOW_OUT)
+read_db $out/scan_swap.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+# Repair may size scan flops, but never into the falling-edge ones or the flop without a scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFL*}
+
+proc step_time {name script} {
+  set start [clock milliseconds]
+  uplevel 1 $script
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  puts [format "step %s %.1f s" $name $seconds]
+  lappend ::step_times $name $seconds
+}
+set step_times {}
+
+# FIRST PLACEMENT
+step_time first_placement {
+  global_placement -density 0.6
+}
+
+# SCAN CHAINS
+step_time scan_stitch {
+  source [file dirname [info script]]/scan_stitch.tcl
+}
+
+# TIMING-DRIVEN PLACEMENT
+step_time global_placement {
+  global_placement -timing_driven -density 0.6
+}
+
+# REPAIR
+step_time repair_design {
+  estimate_parasitics -placement
+  repair_design
+}
+step_time detailed_placement {
+  detailed_placement
+}
+step_time repair_timing {
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+  improve_placement
+  check_placement
+}
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $out/place_timing.rpt
+report_tns >> $out/place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $out/place_timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $out/place_timing.rpt
+report_design_area >> $out/place_timing.rpt
+
+set block [ord::get_db_block]
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match {TAPCELL*} [$master getName]]} {
+    incr cells
+  }
+}
+set summary [open $out/place.rpt w]
+puts $summary "placed_cells $cells"
+foreach {name seconds} $step_times {
+  puts $summary "seconds_$name $seconds"
+}
+close $summary
+
+write_db $out/placed.odb
+write_def $out/placed.def

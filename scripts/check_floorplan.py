@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+import os
+import re
+import sys
+
+START_UTILIZATION = (52.0, 54.0)
+DIE_ASPECT = (4.05, 4.95)
+LEAST_ROWS = 312
+ROW_HEIGHT = 0.27
+KEEP_OUT_X = 1.0
+KEEP_OUT_Y = 0.54
+WINDOW_CHANNEL = (6.0, 10.0)
+ROUTING_LAYERS = {f"M{index}" for index in range(1, 8)}
+SCAN_CHAINS = 9
+PORT_SIDES = [("cmd_", "west"), ("ref_", "north"), ("pred_", "south")]
+SRAM_MASTERS = ("fakeram_256x128", "fakeram7_64x256", "fakeram_256x64")
+
+
+def lef_files():
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    names = [f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "R", "SL")]
+    names += [f"{master}.lef" for master in SRAM_MASTERS]
+    return [os.path.join(platform, name) for name in names]
+
+
+def read_masters(paths):
+    """Size and class of every LEF macro."""
+    masters = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            body = match.group(2)
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS ([A-Z ]+?) ;", body)
+            masters[match.group(1)] = {
+                "width": float(size.group(1)),
+                "height": float(size.group(2)),
+                "class": kind.group(1).strip() if kind else "",
+            }
+    return masters
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    if not match:
+        raise ValueError(f"no {name} section")
+    return [item.strip() for item in match.group(1).split(" ;\n") if item.strip().startswith("-")]
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    layout = {}
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    layout["die"] = [int(value) / scale for value in die.groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+        rows.append((x / scale, y / scale, (x + count_x * step_x) / scale, y / scale + ROW_HEIGHT))
+    layout["rows"] = rows
+    layout["tracks"] = set(re.findall(r"^TRACKS [XY] .* LAYER (\S+) ;", text, re.M))
+
+    components = {}
+    for item in section(text, "COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+)(.*)", item, re.S)
+        name, master, rest = match.groups()
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        entry = {"master": master, "placed": placed is not None}
+        if placed:
+            entry["x"] = int(placed.group(2)) / scale
+            entry["y"] = int(placed.group(3)) / scale
+            entry["orient"] = placed.group(4)
+        components[name.replace("\\", "")] = entry
+    layout["components"] = components
+
+    pins = {}
+    for item in section(text, "PINS"):
+        name = re.match(r"- (\S+)", item).group(1).replace("\\", "")
+        layers = re.findall(r"LAYER (\S+)", item)
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
+        pins[name] = {
+            "layers": layers,
+            "x": int(placed.group(1)) / scale if placed else None,
+            "y": int(placed.group(2)) / scale if placed else None,
+        }
+    layout["pins"] = pins
+
+    nets = {}
+    for item in section(text, "NETS"):
+        name = re.match(r"- (\S+)", item).group(1).replace("\\", "")
+        ends = re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])
+        nets[name] = [(owner.replace("\\", ""), pin.replace("\\", "")) for owner, pin in ends]
+    layout["nets"] = nets
+    return layout
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def rule(self, ok, text):
+        print(("PASS " if ok else "FAIL ") + text)
+        if not ok:
+            self.failures += 1
+
+
+def core_box(rows):
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+
+
+def macro_box(entry, masters):
+    master = masters[entry["master"]]
+    width, height = master["width"], master["height"]
+    if entry["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (entry["x"], entry["y"], entry["x"] + width, entry["y"] + height)
+
+
+def check_start(check, layout, masters):
+    rows = layout["rows"]
+    core = core_box(rows)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cells = 0.0
+    macros = 0.0
+    for entry in layout["components"].values():
+        master = masters[entry["master"]]
+        area = master["width"] * master["height"]
+        if master["class"].startswith("BLOCK"):
+            macros += area
+        elif master["class"] != "CORE WELLTAP":
+            cells += area
+    utilization = 100.0 * (cells + macros) / core_area
+    check.rule(START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1],
+               f"starting utilization {utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2)")
+
+    die = layout["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    check.rule(DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1],
+               f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}")
+    core_rows = round((core[3] - core[1]) / ROW_HEIGHT)
+    check.rule(core_rows >= LEAST_ROWS, f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_rows} rows")
+
+
+def side_of(pin, die):
+    x, y = pin["x"], pin["y"]
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(check, layout):
+    die = layout["die"]
+    wrong = []
+    count = 0
+    for name, pin in layout["pins"].items():
+        if name in ("VDD", "VSS"):
+            continue
+        count += 1
+        wanted = "east"
+        for prefix, side in PORT_SIDES:
+            if name.startswith(prefix):
+                wanted = side
+        if pin["x"] is None or side_of(pin, die) != wanted:
+            wrong.append(name)
+    check.rule(not wrong, f"{count} signal pins on their sides" + (f", wrong: {' '.join(wrong[:8])}" if wrong else ""))
+
+    layers = set()
+    for pin in layout["pins"].values():
+        layers.update(pin["layers"])
+    check.rule(layers <= ROUTING_LAYERS, f"pin layers {' '.join(sorted(layers))} within M1 to M7")
+    supply = set(layout["pins"].get("VDD", {}).get("layers", [])) | set(layout["pins"].get("VSS", {}).get("layers", []))
+    check.rule(supply == {"M7"}, f"supply pins on {' '.join(sorted(supply)) or 'nothing'}, planned M7")
+    check.rule(layout["tracks"] == ROUTING_LAYERS, f"routing tracks on {' '.join(sorted(layout['tracks']))}")
+
+
+def check_macros(check, layout, masters):
+    macros = {name: entry for name, entry in layout["components"].items()
+              if masters[entry["master"]]["class"].startswith("BLOCK")}
+    core = core_box(layout["rows"])
+    by_master = {master: sorted((entry for entry in macros.values() if entry["master"] == master),
+                                key=lambda entry: entry["x"]) for master in SRAM_MASTERS}
+    counts = [len(by_master[master]) for master in SRAM_MASTERS]
+    check.rule(counts == [4, 2, 1], f"macro counts {counts}, planned [4, 2, 1]")
+    if counts != [4, 2, 1]:
+        return
+
+    window = by_master["fakeram_256x128"]
+    orients = [entry["orient"] for entry in window]
+    check.rule(orients == ["N", "FN", "N", "FN"], f"window SRAM orientations {orients}, planned R0 MY R0 MY")
+    boxes = [macro_box(entry, masters) for entry in window]
+    pairs = abs(boxes[0][2] - boxes[1][0]) < 0.01 and abs(boxes[2][2] - boxes[3][0]) < 0.01
+    check.rule(pairs, "window SRAMs stand as two back-to-back pairs")
+    channel = boxes[2][0] - boxes[1][2]
+    check.rule(WINDOW_CHANNEL[0] <= channel <= WINDOW_CHANNEL[1], f"window pin channel {channel:.2f} um")
+
+    transpose = by_master["fakeram7_64x256"]
+    west, east = (macro_box(entry, masters) for entry in transpose)
+    check.rule([entry["orient"] for entry in transpose] == ["FN", "N"],
+               "transpose SRAMs face one channel (MY west, R0 east)")
+    check.rule(abs(west[3] - core[3]) < 0.01 and abs(east[1] - core[1]) < 0.01,
+               "transpose SRAMs flush north (west) and south (east)")
+
+    weighting = by_master["fakeram_256x64"][0]
+    box = macro_box(weighting, masters)
+    check.rule(weighting["orient"] == "N" and abs(box[1] - core[1]) < 0.01,
+               "weighting SRAM flush south with pins facing west")
+    order = boxes[3][2] < west[0] and east[2] < box[0]
+    check.rule(order, "macro groups in order west to east: window, transpose, weighting")
+
+
+def check_keep_outs(check, layout, masters, placed):
+    macros = [macro_box(entry, masters) for entry in layout["components"].values()
+              if masters[entry["master"]]["class"].startswith("BLOCK")]
+    halos = [(b[0] - KEEP_OUT_X + 0.001, b[1] - KEEP_OUT_Y + 0.001, b[2] + KEEP_OUT_X - 0.001, b[3] + KEEP_OUT_Y - 0.001)
+             for b in macros]
+
+    def overlaps(a, b):
+        return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+    rows = [row for row in layout["rows"] if any(overlaps(row, halo) for halo in halos)]
+    check.rule(not rows, f"no row inside the {KEEP_OUT_X} x {KEEP_OUT_Y} um keep-out of a macro ({len(rows)} found)")
+
+    intruders = []
+    for name, entry in placed["components"].items():
+        master = masters[entry["master"]]
+        if master["class"].startswith("BLOCK") or not entry["placed"]:
+            continue
+        box = (entry["x"], entry["y"], entry["x"] + master["width"], entry["y"] + master["height"])
+        if any(overlaps(box, halo) for halo in halos):
+            intruders.append(name)
+    check.rule(not intruders, f"no placed cell inside a macro keep-out ({len(intruders)} found)")
+
+
+def check_chains(check, placed, masters):
+    components = placed["components"]
+    pin_nets = {}
+    for net, ends in placed["nets"].items():
+        for owner, pin in ends:
+            pin_nets[(owner, pin)] = net
+
+    def next_inputs(net, seen):
+        """Scan inputs that a net reaches, through buffers and the inverter pairs of timing repair."""
+        found = []
+        for owner, pin in placed["nets"].get(net, []):
+            if owner == "PIN":
+                found.append(("PIN", pin))
+            elif pin == "SI":
+                found.append((owner, pin))
+            elif pin == "A" and components.get(owner, {}).get("master", "").startswith(("BUF", "INV", "CKINV", "HB")) and owner not in seen:
+                seen.add(owner)
+                output = pin_nets.get((owner, "Y"))
+                if output:
+                    found.extend(next_inputs(output, seen))
+        return found
+
+    scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH")}
+    stitched = set()
+    complete = 0
+    for index in range(SCAN_CHAINS):
+        net = pin_nets.get(("PIN", f"scan_in[{index}]"))
+        length = 0
+        ended = False
+        while net and length <= len(scan_flops):
+            targets = next_inputs(net, set())
+            flops = [owner for owner, pin in targets if pin == "SI"]
+            if f"scan_out[{index}]" in [pin for owner, pin in targets if owner == "PIN"] and not flops:
+                ended = True
+                break
+            if len(flops) != 1:
+                break
+            stitched.add(flops[0])
+            length += 1
+            net = pin_nets.get((flops[0], "QN"))
+        print(f"     chain {index}: {length} registers, {'ends at' if ended else 'does not reach'} scan_out[{index}]")
+        if ended and length > 0:
+            complete += 1
+    check.rule(complete == SCAN_CHAINS, f"{complete} complete scan chains, planned {SCAN_CHAINS}")
+    loose = scan_flops - stitched
+    check.rule(not loose, f"every scan register on a chain ({len(loose)} left out)")
+
+
+def main():
+    if len(sys.argv) != 3:
+        print("usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF")
+        return 2
+    try:
+        masters = read_masters(lef_files())
+        floorplan = read_def(sys.argv[1])
+        placed = read_def(sys.argv[2])
+    except (OSError, KeyError, ValueError, AttributeError) as error:
+        print(f"FAIL cannot read the layout: {error}")
+        return 1
+
+    check = Checker()
+    check_start(check, floorplan, masters)
+    check_pins(check, floorplan)
+    check_macros(check, floorplan, masters)
+    check_keep_outs(check, floorplan, masters, placed)
+    check_chains(check, placed, masters)
+    print(f"{check.failures} rules failed")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
