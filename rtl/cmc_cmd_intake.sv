@@ -203,9 +203,9 @@ module cmc_cmd_intake
   end
 
   // ASSERTIONS
-  sch_pop_when_valid : assert property (@(posedge clk) disable iff (rst) sch_pop |-> sch_valid);
-  win_pop_when_valid : assert property (@(posedge clk) disable iff (rst) win_pop |-> win_valid);
-  capture_free_when_ready : assert property (@(posedge clk) disable iff (rst) cmd_ready |-> !held_valid || held_leave);
-  occupancy_bound : assert property (@(posedge clk) disable iff (rst) occupancy <= DEPTH);
+  sch_pop_when_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0) sch_pop |-> sch_valid);
+  win_pop_when_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0) win_pop |-> win_valid);
+  capture_free_when_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0) cmd_ready |-> !held_valid || held_leave);
+  occupancy_bound : assert property (@(posedge clk) disable iff (rst !== 1'b0) occupancy <= DEPTH);
 
 endmodule

@@ -33,11 +33,11 @@ module cmc_hside
   // read latency, trigger register, select, product and sum registers.
   localparam logic [5:0] STAGE_OFFSET = 6'd7;
 
-  // DESCRIPTOR QUEUE, HOLDING THE FIELDS THAT THE HORIZONTAL PASS USES
+  // PASS QUEUE
+  // Only passes enter the queue. A close needs the other bank drained, which needs the previous close
+  // processed, so at most one close is outstanding and it waits in its own register with the number
+  // of queued passes ahead of it.
   typedef struct packed {
-    logic       close_valid;
-    logic       close_bank;
-    logic       issue_valid;
     logic [1:0] standard;
     logic       bd10;
     logic       chroma;
@@ -57,14 +57,10 @@ module cmc_hside
   logic [QUEUE_BITS-1:0] queue_write;
   logic [QUEUE_BITS-1:0] queue_read;
   logic [QUEUE_BITS:0]   queue_count;
-  logic                  queue_push;
   logic                  queue_pop;
   entry_t                head;
   logic                  head_valid;
 
-  assign incoming.close_valid = bcast.close_valid;
-  assign incoming.close_bank = bcast.close_bank;
-  assign incoming.issue_valid = bcast.issue_valid;
   assign incoming.standard = bcast.pass.standard;
   assign incoming.bd10 = bcast.pass.bd10;
   assign incoming.chroma = bcast.pass.chroma;
@@ -78,7 +74,6 @@ module cmc_hside
   assign incoming.bank = bcast.pass.bank;
   assign incoming.tile_base = bcast.pass.tile_base;
 
-  assign queue_push = bcast.close_valid || bcast.issue_valid;
   assign head = queue[queue_read];
   assign head_valid = queue_count != '0;
 
@@ -88,18 +83,18 @@ module cmc_hside
       queue_read <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_push) begin
+      if (bcast.issue_valid) begin
         queue_write <= (queue_write == QUEUE_LAST) ? '0 : queue_write + 1'b1;
       end
       if (queue_pop) begin
         queue_read <= (queue_read == QUEUE_LAST) ? '0 : queue_read + 1'b1;
       end
-      queue_count <= queue_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(queue_pop);
+      queue_count <= queue_count + (QUEUE_BITS+1)'(bcast.issue_valid) - (QUEUE_BITS+1)'(queue_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (bcast.issue_valid) begin
       queue[queue_write] <= incoming;
     end
   end
@@ -113,22 +108,41 @@ module cmc_hside
                            bcast.pass.tiles, bcast.pass.last};
 
   // CLOSE EVENTS
-  logic       close_done;
-  logic       close_todo;
-  logic       close_take;
-  logic       close_pending;
-  logic       close_bank;
-  logic [2:0] close_wait;
-  logic [2:0] passes_open;
-  logic       pass_begin;
-  logic       pass_done;
+  logic                close_queued;
+  logic                close_queued_bank;
+  logic [QUEUE_BITS:0] close_ahead;
+  logic                close_todo;
+  logic                close_take;
+  logic                close_pending;
+  logic                close_bank;
+  logic [2:0]          close_wait;
+  logic [2:0]          passes_open;
+  logic                pass_begin;
+  logic                pass_done;
 
-  assign close_todo = head_valid && head.close_valid && !close_done;
+  assign close_todo = close_queued && close_ahead == '0;
   assign close_take = close_todo && !close_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      close_done <= 1'b0;
+      close_queued <= 1'b0;
+      close_queued_bank <= 1'b0;
+      close_ahead <= '0;
+    end else begin
+      if (bcast.close_valid) begin
+        close_queued <= 1'b1;
+        close_queued_bank <= bcast.close_bank;
+        close_ahead <= queue_count - (QUEUE_BITS+1)'(queue_pop);
+      end else if (close_take) begin
+        close_queued <= 1'b0;
+      end else if (close_queued && queue_pop) begin
+        close_ahead <= close_ahead - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       close_pending <= 1'b0;
       close_bank <= 1'b0;
       close_wait <= '0;
@@ -137,16 +151,10 @@ module cmc_hside
     end else begin
       passes_open <= passes_open + 3'(pass_begin) - 3'(pass_done);
 
-      if (queue_pop) begin
-        close_done <= 1'b0;
-      end else if (close_take) begin
-        close_done <= 1'b1;
-      end
-
       // The close waits for the passes open when it was taken, which finish in order.
       if (close_take) begin
         close_pending <= 1'b1;
-        close_bank <= head.close_bank;
+        close_bank <= close_queued_bank;
         close_wait <= passes_open - 3'(pass_done);
       end else if (close_pending && close_wait == '0) begin
         close_pending <= 1'b0;
@@ -174,7 +182,7 @@ module cmc_hside
   assign pass_groups = tile_cols(head.sw);
   assign pass_planes2 = two_planes(head.standard, head.chroma);
   assign pass_tiles_per_stripe = pass_planes2 ? {pass_groups, 1'b0} : {1'b0, pass_groups};
-  assign pass_ready = head_valid && head.issue_valid && (!close_todo || close_take);
+  assign pass_ready = head_valid && (!close_todo || close_take);
 
   // ROW ISSUE
   // A row starts when the lanes are free for its groups by the time its data returns, and, for the
@@ -212,7 +220,7 @@ module cmc_hside
   assign issue_last = issue && read_beat == pass_beats - 2'd1;
   assign pass_final = issue_last && read_row == pass_rows - 5'd1;
   assign pass_begin = row_start && read_row == '0;
-  assign queue_pop = pass_final || (close_take && !head.issue_valid);
+  assign queue_pop = pass_final;
   assign stripe_top = {read_row[4:2], 2'b00};
   assign rows_left = pass_rows - stripe_top;
   assign horizon_latest = (horizon[0] > horizon[1]) ? horizon[0] : horizon[1];
@@ -522,8 +530,12 @@ module cmc_hside
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(queue_push && queue_count == (QUEUE_BITS+1)'(HQ_DEPTH) && !queue_pop))
-        else $error("horizontal descriptor queue overflow");
+      assert (!(bcast.issue_valid && queue_count == (QUEUE_BITS+1)'(HQ_DEPTH) && !queue_pop))
+        else $error("horizontal pass queue overflow");
+      assert (!(bcast.close_valid && close_queued && !close_take))
+        else $error("second close before the first was taken");
+      assert (!(close_todo && close_pending))
+        else $error("close reached the queue head while the previous one waits");
       assert (!(trigger && select_busy && !select_last))
         else $error("row output overlaps the previous row");
       assert (horizon[0] < 6'd60 && horizon[1] < 6'd60)

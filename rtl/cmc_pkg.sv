@@ -107,7 +107,7 @@ package cmc_pkg;
   endfunction
 
   function automatic logic [1:0] beats_per_row(input logic [4:0] cols, input logic bd10);
-    return bd10 ? 2'((cols + 5'd7) >> 3) : 2'((cols + 5'd15) >> 4);
+    return bd10 ? 2'((6'(cols) + 6'd7) >> 3) : 2'((6'(cols) + 6'd15) >> 4);
   endfunction
 
   function automatic logic [2:0] tile_cols(input logic [4:0] sw);

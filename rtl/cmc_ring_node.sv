@@ -1,4 +1,4 @@
-// Register ring node that answers or forwards two-word frames with a fixed latency of two cycles.
+// Register ring node that answers or forwards two-word frames with a fixed latency.
 module cmc_ring_node (
   input  logic        clk,
   input  logic        rst,
@@ -102,18 +102,33 @@ module cmc_ring_node (
   end
 
   // OUTPUT
-  // The header leaves before the run is known to end after two words. If a third word
-  // follows, the data word is withheld, so the next node sees a one-word run and drops it.
+  // A frame leaves only once the idle cycle after its data word has been seen, so a run of three or more
+  // words is dropped whole. The header leaves the cycle after that idle cycle and the data word follows.
+  logic        send_data;
+  logic [15:0] answer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_data <= 1'b0;
+      answer <= '0;
+    end else begin
+      send_data <= run_complete;
+      if (run_complete) begin
+        answer <= (local_request && !write) ? reg_read_data : data;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
-    end else if (state == HAVE_HEADER && ring_in_valid) begin
-      ring_out_valid <= 1'b1;
-      ring_out_data <= forward_header;
     end else if (run_complete) begin
       ring_out_valid <= 1'b1;
-      ring_out_data <= (local_request && !write) ? reg_read_data : data;
+      ring_out_data <= forward_header;
+    end else if (send_data) begin
+      ring_out_valid <= 1'b1;
+      ring_out_data <= answer;
     end else begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;

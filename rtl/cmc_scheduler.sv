@@ -432,17 +432,17 @@ module cmc_scheduler
   end
 
   // ASSERTIONS
-  tiles_within_free : assert property (@(posedge clk) disable iff (rst)
+  tiles_within_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     issue |-> next_pass.tiles <= (move ? other_free : write_free));
-  free_within_bank : assert property (@(posedge clk) disable iff (rst)
+  free_within_bank : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     write_free <= BANK_TILES && other_free <= BANK_TILES);
-  fit_flag_matches : assert property (@(posedge clk) disable iff (rst)
+  fit_flag_matches : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     next_valid |-> fits == (next_pass.tiles <= write_free));
-  credits_within_depth : assert property (@(posedge clk) disable iff (rst) credits <= CREDITS);
-  return_to_other_bank : assert property (@(posedge clk) disable iff (rst)
+  credits_within_depth : assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= CREDITS);
+  return_to_other_bank : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     tile_ret_valid |-> tile_ret_bank != write_bank);
-  no_return_at_move : assert property (@(posedge clk) disable iff (rst) ret_valid_q |-> !move);
-  credit_return_expected : assert property (@(posedge clk) disable iff (rst)
+  no_return_at_move : assert property (@(posedge clk) disable iff (rst !== 1'b0) ret_valid_q |-> !move);
+  credit_return_expected : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     credit_ret_q |-> credits != CREDITS);
 
 endmodule
