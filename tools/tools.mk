@@ -22,10 +22,12 @@ SYNTH_THREADS=$(THREADS) gatesyn --run-record $(SYNTH_DIR)/run_record.json tools
 endef
 
 # LAYOUT STAGES
-# run_layout_stage NAME: runs flow/NAME.tcl on the files in $(LAYOUT_DIR)
+# run_layout_stage NAME: runs flow/NAME.tcl on the files in $(LAYOUT_DIR); a constraint that names an object
+# the design lacks only warns in the tool, so the stage fails on that warning
 define run_layout_stage
 FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(SYNTH_DIR)/cortes_mc.v FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(LAYOUT_DIR) \
   laypnr -threads $(THREADS) -no_splash -exit -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null
+! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(LAYOUT_DIR)/$(1).log
 endef
 
 # EQUIVALENCE, SYNTHESIZED NETLIST AGAINST THE RTL
@@ -39,4 +41,16 @@ cp $(SYNTH_DIR)/cortes_mc.v $(EQCHECK_DIR)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
+endef
+
+# EQUIVALENCE, PLACED NETLIST AGAINST THE RTL
+# The placed netlist carries the stitched chains, so scan_out leaves both designs and scan_en is held at 0.
+define run_eqcheck_placed
+rm -rf $(EQCHECK_PLACED_DIR) && mkdir -p $(EQCHECK_PLACED_DIR)/in
+gatesyn ref --top cortes_mc --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+  -o $(EQCHECK_PLACED_DIR)/in/ref.v --findings $(EQCHECK_PLACED_DIR)/in/findings.txt $(RTL_FILES) > $(EQCHECK_PLACED_DIR)/ref.log 2>&1
+python3 scripts/drop_output_port.py $(LAYOUT_DIR)/placed.v scan_out $(EQCHECK_PLACED_DIR)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(EQCHECK_PLACED_DIR)/in/stages
+sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(EQCHECK_PLACED_DIR)/job.yaml
+cd $(EQCHECK_PLACED_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
 endef
