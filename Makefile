@@ -2,17 +2,21 @@ BUILD := build/cortes_mc
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
 EQCHECK_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
+EQCHECK_PLACED_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck_placed
 FUNC_SDC := constraints/cortes_mc_func.sdc
 RTL_FILES := rtl/cmc_pkg.sv $(sort $(filter-out rtl/cmc_pkg.sv,$(wildcard rtl/*.sv)))
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place early eqcheck check-floorplan FORCE
+.PHONY: synth floorplan place cts route gds early eqcheck eqcheck-placed check-floorplan clock-skew ci picture FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/cortes_mc.v
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/placed.def
+cts: $(LAYOUT_DIR)/cts.def
+route: $(LAYOUT_DIR)/final.def
+gds: $(LAYOUT_DIR)/final.gds
 
 # INPUT DIGESTS
 # A digest file changes only when the content of its inputs does, so a stage reruns only then
@@ -31,7 +35,13 @@ $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/cortes_mc.v $(FUNC_SDC) flow/librar
 $(LAYOUT_DIR)/scan_swap.sha256: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl FORCE
 	$(digest)
 
-$(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/scan_swap.odb flow/place.tcl flow/scan_stitch.tcl FORCE
+$(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/scan_swap.odb flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl FORCE
+	$(digest)
+
+$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/placed.def $(FUNC_SDC) flow/corners.tcl flow/timing_report.tcl flow/cts.tcl FORCE
+	$(digest)
+
+$(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.def flow/corners.tcl flow/timing_report.tcl flow/route.tcl FORCE
 	$(digest)
 
 # STAGES
@@ -48,6 +58,12 @@ $(LAYOUT_DIR)/scan_swap.odb: $(LAYOUT_DIR)/scan_swap.sha256
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/place.sha256
 	$(call run_layout_stage,place)
 
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.sha256
+	$(call run_layout_stage,cts)
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/route.sha256
+	$(call run_layout_stage,route)
+
 # CHECKS
 check-floorplan: $(LAYOUT_DIR)/placed.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
@@ -57,5 +73,19 @@ early: $(LAYOUT_DIR)/placed.def
 
 eqcheck: $(SYNTH_DIR)/cortes_mc.v
 	$(run_eqcheck)
+
+eqcheck-placed: $(LAYOUT_DIR)/placed.def
+	$(run_eqcheck_placed)
+
+# PICTURES
+# Drawn large so that the cells show, then scaled down for the README
+picture: $(LAYOUT_DIR)/placed.def
+	PICTURE_DEF=$(LAYOUT_DIR)/placed.def PICTURE_PNG=$(LAYOUT_DIR)/placed_full.png PICTURE_WIDTH=3000 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	convert $(LAYOUT_DIR)/placed_full.png -resize 900x runs/placed.png
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
 
 FORCE:

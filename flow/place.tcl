@@ -70,5 +70,9 @@ foreach {name seconds} $step_times {
 }
 close $summary
 
+# STAGE CHECKS
+source [file dirname [info script]]/place_checks.tcl
+
 write_db $out/placed.odb
 write_def $out/placed.def
+write_verilog $out/placed.v

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name passed"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== $name FAILED"
+  fi
+}
+
+# FUNCTION
+step function signoff run signoff/cortes_mc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
+
+# FLOW THROUGH PLACEMENT
+step placement make place
+step early signoff run signoff/cortes_mc.toml --early build/cortes_mc/layout/placed.def --out build/signoff/ci_early -j 8
+step equivalence make eqcheck-placed
+step floorplan make check-floorplan
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed:$failures"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
