@@ -29,8 +29,9 @@ module cmc_hside
   // Window read latency, request to data: the window buffer's request register, macro and output register.
   localparam int READ_LATENCY = 3;
 
-  // Cycles from a row's first read to the first staging write of the row, minus its beat count:
-  // read latency, trigger register, select, product and sum registers.
+  // A row whose first read is in cycle t stages its first group at the end of cycle t + beats + 6
+  // (read latency, trigger, select, product and sum registers), so its first tile can be written
+  // in cycle t + beats + 7.
   localparam logic [5:0] STAGE_OFFSET = 6'd7;
 
   // PASS QUEUE
@@ -185,10 +186,10 @@ module cmc_hside
   assign pass_ready = head_valid && (!close_todo || close_take);
 
   // ROW ISSUE
-  // A row starts when the lanes are free for its groups by the time its data returns, and, for the
-  // first row of a stripe, when the staging buffer it overwrites will have written its last tile by
-  // the time the new row reaches it. Both are counted in cycles from now, so the check never waits
-  // for a drain that the pipeline already covers.
+  // A row starts when the lanes will be free for its groups when its data returns. The first row of
+  // a stripe also needs the staging buffer it reuses to finish its tile writes before the new row
+  // reaches it. Both are held as counts of cycles from now, so a row never waits for a drain that
+  // completes inside its own pipeline delay.
   logic [4:0] read_row;
   logic [1:0] read_beat;
   logic [7:0] read_addr;
@@ -196,7 +197,7 @@ module cmc_hside
   logic       stripe_buffer;
   logic [5:0] stripe_address;
   logic [2:0] lanes_busy;
-  logic [5:0] horizon [2];
+  logic [5:0] horizon [2];      // cycles until the last tile write of each staging buffer
   logic       mid_row;
   logic       stripe_first;
   logic       stripe_final;
