@@ -30,6 +30,13 @@ FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(SYNTH_DIR)/cortes_mc.v FLOW_SDC=$(FUNC_SD
 ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(LAYOUT_DIR)/$(1).log
 endef
 
+# CLOCK SKEW
+# run_clock_skew DATABASE SPEF: the skew script in the router, on a saved database with its parasitics
+define run_clock_skew
+CLOCK_SKEW_LAYOUT=$(1) CLOCK_SKEW_SPEF=$(2) FLOW_THREADS=$(THREADS) \
+  laypnr -threads $(THREADS) -no_splash -exit scripts/clock_skew.tcl
+endef
+
 # EQUIVALENCE, SYNTHESIZED NETLIST AGAINST THE RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
 # the reference, the netlist and the stages one folder below.
@@ -44,13 +51,48 @@ cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
 endef
 
 # EQUIVALENCE, PLACED NETLIST AGAINST THE RTL
-# The placed netlist carries the stitched chains, so scan_out leaves both designs and scan_en is held at 0.
+# The placed netlist carries the stitched chains, so scan_en and scan_mode are held at 0, where the
+# scan outputs are 0 as in the RTL.
 define run_eqcheck_placed
 rm -rf $(EQCHECK_PLACED_DIR) && mkdir -p $(EQCHECK_PLACED_DIR)/in
-gatesyn ref --top cortes_mc --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+gatesyn ref --top cortes_mc --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
   -o $(EQCHECK_PLACED_DIR)/in/ref.v --findings $(EQCHECK_PLACED_DIR)/in/findings.txt $(RTL_FILES) > $(EQCHECK_PLACED_DIR)/ref.log 2>&1
-python3 scripts/drop_output_port.py $(LAYOUT_DIR)/placed.v scan_out $(EQCHECK_PLACED_DIR)/in/net.v
+cp $(LAYOUT_DIR)/placed.v $(EQCHECK_PLACED_DIR)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(EQCHECK_PLACED_DIR)/in/stages
 sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(EQCHECK_PLACED_DIR)/job.yaml
 cd $(EQCHECK_PLACED_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
+endef
+
+# KIT CELL MODELS FOR SIMULATION
+# make_cell_models FOLDER writes the files that cell_models FOLDER lists. The platform models its RVT cells
+# alone; the LVT and SLVT cells have the same functions, so their models are the RVT ones renamed at run time
+ASAP7_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+cell_models = $(1)/cells_R.v $(1)/cells_L.v $(1)/cells_SL.v
+define make_cell_models
+rm -rf $(1) && mkdir -p $(1)
+for vt in R L SL; do \
+  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $(ASAP7_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(ASAP7_CELL_MODELS)/empty.v \
+    > $(1)/cells_$$vt.v || exit 1; \
+done
+endef
+
+# SCAN SHIFT SIMULATION
+# run_scan_shift NETLIST CHAIN_REPORT FOLDER: a random pattern through every chain of the stitched netlist, in
+# four states without delays, against the chain lengths of the stitching report
+define run_scan_shift
+$(call make_cell_models,$(3))
+poppy sim -nospecify --top scan_shift_tb --seed 1 $(call cell_models,$(3)) \
+  $(wildcard models/fakeram*.v) $(1) tests/scan/scan_shift_tb.sv \
+  $$(awk '/^chain/ {printf "+length%d=%d ", $$2, $$5}' $(2)) > $(3)/scan_shift.log 2>&1; \
+  status=$$?; grep -E '^chain|SCAN' $(3)/scan_shift.log; exit $$status
+grep -q 'SCAN PASS' $(3)/scan_shift.log
+endef
+
+# FOUR-STATE RESET SIMULATION
+# run_xprop SOURCES FOLDER: the RTL or a netlist from an unknown state through both resets, with idle inputs
+define run_xprop
+mkdir -p $(2)
+poppy sim -nospecify --top xprop_tb --seed 1 $(1) tests/xprop/xprop_tb.sv > $(2)/xprop.log 2>&1; \
+  status=$$?; grep -E 'XPROP| is [xz] |unknown in' $(2)/xprop.log; exit $$status
+grep -q 'XPROP PASS' $(2)/xprop.log
 endef
