@@ -44,6 +44,9 @@ $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/placed.def $(FUNC_SDC) flow/corners.tcl 
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.def flow/corners.tcl flow/timing_report.tcl flow/route.tcl FORCE
 	$(digest)
 
+$(LAYOUT_DIR)/gds.sha256: $(LAYOUT_DIR)/final.def flow/merge_gds.py FORCE
+	$(digest)
+
 # STAGES
 $(SYNTH_DIR)/cortes_mc.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
@@ -64,9 +67,18 @@ $(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.sha256
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/route.sha256
 	$(call run_layout_stage,route)
 
+# The GDS is streamed from the final DEF, so it holds the same cells, wires and vias as the database
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
+	$(PYTHON_EXE) flow/merge_gds.py $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/gds.log 2>&1
+
 # CHECKS
 check-floorplan: $(LAYOUT_DIR)/placed.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
+
+# Core skew and port register offsets on the routed, extracted layout; CLOCK_SKEW_LIMIT_PS and
+# CLOCK_PORT_OFFSET_LIMIT_PS on the command line tighten the targets
+clock-skew: $(LAYOUT_DIR)/final.def
+	$(call run_clock_skew,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/final.spef)
 
 early: $(LAYOUT_DIR)/placed.def
 	signoff run signoff/cortes_mc.toml --early $(LAYOUT_DIR)/placed.def
@@ -89,3 +101,16 @@ ci:
 	scripts/ci.sh
 
 FORCE:
+
+# SCAN AND RESET SIMULATIONS
+.PHONY: scan-shift xprop xprop-placed
+
+scan-shift: $(LAYOUT_DIR)/placed.def
+	$(call run_scan_shift,$(LAYOUT_DIR)/placed.v,$(LAYOUT_DIR)/scan_chains.rpt,$(BUILD)/scan_shift)
+
+xprop: $(RTL_FILES) tests/xprop/xprop_tb.sv
+	$(call run_xprop,$(wildcard models/*.v) $(RTL_FILES),$(BUILD)/xprop)
+
+xprop-placed: $(LAYOUT_DIR)/placed.def
+	$(call make_cell_models,$(BUILD)/xprop_placed)
+	$(call run_xprop,$(call cell_models,$(BUILD)/xprop_placed) $(wildcard models/fakeram*.v) $(LAYOUT_DIR)/placed.v,$(BUILD)/xprop_placed)

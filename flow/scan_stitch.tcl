@@ -115,6 +115,11 @@ proc net_of {iterm} {
   return $net
 }
 
+set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$scan_mode_net eq "NULL"} {
+  error "scan_mode has no net to gate the scan outputs"
+}
 set report [open $::env(FLOW_OUT)/scan_chains.rpt w]
 set index 0
 foreach chain $chains {
@@ -129,14 +134,23 @@ foreach chain $chains {
     set previous [net_of [$flop findITerm QN]]
   }
 
-  # The scan output keeps its port buffer, which now takes the chain's last register in place of the tie cell
+  # The port buffer of each scan output becomes an AND with scan_mode, so that scan_out stays 0 in
+  # functional mode, as in the RTL, whatever the unreset data register at the chain's end holds
   set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set buffer [[$port_net getFirstOutput] getInst]
   if {![string match {BUF*} [[$buffer getMaster] getName]]} {
     error "scan_out\[$index\] is not driven by a port buffer"
   }
   set tie_net [[$buffer findITerm A] getNet]
-  [$buffer findITerm A] connect $previous
+  set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$index"]
+  set location [$buffer getLocation]
+  $gate setLocation [lindex $location 0] [lindex $location 1]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode_net
+  [$buffer findITerm Y] disconnect
+  [$gate findITerm Y] connect $port_net
+  odb::dbInst_destroy $buffer
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     set tie [[$tie_net getFirstOutput] getInst]
     odb::dbInst_destroy $tie
@@ -148,3 +162,6 @@ foreach chain $chains {
   incr index
 }
 close $report
+
+# SUPPLIES OF THE NEW GATES
+global_connect

@@ -28,6 +28,9 @@ step placement make place
 step early signoff run signoff/cortes_mc.toml --early build/cortes_mc/layout/placed.def --out build/signoff/ci_early -j 8
 step equivalence make eqcheck-placed
 step floorplan make check-floorplan
+step scan_chains make scan-shift
+step reset_unknowns make xprop xprop-placed
+step slvt python3 scripts/check_slvt.py build/cortes_mc/layout/placed.def
 
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
