@@ -35,7 +35,7 @@ Port                  Dir  Width  Clock     Meaning
 ``scan_en``           in   1                scan shift enable, also the test enable of the clock gates
 ``scan_mode``         in   1                scan test mode, held at 0 in functional mode
 ``scan_in``           in   9                chain inputs, core chains [7:0] and ring chain [8]
-``scan_out``          out  9                chain outputs, in the same order
+``scan_out``          out  9                chain outputs in the same order, held at 0 while ``scan_mode`` is 0
 ====================  ===  =====  ========  ==========================================================
 
 Handshakes

@@ -602,6 +602,7 @@ All flops are scan flops except the asynchronous flops of the two reset synchron
 There are nine chains: eight on ``core_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``), balanced in length, and one on ``ring_clk`` (``scan_in[8]``, ``scan_out[8]``).
 The RTL ties ``scan_out`` to 0.
 The flops are swapped for scan flops after the floorplan and stitched by location after the first global placement.
+Each chain's end reaches its ``scan_out`` through an AND with ``scan_mode``, so the scan outputs stay 0 in functional mode, as in the RTL, although the last register of a chain may hold data that no reset clears.
 ``scan_en`` is also the test enable of the clock gates, and ``scan_mode`` is held at 0 in functional mode.
 
 Clock gates are instantiated in the RTL through ``cmc_icg`` for five groups: the H lanes, the transpose staging, the V lanes, the weighting datapath and the output packer.

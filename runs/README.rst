@@ -2,15 +2,48 @@ Runs
 ====
 
 One row per run that reached a stage. Slack is at the slow corner in the functional mode, in ps; hold is
-the worst hold slack at the stage's own analysis. Area is the standard-cell area in um2.
+the worst hold slack of the stage's own analysis. Area is the standard-cell area in um2.
 
-==========  ================  ============  =======  =====  =======  ========  =====  =======  ========================
-Commit      Run               Stage         WNS      TNS    Hold     Overflow  DRC    Area     Record
-==========  ================  ============  =======  =====  =======  ========  =====  =======  ========================
-57892ac     trial netlist     placement     +23.4    0      +10.7    not run   not    19,813   ``trial_netlist.rst``
-                                                                               run    (with
-                                                                                      macros)
-c344036     trial netlist,    placement     +24.6    0      not run  not run   not    8,989    ``trial_netlist.rst``
-            beat count fix                                                     run    (synth)
-fb6e39a     bench, first      RTL bench     12 of 12 runs pass after the fix                    ``bench_first.rst``
-==========  ================  ============  =======  =====  =======  ========  =====  =======  ========================
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Run
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 57892ac
+     - trial netlist
+     - placement
+     - +23.4
+     - 0
+     - +10.7 (ideal clocks)
+     - not run
+     - not run
+     - 10,381
+     - ``trial_netlist.rst``
+   * - c344036
+     - trial netlist after the beat count fix
+     - placement
+     - +24.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,989 (synthesis)
+     - ``trial_netlist.rst``
+   * - fb6e39a
+     - first bench runs
+     - RTL bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_first.rst``: 12 of 12 runs pass after the fix

@@ -7,19 +7,19 @@ placement at the slow corner, with 8 threads. It decided the outline and the lan
 Figures
 -------
 
-==================================  ==========================  ================================
-Item                                Figure                      Source
-==================================  ==========================  ================================
-synthesized cells                   61,513 (12,523 registers)   ``build/cortes_mc/synth/synth.log``
-synthesized cell area               8,989 um2 (LEF)             ``floorplan.rpt``
-macro area                          9,432 um2                   ``floorplan.rpt``
-core                                398.57 x 87.21 um, 323 rows ``floorplan.rpt``
-die                                 400.73 x 89.37 um           ``floorplan.rpt``
-die aspect                          4.484                       ``floorplan.rpt``
-starting utilization                53.00%                      ``floorplan.rpt``
-placed cells (no taps, no macros)   66,070                      ``place.rpt``
-setup WNS / TNS after placement     +24.6 ps / 0                ``place_timing.rpt``
-==================================  ==========================  ================================
+==================================  ============================  ====================================
+Item                                Figure                        Source
+==================================  ============================  ====================================
+synthesized cells                   61,513 (12,523 registers)     ``build/cortes_mc/synth/synth.log``
+synthesized cell area               8,989 um2 (LEF)               ``floorplan.rpt``
+macro area                          9,432 um2                     ``floorplan.rpt``
+core                                398.57 x 87.21 um, 323 rows   ``floorplan.rpt``
+die                                 400.73 x 89.37 um             ``floorplan.rpt``
+die aspect                          4.484                         ``floorplan.rpt``
+starting utilization                53.00%                        ``floorplan.rpt``
+placed cells (no taps, no macros)   66,070                        ``place.rpt``
+setup WNS / TNS after placement     +24.6 ps / 0                  ``place_timing.rpt``
+==================================  ============================  ====================================
 
 The cell area is above the 7,500 um2 at which a 4.5:1 die becomes taller than the 312 rows that the window
 SRAMs need, so the aspect rule set the height (323 rows).
@@ -33,14 +33,19 @@ Lanes
 
 The plan sets LANES to 3 or 4, whichever comes nearer 50,000 placed cells.
 
-===========  =======================  ==============================================================
-LANES        placed cells             how it was found
-===========  =======================  ==============================================================
-4            66,070                   measured (this run)
-3            about 60,100 (estimate)  one H lane (2,046 cells) and one V lane (3,492 cells) synthesized
-                                      alone, scaled by the 7% growth from synthesis to placement, and
-                                      taken off the measured count
-===========  =======================  ==============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - placed cells
+     - how it was found
+   * - 4
+     - 66,070
+     - measured (this run)
+   * - 3
+     - about 60,100 (estimate)
+     - one H lane (2,046 cells) and one V lane (3,492 cells) synthesized alone, scaled by the 7% growth
+       from synthesis to placement, and taken off the measured count
 
 By the count, 3 lanes comes nearer 50,000. We keep 4, and list the rule as not followed
 (``lanes_rule`` in ``signoff/pending``). A 3-lane build was not made, for these reasons:
