@@ -240,6 +240,13 @@ def check_chains(check, placed, masters):
         for owner, pin in ends:
             pin_nets[(owner, pin)] = net
 
+    def passes_scan(owner):
+        """Buffers and inverters pass a chain on, and so does the AND that gates a scan output with scan_mode."""
+        master = components.get(owner, {}).get("master", "")
+        if master.startswith(("BUF", "INV", "CKINV", "HB")):
+            return True
+        return master.startswith("AND2") and pin_nets.get((owner, "B")) == pin_nets.get(("PIN", "scan_mode"))
+
     def next_inputs(net, seen):
         """Scan inputs that a net reaches, through buffers and the inverter pairs of timing repair."""
         found = []
@@ -248,7 +255,7 @@ def check_chains(check, placed, masters):
                 found.append(("PIN", pin))
             elif pin == "SI":
                 found.append((owner, pin))
-            elif pin == "A" and components.get(owner, {}).get("master", "").startswith(("BUF", "INV", "CKINV", "HB")) and owner not in seen:
+            elif pin == "A" and passes_scan(owner) and owner not in seen:
                 seen.add(owner)
                 output = pin_nets.get((owner, "Y"))
                 if output:
