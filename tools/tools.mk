@@ -96,3 +96,13 @@ poppy sim -nospecify --top xprop_tb --seed 1 $(1) tests/xprop/xprop_tb.sv > $(2)
   status=$$?; grep -E 'XPROP| is [xz] |unknown in' $(2)/xprop.log; exit $$status
 grep -q 'XPROP PASS' $(2)/xprop.log
 endef
+
+# HAND-OFF VIEWS
+# run_views FOLDER: abstract, netlist, one SPEF and a timing model for each corner, each corner in a session of its own
+define run_views
+rm -rf $(1) && mkdir -p $(1)
+for process in SS TT FF; do \
+  FLOW_THREADS=$(THREADS) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(LAYOUT_DIR) FLOW_VIEWS=$(1) VIEW_PROCESS=$$process \
+    laypnr -threads $(THREADS) -no_splash -exit -log $(1)/views_$$process.log flow/views.tcl > /dev/null || exit 1; \
+done
+endef
