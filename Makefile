@@ -8,7 +8,7 @@ RTL_FILES := rtl/cmc_pkg.sv $(sort $(filter-out rtl/cmc_pkg.sv,$(wildcard rtl/*.
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds early eqcheck eqcheck-placed check-floorplan clock-skew ci picture FORCE
+.PHONY: synth floorplan place cts route gds early eqcheck eqcheck-placed check-floorplan clock-skew ci picture views FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/cortes_mc.v
@@ -95,6 +95,14 @@ picture: $(LAYOUT_DIR)/placed.def
 	PICTURE_DEF=$(LAYOUT_DIR)/placed.def PICTURE_PNG=$(LAYOUT_DIR)/placed_full.png PICTURE_WIDTH=3000 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	convert $(LAYOUT_DIR)/placed_full.png -resize 900x runs/placed.png
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes
+VIEWS_DIR := $(BUILD)/views
+views: $(LAYOUT_DIR)/final.gds
+	$(call run_views,$(VIEWS_DIR))
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/cortes_mc.gds
+	cp constraints/cortes_mc_func.sdc constraints/cortes_mc_shift.sdc $(VIEWS_DIR)/
 
 # CONTINUOUS INTEGRATION
 ci:
