@@ -8,7 +8,7 @@ RTL_FILES := rtl/cmc_pkg.sv $(sort $(filter-out rtl/cmc_pkg.sv,$(wildcard rtl/*.
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds early eqcheck eqcheck-placed check-floorplan clock-skew ci picture views FORCE
+.PHONY: synth floorplan place cts route gds early eqcheck eqcheck-placed check-floorplan clock-skew ci picture views signoff FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/cortes_mc.v
@@ -103,6 +103,11 @@ views: $(LAYOUT_DIR)/final.gds
 	$(call run_views,$(VIEWS_DIR))
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/cortes_mc.gds
 	cp constraints/cortes_mc_func.sdc constraints/cortes_mc_shift.sdc $(VIEWS_DIR)/
+
+# SIGN-OFF
+# Every level from the committed files to GDS and views, the sign-off command, then the project's own checks
+signoff:
+	scripts/signoff.sh
 
 # CONTINUOUS INTEGRATION
 ci:
