@@ -104,6 +104,17 @@ set share_intake 0.04
 set share_hside 0.45
 set share_vside 0.40
 
+# SRAM pins lie on M4 at 0.012 um past a multiple of 0.048 um from the macro's origin, as the M4 tracks do
+# from the die's, so each macro stands at a multiple of 0.048 um or its pins miss the tracks
+set m4_pitch 0.048
+proc on_m4_tracks {y direction} {
+  global m4_pitch
+  set steps [expr {$y / $m4_pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  expr {$steps * $m4_pitch}
+}
+set macro_bottom [on_m4_tracks $core_bottom up]
+
 set window_left [on_sites [expr {$core_left + $share_intake * $free_width + $channel}]]
 set window_orient {R0 MY R0 MY}
 set window_x [list $window_left \
@@ -111,7 +122,7 @@ set window_x [list $window_left \
   [expr {$window_left + 2 * $window_width + $channel}] \
   [expr {$window_left + 3 * $window_width + $channel}]]
 foreach name $window x $window_x orient $window_orient {
-  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orient -exact
+  place_macro -macro_name $name -location [list $x $macro_bottom] -orientation $orient -exact
 }
 set window_right [expr {[lindex $window_x 3] + $window_width + $channel}]
 
@@ -119,15 +130,15 @@ set window_right [expr {[lindex $window_x 3] + $window_width + $channel}]
 # different heights
 set transpose_left [on_sites [expr {$window_right + $share_hside * $free_width}]]
 place_macro -macro_name [lindex $transpose 0] -orientation MY -exact \
-  -location [list $transpose_left [expr {$core_top - $transpose_height}]]
+  -location [list $transpose_left [on_m4_tracks [expr {$core_top - $transpose_height}] down]]
 set transpose_east [expr {$transpose_left + $transpose_width + $transpose_channel}]
 place_macro -macro_name [lindex $transpose 1] -orientation R0 -exact \
-  -location [list $transpose_east $core_bottom]
+  -location [list $transpose_east $macro_bottom]
 set transpose_right [expr {$transpose_east + $transpose_width}]
 
 set weighting_left [on_sites [expr {$transpose_right + $share_vside * $free_width}]]
 place_macro -macro_name [lindex $weighting 0] -orientation R0 -exact \
-  -location [list $weighting_left $core_bottom]
+  -location [list $weighting_left $macro_bottom]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/cortes_mc/synth/cortes_mc.v"
-def = "build/cortes_mc/layout/placed.def"
+def = "build/cortes_mc/layout/final.def"
+gds = "build/cortes_mc/layout/final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,116 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/timing_report.tcl
+
+set out $::env(FLOW_OUT)
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_sdc $out/flow.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFL*}
+
+proc step_time {name script} {
+  set start [clock milliseconds]
+  uplevel 1 $script
+  puts [format "step %s %.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# GLOBAL ROUTE
+# Signals use M1 to M7; M8 and M9 carry supply only
+set_routing_layers -signal M1-M7 -clock M4-M7
+step_time global_route {
+  if {[catch {global_route -verbose -congestion_report_file $out/congestion.rpt} message]} {
+    puts "global routing left overflow, see $out/congestion.rpt: $message"
+    exit 1
+  }
+}
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+write_timing_report $out/global_route_timing.rpt $out/global_route_before_repair.rpt
+step_time global_route_repair {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental
+}
+estimate_parasitics -global_routing
+write_timing_report $out/global_route_timing.rpt $out/global_route.rpt
+write_db $out/global_route.odb
+
+# A layout that misses setup by over 2% of the period at global route is not worth a detailed route
+set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$wns < -18.0} {
+  puts [format "setup misses by %.1f ps at global route; detailed routing is left out" $wns]
+  exit 1
+}
+
+# DETAILED ROUTE
+step_time detailed_route {
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+}
+
+# ANTENNAS
+set antenna_nets [check_antennas -report_file $out/antenna.rpt]
+if {$antenna_nets > 0} {
+  step_time antenna_repair {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  }
+  set antenna_nets [check_antennas -report_file $out/antenna.rpt]
+}
+
+# REPAIR ON EXTRACTED WIRES
+# Global routes read some short port paths slower than the extracted wires do, so timing is read again on
+# these and mended in one incremental round where it fails
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "extracted after detailed route: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
+if {$setup_wns < 0 || $hold_wns < 0} {
+  step_time routed_repair {
+    global_route -start_incremental
+    repair_timing -hold_margin 5
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  }
+}
+
+# FILL
+# Each threshold flavour has its own implant, so its gaps take fillers of the same flavour
+set fillers {}
+foreach flavor {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# FINAL VIEWS
+# The database and the DEF are written ahead of extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $out/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+read_spef $out/final.spef
+write_timing_report $out/final_timing.rpt $out/final.rpt
+
+set drc_markers 0
+if {[file exists $out/route_drc.rpt]} {
+  set drc_report [open $out/route_drc.rpt]
+  foreach line [split [read $drc_report] \n] {
+    if {[string match {violation type*} $line]} {
+      incr drc_markers
+    }
+  }
+  close $drc_report
+}
+set summary [open $out/final.rpt a]
+puts $summary "router_drc_markers $drc_markers"
+puts $summary "antenna_nets $antenna_nets"
+close $summary
