@@ -91,10 +91,13 @@ eqcheck-placed: $(LAYOUT_DIR)/placed.def
 
 # PICTURES
 # Drawn large so that the cells show, then scaled down for the README
-picture: $(LAYOUT_DIR)/placed.def
-	PICTURE_DEF=$(LAYOUT_DIR)/placed.def PICTURE_PNG=$(LAYOUT_DIR)/placed_full.png PICTURE_WIDTH=3000 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+picture: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def
+	for stage in placed final; do \
+	  PICTURE_DEF=$(LAYOUT_DIR)/$$stage.def PICTURE_PNG=$(LAYOUT_DIR)/$${stage}_full.png PICTURE_WIDTH=3000 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture_$$stage.log 2>&1 || exit 1; \
+	done
 	convert $(LAYOUT_DIR)/placed_full.png -resize 900x runs/placed.png
+	convert $(LAYOUT_DIR)/final_full.png -resize 900x runs/routed.png
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes
