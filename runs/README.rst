@@ -47,3 +47,13 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 
      - 
      - ``bench_first.rst``: 12 of 12 runs pass after the fix
+   * - 5531902
+     - first route, runs A to J
+     - routed
+     - +17.5
+     - 0
+     - +7.2 (fast)
+     - 0
+     - 0 (router)
+     - 10,581
+     - ``first_route.rst``
