@@ -9,6 +9,9 @@ module cortes_mc_tb;
   localparam int RING_RESET_CYCLES = 8;
   localparam real RING_PERIOD = 5.0;
   localparam int MAX_ERRORS = 8;
+  localparam int LONE_BLOCK_CYCLES = 2000;
+  localparam int SMALL_STREAM_BLOCKS = 48;
+  localparam int READY_RING_CYCLES = 24;
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -76,6 +79,7 @@ module cortes_mc_tb;
   int mode_bd = 8;
   cmc_picture pictures[2];
   bit checking_started = 1'b0;
+  string part = "";              // directed case under way, named in failure lines
 
   // STREAM QUEUES
   typedef struct {
@@ -98,12 +102,14 @@ module cortes_mc_tb;
   int ref_gap_pct = 0;
   int pred_stall_pct = 0;
   bit pred_hold = 1'b0;
+  int ref_cap = -1;              // reference beats the driver may hand over, -1 for no limit
 
   // COUNTS SINCE THE LAST CORE RESET
   int accepted_legal = 0;
   int accepted_illegal = 0;
   int blocks_done = 0;
   int beats_checked = 0;
+  int ref_taken = 0;
   longint tlast_cycles[$];
 
   // RESET BOOKKEEPING
@@ -143,7 +149,8 @@ module cortes_mc_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR at %0.3f ns, core cycle %0d, ring cycle %0d: %s", $realtime, core_cycle, ring_cycle, message);
+    $display("ERROR at %0.3f ns, core cycle %0d, ring cycle %0d%s: %s", $realtime, core_cycle, ring_cycle,
+             (part == "") ? "" : {", ", part}, message);
     if (errors >= MAX_ERRORS && !diagnose) begin
       $display("BENCH FAIL %0d errors in %s", errors, test_name);
       $fatal(1, "BENCH FAIL");
@@ -152,7 +159,8 @@ module cortes_mc_tb;
 
   function automatic void abort(string message);
     errors++;
-    $display("ERROR at %0.3f ns, core cycle %0d, ring cycle %0d: %s", $realtime, core_cycle, ring_cycle, message);
+    $display("ERROR at %0.3f ns, core cycle %0d, ring cycle %0d%s: %s", $realtime, core_cycle, ring_cycle,
+             (part == "") ? "" : {", ", part}, message);
     $display("BENCH FAIL %0d errors in %s", errors, test_name);
     $fatal(1, "BENCH FAIL");
   endfunction
@@ -231,9 +239,12 @@ module cortes_mc_tb;
       ref_tvalid <= 1'b0;
       ref_flush = 1'b0;
     end else begin
-      if (ref_tvalid && ref_tready_sample) void'(ref_queue.pop_front());
+      if (ref_tvalid && ref_tready_sample) begin
+        void'(ref_queue.pop_front());
+        ref_taken++;
+      end
       if (!ref_tvalid || ref_tready_sample) begin
-        present = (ref_queue.size() > 0) && ($urandom_range(99) >= ref_gap_pct);
+        present = (ref_queue.size() > 0) && (ref_cap < 0 || ref_taken < ref_cap) && ($urandom_range(99) >= ref_gap_pct);
         ref_tvalid <= present;
         ref_tdata <= present ? ref_queue[0].data : {$urandom, $urandom, $urandom, $urandom};
         ref_tlast <= present ? ref_queue[0].last : 1'($urandom);
@@ -332,7 +343,10 @@ module cortes_mc_tb;
       ring_reset_edges = 0;
       if (checking_started && $isunknown(ring_out_valid)) fail("unknown value on ring_out_valid");
     end
-    if (ring_out_valid === 1'b1) begin
+    // Words seen before the ring reset has reached the output register come from the power-up state
+    if (!ring_rst_n) begin
+      out_current.length = 0;
+    end else if (ring_out_valid === 1'b1) begin
       if (out_current.length == 0) out_current.start = ring_cycle;
       if (out_current.length == 0) out_current.word0 = ring_out_data;
       if (out_current.length == 1) out_current.word1 = ring_out_data;
@@ -1115,6 +1129,116 @@ module cortes_mc_tb;
     check_counters();
   endtask
 
+  // TEST: SECOND REVIEW, BANK HAND-OVER AND CHROMA SIDES OF 2
+  // Waits at most limit core cycles for every queued command, window and prediction beat, adding nothing.
+  task automatic wait_predictions(int limit, output bit done, output int cycles);
+    cycles = 0;
+    while ((cmd_queue.size() != 0 || ref_queue.size() != 0 || expected.size() != 0 || cmd_valid || ref_tvalid)
+           && cycles < limit) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    done = cmd_queue.size() == 0 && ref_queue.size() == 0 && expected.size() == 0 && !cmd_valid && !ref_tvalid;
+  endtask
+
+  // Case 1: one pass alone in the write bank must still reach the V side, as at the end of a picture
+  task automatic test_lone_block();
+    command_t c;
+    bit done;
+    int cycles;
+    fill_random();
+    for (int round = 0; round < 3; round++) begin
+      // Round 0 runs straight after power-up, with both banks empty
+      if (round == 1) set_mode(HEVC, 10);
+      part = $sformatf("lone block %0d", round);
+      c = base_command(0, round / 2, 16, 16);
+      c.frac_x0 = 1;
+      c.frac_y0 = 3;
+      c.frac_x1 = 2;
+      c.frac_y1 = 1;
+      send(c);
+      wait_predictions(LONE_BLOCK_CYCLES, done, cycles);
+      if (!done) begin
+        abort($sformatf("%s not predicted within %0d cycles and no later command: %0d of %0d beats out, %0d reference beats not taken",
+                        block_text[block_serial - 1], LONE_BLOCK_CYCLES, block_beats(16, 16) - expected.size(),
+                        block_beats(16, 16), ref_queue.size()));
+      end
+      $display("lone block %0d (%s) done in %0d cycles", round, block_text[block_serial - 1], cycles);
+    end
+    part = "";
+  endtask
+
+  // Case 1: passes of one tile each, back to back, take every V credit while the write bank still has room
+  task automatic test_small_stream();
+    command_t c;
+    bit done;
+    int cycles;
+    int first;
+    string kind;
+    fill_random();
+    cmd_gap_pct = 0;
+    ref_gap_pct = 0;
+    pred_stall_pct = 0;
+    for (int round = 0; round < 4; round++) begin
+      set_mode(H264, (round < 2) ? 8 : 10);
+      kind = (round % 2) ? "bi" : "uni";
+      part = $sformatf("H.264 chroma 2x2 %s stream at %0d bits", kind, mode_bd);
+      first = blocks_done;
+      for (int i = 0; i < SMALL_STREAM_BLOCKS; i++) begin
+        c = base_command(1, round % 2, 2, 2);
+        randomize_fields(c);
+        send(c);
+      end
+      wait_predictions(SMALL_STREAM_BLOCKS * 100, done, cycles);
+      if (!done) begin
+        abort($sformatf("%0d of %0d blocks out after %0d cycles, %0d commands and %0d reference beats not taken",
+                        blocks_done - first, SMALL_STREAM_BLOCKS, cycles, cmd_queue.size(), ref_queue.size()));
+      end
+      if (blocks_done - first != SMALL_STREAM_BLOCKS) begin
+        fail($sformatf("%0d blocks ended, %0d sent", blocks_done - first, SMALL_STREAM_BLOCKS));
+      end
+      $display("%s: %0d blocks in %0d cycles", part, SMALL_STREAM_BLOCKS, cycles);
+    end
+    part = "";
+    check_counters();
+  endtask
+
+  // Case 2: chroma blocks with a side of 2 are legal for HEVC and H.264
+  task automatic test_chroma_two();
+    int shapes[5][2] = '{'{2, 2}, '{2, 4}, '{4, 2}, '{8, 2}, '{2, 8}};
+    command_t c;
+    bit done;
+    int cycles;
+    logic [15:0] rejected;
+    fill_random();
+    cmd_gap_pct = 10;
+    ref_gap_pct = 10;
+    pred_stall_pct = 10;
+    for (int standard = HEVC; standard <= H264; standard++) begin
+      for (int bd = 8; bd <= 10; bd += 2) begin
+        set_mode(standard, bd);
+        part = $sformatf("chroma sides of 2, %s %0d bits", (standard == HEVC) ? string'("HEVC") : string'("H.264"), bd);
+        foreach (shapes[s]) begin
+          for (int bi = 0; bi < 2; bi++) begin
+            c = base_command(1, bi, shapes[s][0], shapes[s][1]);
+            randomize_fields(c);
+            if (!legal(c)) fail($sformatf("model rejects %s", describe(c)));
+            send(c);
+          end
+        end
+        wait_predictions(4000, done, cycles);
+        if (!done) begin
+          ring_read(REG_ERROR_COUNT, rejected);
+          abort($sformatf("blocks not predicted after %0d cycles: %0d beats missing, %0d reference beats not taken, ERROR_COUNT %0d",
+                          cycles, expected.size(), ref_queue.size(), rejected));
+        end
+      end
+    end
+    part = "";
+    check_counters();
+    if (accepted_illegal != 0) fail($sformatf("%0d commands counted illegal", accepted_illegal));
+  endtask
+
   // TEST: RANDOM TRAFFIC OVER EVERY MODE
   task automatic test_standards(int per_mode, int gap);
     int order[8];
@@ -1364,10 +1488,130 @@ module cortes_mc_tb;
     expect_register(REG_MODE, mode_word(AV1, 8), "MODE at the end");
   endtask
 
+  // TEST: SECOND REVIEW, CORE RESET CASES
+  // Case 3: with modes other than the defaults in the ring, a command waits at the port across a core reset.
+  // The core holds cmd_ready low until its requested mode set is back, and the command takes the ring's modes.
+  task automatic test_reset_waiting_command();
+    int modes[4][2] = '{'{VP9, 10}, '{H264, 10}, '{AV1, 8}, '{H264, 8}};
+    command_t c;
+    bit done;
+    int cycles;
+    real release_time;
+    real ready_time;
+    fill_random();
+    cmd_gap_pct = 0;
+    ref_gap_pct = 0;
+    pred_stall_pct = 0;
+    foreach (modes[round]) begin
+      set_mode(modes[round][0], modes[round][1]);
+      part = $sformatf("command waiting across a core reset, round %0d", round);
+      for (int i = 0; i < 4; i++) send(random_command());
+      core_cycles($urandom_range(300, 20));
+      core_phase();
+      core_reset_begin();
+      core_cycles(8);
+      if (round == 3) begin
+        // MODE written while the core is in reset
+        ring_write(REG_MODE, mode_word(VP9, 8));
+        mode_standard = VP9;
+        mode_bd = 8;
+      end
+      // Outside the HEVC luma range for VP9 and AV1, so the defaults would reject it
+      c = base_command(0, round % 2, 8, 8);
+      randomize_fields(c);
+      if (mode_standard == VP9 || mode_standard == AV1) begin
+        c.frac_x0 = 9;
+        c.frac_y0 = 13;
+      end
+      send(c);
+      send(random_command());
+      core_reset_end((round == 3) ? 200 : CORE_RESET_CYCLES);
+      release_time = $realtime;
+
+      // Ready only after the mode set is back, and the request alone needs two ring_clk edges to cross
+      @(negedge core_clk);
+      while (cmd_ready !== 1'b1 && $realtime - release_time < READY_RING_CYCLES * RING_PERIOD) @(negedge core_clk);
+      ready_time = $realtime;
+      if (cmd_ready !== 1'b1) begin
+        fail($sformatf("cmd_ready still 0 %0d ring cycles after the core reset", READY_RING_CYCLES));
+      end else if (ready_time - release_time < RING_PERIOD) begin
+        fail($sformatf("cmd_ready high %0.3f ns after the core reset, before a mode set can have come back",
+                       ready_time - release_time));
+      end
+      $display("%s: cmd_ready high %0.3f ns after release", part, ready_time - release_time);
+
+      wait_predictions(4000, done, cycles);
+      if (!done) begin
+        abort($sformatf("waiting command (%s) not predicted after %0d cycles: %0d beats missing", describe(c), cycles,
+                        expected.size()));
+      end
+      check_counters();
+      if (accepted_legal != 2 || accepted_illegal != 0) begin
+        fail($sformatf("%0d legal and %0d illegal commands after the reset, expected 2 and 0", accepted_legal,
+                       accepted_illegal));
+      end
+    end
+    part = "";
+  endtask
+
+  // Case 4: a core reset in the middle of a 69-beat window; the next window belongs to the next command
+  task automatic test_reset_mid_window();
+    // bi, beats accepted before the reset, next beat on the bus at the reset
+    int cuts[6][3] = '{'{0, 30, 0}, '{0, 30, 1}, '{0, 1, 0}, '{0, 68, 1}, '{1, 99, 0}, '{1, 69, 1}};
+    command_t c;
+    int count;
+    fill_random();
+    set_mode(HEVC, 10);
+    cmd_gap_pct = 0;
+    ref_gap_pct = 0;
+    pred_stall_pct = 0;
+    foreach (cuts[n]) begin
+      part = $sformatf("core reset after %0d window beats", cuts[n][1]);
+      if (cuts[n][2]) part = {part, ", next beat valid"};
+      wait_idle();
+      ref_taken = 0;
+      ref_cap = cuts[n][1];
+      c = base_command(0, cuts[n][0], 16, 16);
+      randomize_fields(c);
+      send(c);
+      count = 0;
+      while (ref_taken < ref_cap) begin
+        @(posedge core_clk);
+        count++;
+        if (count > 2000) abort($sformatf("only %0d window beats taken", ref_taken));
+      end
+      core_cycles(2);
+      if (cuts[n][2]) begin
+        ref_cap = -1;
+        @(posedge core_clk);
+      end
+      #(core_period * 0.5);
+      core_reset_begin();
+      core_reset_end(CORE_RESET_CYCLES);
+      ref_cap = -1;
+      $display("%s: %0d of %0d beats taken when the reset reached the port", part, ref_taken,
+               window_beats(16, 16, HEVC, 0, 10) * (cuts[n][0] + 1));
+
+      // Traffic resumes with whole windows of new commands
+      for (int i = 0; i < 3; i++) begin
+        c = base_command(0, i % 2, 16, 16);
+        randomize_fields(c);
+        send(c);
+      end
+      c = base_command(1, 1, 8, 8);
+      randomize_fields(c);
+      send(c);
+      check_counters();
+    end
+    part = "";
+  endtask
+
   // TEST: CORE RESET ALONE
   task automatic test_core_reset();
     logic [15:0] value;
     int length;
+    test_reset_waiting_command();
+    test_reset_mid_window();
     fill_random();
     for (int round = 0; round < 8; round++) begin
       set_mode((round + 1) % 4, (round % 2) ? 8 : 10);
@@ -1637,6 +1881,9 @@ module cortes_mc_tb;
       "workload": test_workload();
       "directed": begin
         model_self_check();
+        test_lone_block();
+        test_chroma_two();
+        test_small_stream();
         send_hand_cases();
       end
       "standards": test_standards(22, 15);
