@@ -57,3 +57,13 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 (router)
      - 10,581
      - ``first_route.rst``
+   * - 1e3a254
+     - first whole sign-off
+     - sign-off
+     - +22.6
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router, 67 DRC
+     - 10,581
+     - ``signoff_first.rst``
