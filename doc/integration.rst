@@ -66,7 +66,9 @@ Supply
 ------
 
 The VDD and VSS straps on M7 are the block's supply pins, and the SoC grid connects to them by vias.
-The block's static drop stays within 3% per rail, counting 3 mW for each active SRAM, measured from those straps.
+The block's static drop stays within 3% per rail, counting 3 mW for each active SRAM.
+The drop is measured with the SoC grid reaching every M7 strap through via arrays at two heights, 22.3 um and 67.0 um above the die's bottom edge, which is where two horizontal SoC straps would cross the block.
+The SoC grid must reach each strap at least at those two points; more via points only lower the drop.
 The drop of the SoC grid above them adds to it and is the integrator's to budget.
 
 Views
