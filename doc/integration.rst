@@ -51,7 +51,8 @@ Test                ``scan_*``                              East   455 ps in fun
 ==================  ======================================  =====  ==================================  ===========
 
 North and south pins are on M5, east and west pins on M4.
-The block routes signals on M1 to M7.
+The block routes signals on M2 to M7, inside the specification's M1 to M7. M1 holds only the cells' own pins, because a router wire on M1 across a pin breaks the kit's rule V0.M1.AUX.3.
+The SRAM cells are empty in the block's GDS, since the kit's fakeram macros ship no layout. The integrator merges each memory's own layout into them.
 
 The block holds one node of the register ring.
 A request for it carries a hop count equal to its position on the ring, and the node forwards every frame 3 ``ring_clk`` cycles after its header arrives.

@@ -676,7 +676,7 @@ East         ``ring_*``, clocks, resets, ``scan_*``                  58
 ===========  ======================================================  ====
 
 North and south pins are on M5, east and west pins on M4.
-Signals route on M1 to M7.
+The block routes signals on M2 to M7, inside the specification's M1 to M7. M1 holds only the cells' own pins, because a router wire on M1 across a pin breaks the kit's rule V0.M1.AUX.3.
 
 Clock tree
 ----------

@@ -21,8 +21,10 @@ lefdef.lef_files = (
 )
 
 # CELL LAYOUTS
-# Every cell is first read from its LEF; the standard cells then take the kit's layout in place of it, and the
-# SRAMs, which ship without a layout, keep their LEF pins as black boxes
+# Every cell is first read from its LEF; the standard cells then take the kit's layout in place of it. The SRAMs
+# ship without a layout, so their cells are left empty as black boxes, to be filled from the memory's own GDS.
+# Drawn from the LEF, the abstract would read as metal, and its supply rails end 24 nm short of the signal pins,
+# where M4 needs 40 nm.
 cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in flavors]
 kit_cells = set()
 for path in cell_gds:
@@ -35,7 +37,7 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 for cell in layout.each_cell():
-    if cell.name in kit_cells:
+    if cell.name in kit_cells or cell.name in srams:
         cell.clear()
 
 cell_options = db.LoadLayoutOptions()

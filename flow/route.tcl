@@ -16,8 +16,9 @@ proc step_time {name script} {
 }
 
 # GLOBAL ROUTE
-# Signals use M1 to M7; M8 and M9 carry supply only
-set_routing_layers -signal M1-M7 -clock M4-M7
+# Signals use M2 to M7, and M8 and M9 carry supply only. M1 is left to the cells' own pins, because a router
+# jog on M1 across a pin widens the metal around the pin's V0, which the kit's rule V0.M1.AUX.3 forbids.
+set_routing_layers -signal M2-M7 -clock M4-M7
 step_time global_route {
   if {[catch {global_route -verbose -congestion_report_file $out/congestion.rpt} message]} {
     puts "global routing left overflow, see $out/congestion.rpt: $message"
