@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that reached a stage. Slack is at the slow corner in the functional mode, in ps; hold is
-the worst hold slack of the stage's own analysis. Area is the standard-cell area in um2.
+the worst hold slack of the stage's own analysis. Area is the standard-cell area in um2. ``signoff.csv`` is written by the sign-off command's ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +67,13 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 67 DRC
      - 10,581
      - ``signoff_first.rst``
+   * - 7005f31
+     - sign-off pass
+     - sign-off
+     - +36.3
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 10,527
+     - ``signoff_pass.rst``

@@ -12,6 +12,8 @@ KEEP_OUT_Y = 0.54
 WINDOW_CHANNEL = (6.0, 10.0)
 ROUTING_LAYERS = {f"M{index}" for index in range(1, 8)}
 SCAN_CHAINS = 9
+# A macro stands on the M4 track grid (0.048 um), so "flush" allows less than one track of gap
+FLUSH_UM = 0.048
 PORT_SIDES = [("cmd_", "west"), ("ref_", "north"), ("pred_", "south")]
 SRAM_MASTERS = ("fakeram_256x128", "fakeram7_64x256", "fakeram_256x64")
 
@@ -199,12 +201,12 @@ def check_macros(check, layout, masters):
     west, east = (macro_box(entry, masters) for entry in transpose)
     check.rule([entry["orient"] for entry in transpose] == ["FN", "N"],
                "transpose SRAMs face one channel (MY west, R0 east)")
-    check.rule(abs(west[3] - core[3]) < 0.01 and abs(east[1] - core[1]) < 0.01,
+    check.rule(abs(west[3] - core[3]) < FLUSH_UM and abs(east[1] - core[1]) < FLUSH_UM,
                "transpose SRAMs flush north (west) and south (east)")
 
     weighting = by_master["fakeram_256x64"][0]
     box = macro_box(weighting, masters)
-    check.rule(weighting["orient"] == "N" and abs(box[1] - core[1]) < 0.01,
+    check.rule(weighting["orient"] == "N" and abs(box[1] - core[1]) < FLUSH_UM,
                "weighting SRAM flush south with pins facing west")
     order = boxes[3][2] < west[0] and east[2] < box[0]
     check.rule(order, "macro groups in order west to east: window, transpose, weighting")

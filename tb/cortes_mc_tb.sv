@@ -80,6 +80,7 @@ module cortes_mc_tb;
   cmc_picture pictures[2];
   bit checking_started = 1'b0;
   string part = "";              // directed case under way, named in failure lines
+  string only = "";              // one part of a run alone, for chasing a failure
 
   // STREAM QUEUES
   typedef struct {
@@ -363,6 +364,10 @@ module cortes_mc_tb;
       in_current.length = 0;
     end
   end
+
+  function automatic bit selected(string name);
+    return only == "" || only == name;
+  endfunction
 
   // PICTURES
   function automatic void fill_random();
@@ -1129,7 +1134,7 @@ module cortes_mc_tb;
     check_counters();
   endtask
 
-  // TEST: SECOND REVIEW, BANK HAND-OVER AND CHROMA SIDES OF 2
+  // TEST: BANK HAND-OVER AND CHROMA SIDES OF 2
   // Waits at most limit core cycles for every queued command, window and prediction beat, adding nothing.
   task automatic wait_predictions(int limit, output bit done, output int cycles);
     cycles = 0;
@@ -1141,7 +1146,7 @@ module cortes_mc_tb;
     done = cmd_queue.size() == 0 && ref_queue.size() == 0 && expected.size() == 0 && !cmd_valid && !ref_tvalid;
   endtask
 
-  // Case 1: one pass alone in the write bank must still reach the V side, as at the end of a picture
+  // A pass alone in the write bank must still reach the V side, as at the end of a picture
   task automatic test_lone_block();
     command_t c;
     bit done;
@@ -1168,7 +1173,7 @@ module cortes_mc_tb;
     part = "";
   endtask
 
-  // Case 1: passes of one tile each, back to back, take every V credit while the write bank still has room
+  // Passes of one tile each, back to back, take every V credit while the write bank still has room
   task automatic test_small_stream();
     command_t c;
     bit done;
@@ -1203,7 +1208,7 @@ module cortes_mc_tb;
     check_counters();
   endtask
 
-  // Case 2: chroma blocks with a side of 2 are legal for HEVC and H.264
+  // Chroma blocks with a side of 2 are legal for HEVC and H.264
   task automatic test_chroma_two();
     int shapes[5][2] = '{'{2, 2}, '{2, 4}, '{4, 2}, '{8, 2}, '{2, 8}};
     command_t c;
@@ -1488,8 +1493,8 @@ module cortes_mc_tb;
     expect_register(REG_MODE, mode_word(AV1, 8), "MODE at the end");
   endtask
 
-  // TEST: SECOND REVIEW, CORE RESET CASES
-  // Case 3: with modes other than the defaults in the ring, a command waits at the port across a core reset.
+  // TEST: CORE RESET WITH A COMMAND OR A WINDOW IN FLIGHT
+  // With modes other than the defaults in the ring, a command waits at the port across a core reset.
   // The core holds cmd_ready low until its requested mode set is back, and the command takes the ring's modes.
   task automatic test_reset_waiting_command();
     int modes[4][2] = '{'{VP9, 10}, '{H264, 10}, '{AV1, 8}, '{H264, 8}};
@@ -1533,12 +1538,12 @@ module cortes_mc_tb;
       while (cmd_ready !== 1'b1 && $realtime - release_time < READY_RING_CYCLES * RING_PERIOD) @(negedge core_clk);
       ready_time = $realtime;
       if (cmd_ready !== 1'b1) begin
-        fail($sformatf("cmd_ready still 0 %0d ring cycles after the core reset", READY_RING_CYCLES));
+        fail($sformatf("cmd_ready still 0 %0d ring cycles after core_rst_n rose", READY_RING_CYCLES));
       end else if (ready_time - release_time < RING_PERIOD) begin
-        fail($sformatf("cmd_ready high %0.3f ns after the core reset, before a mode set can have come back",
+        fail($sformatf("cmd_ready high %0.3f ns after core_rst_n rose, before a mode set can have come back",
                        ready_time - release_time));
       end
-      $display("%s: cmd_ready high %0.3f ns after release", part, ready_time - release_time);
+      $display("%s: cmd_ready high %0.3f ns after core_rst_n rose", part, ready_time - release_time);
 
       wait_predictions(4000, done, cycles);
       if (!done) begin
@@ -1554,7 +1559,7 @@ module cortes_mc_tb;
     part = "";
   endtask
 
-  // Case 4: a core reset in the middle of a 69-beat window; the next window belongs to the next command
+  // A core reset in the middle of a 69-beat window, after which the next window belongs to the next command
   task automatic test_reset_mid_window();
     // bi, beats accepted before the reset, next beat on the bus at the reset
     int cuts[6][3] = '{'{0, 30, 0}, '{0, 30, 1}, '{0, 1, 0}, '{0, 68, 1}, '{1, 99, 0}, '{1, 69, 1}};
@@ -1589,7 +1594,7 @@ module cortes_mc_tb;
       core_reset_begin();
       core_reset_end(CORE_RESET_CYCLES);
       ref_cap = -1;
-      $display("%s: %0d of %0d beats taken when the reset reached the port", part, ref_taken,
+      $display("%s: %0d of %0d beats taken before the port closed", part, ref_taken,
                window_beats(16, 16, HEVC, 0, 10) * (cuts[n][0] + 1));
 
       // Traffic resumes with whole windows of new commands
@@ -1610,8 +1615,9 @@ module cortes_mc_tb;
   task automatic test_core_reset();
     logic [15:0] value;
     int length;
-    test_reset_waiting_command();
-    test_reset_mid_window();
+    if (selected("waiting_command")) test_reset_waiting_command();
+    if (selected("mid_window")) test_reset_mid_window();
+    if (!selected("rounds")) return;
     fill_random();
     for (int round = 0; round < 8; round++) begin
       set_mode((round + 1) % 4, (round % 2) ? 8 : 10);
@@ -1871,6 +1877,7 @@ module cortes_mc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("only=%s", only));
     diagnose = $test$plusargs("diagnose");
     void'($urandom(seed));
     pictures[0] = new(PICTURE_SIDE, PICTURE_SIDE);
@@ -1881,10 +1888,10 @@ module cortes_mc_tb;
       "workload": test_workload();
       "directed": begin
         model_self_check();
-        test_lone_block();
-        test_chroma_two();
-        test_small_stream();
-        send_hand_cases();
+        if (selected("lone_block")) test_lone_block();
+        if (selected("small_stream")) test_small_stream();
+        if (selected("chroma_two")) test_chroma_two();
+        if (selected("hand_cases")) send_hand_cases();
       end
       "standards": test_standards(22, 15);
       "sizes": test_sizes();
