@@ -23,12 +23,12 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
      - HEVC 8-bit bi-prediction at fraction 2 on both axes, with 255 wherever the row and column taps share a sign, gives an L0 value of 33,150, beyond a signed 16-bit word (33,247 at 10 bits, 36,956 for AV1 sharp at 10 bits).
      - High
      - HEVC and AV1 store the L0 value less 8,192, and the weighting adds it back.
-     - standards, weighted
+     - directed
    * - O3
      - The V side finishes row 0 of the last strip of a 16x16 sub-block at cycle 48, so a raster output order needed a store of about 3,000 bits.
      - High
      - The prediction stream carries the V order, two rows of one 4-column strip a beat.
-     - sizes
+     - directed, sizes
    * - O4
      - At 6 lanes the 10-bit reference stream needs 138 beats against 127. At 5 lanes the H side needs 148 of 152 cycles, 2 per pass switch.
      - Medium
@@ -43,27 +43,27 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
      - With ``pred_tready`` low the packer's clock gate is closed, a core reset never reaches its flops, and after release it offers a stale beat and shifts every later one.
      - High
      - Each clock gate's enable includes the local reset, the minimum reset counts one gated edge, and the flops behind ``pred_tvalid``, ``cmd_ready`` and ``ref_tready`` run on the ungated clock.
-     - reset_core, backpressure
+     - core_reset, backpressure
    * - L2
      - A core reset alone returned the core's modes to their defaults while the ring still read the programmed value, and a ring reset alone left the old modes in the core. Six core cycles could pass unseen by the ring clock.
      - High
      - Each side reloads the whole set on leaving reset, modes apply at command accept, and each minimum reset covers three periods of the other clock.
-     - reset_core, reset_ring, reset_min
+     - core_reset, ring_reset, both_resets, reset_sweep
    * - L3
      - Back-to-back 16x16 uni-predicted blocks: an idle swap sent the later tiles of a pass charged to bank A into bank B, and a second swap sent its last two lines back to A.
      - High
      - The issue decision picks and charges the bank of each pass, and banks change only between passes.
-     - workload, sizes
+     - sizes, standards
    * - L4
      - The 8x6 and 6x8 HEVC 4:2:0 chroma blocks of an asymmetric 16x16 split were refused, because sides had to be multiples of 4.
      - High
      - Even sides are legal, and a side of 6 uses a half-used tile column.
-     - sizes, standards
+     - directed, sizes
    * - L5
      - Releasing a ring reset on the data word of a frame made the node take it as a header and corrupt a downstream write for the rest of the burst.
      - Medium
      - An idle cycle between frames, only two-word runs taken, an idle cycle required after reset, and frames during a ring reset lost.
-     - ring, reset_ring
+     - ring, ring_reset
    * - B1
      - The 84 um SRAMs fix a core of 312 rows. At 53% with about 6,500 um2 of cells the outline is about 4.2:1, and 4.5:1 needs about 7,500 um2.
      - Medium
@@ -85,22 +85,47 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
      - One hold buffer per SRAM input (1,154) is counted in the channel widths and the cell estimate.
      - The FF hold report after the clock tree, with the number of hold cells inserted
    * - Second review, case 1
-     - Both banks are empty and one uni-predicted 16x16 HEVC block arrives at the end of a picture. Its pass takes 24 of 64 tiles, no later pass comes, the bank never moves and the prediction never leaves. A run of H.264 4x4 chroma passes (2 tiles each) uses up the four V credits while the next pass still fits, and hangs too.
+     - A lone uni-predicted 16x16 HEVC luma block, sent into two empty banks at the end of a picture, takes 24 of the 64 tiles of the write bank. With the write side moving only when a later pass did not fit, the bank never reached the V side and the block was never predicted. A stream of H.264 chroma passes of one or two tiles stopped the same way once it held all four V credits.
      - High
-     - Fixed by the bank move rule. The write side also moves when the other bank is drained and the write bank holds a pass.
-     - review_cases, workload
+     - Fixed by the bank move rule. The write side also moves when the other bank is drained and the write bank holds at least one pass.
+     - directed
    * - Second review, case 2
-     - Chroma blocks with a side of 2 (8x2 from a 16x4 HEVC split, 4x2 and 2x4 from 8x4 and 4x8 luma, 2x2 from H.264 4x4) were rejected, so these blocks got no chroma prediction.
+     - The 4:2:0 chroma of legal luma blocks can have a side of 2 (8x2 under a 16x4 HEVC partition, 4x2 and 2x4 under 8x4 and 4x8, 2x2 under an H.264 4x4 partition). A 4x4 minimum for chroma refused them, so the decoder got no chroma prediction for these blocks.
      - High
-     - Fixed in the specification. Chroma sides from 2 to 64 are legal, a side of 2 uses a half-used tile column, and its beats are defined.
-     - sizes, illegal, review_cases
+     - Fixed in the specification. Chroma sides from 2 to 64 are legal, a side of 2 fills half of its tile column, and its output beats are defined.
+     - directed, sizes, illegal
    * - Second review, case 3
-     - With non-default modes in the ring, a core reset alone with a command waiting let the core accept that command with its reset modes before the requested mode set arrived.
+     - The ring holds modes other than the defaults and the core alone is reset with a command waiting at the port. Nothing kept ``cmd_ready`` low after the release, so the command could be accepted with the core's reset modes before the mode set requested from the ring had arrived.
      - High
-     - Fixed by holding ``cmd_ready`` low after a core reset until the requested mode set has arrived, and applying that set to the first command.
-     - reset_core, review_cases
+     - Fixed by holding ``cmd_ready`` low after a core reset until the requested mode set has arrived. That set applies to the first command.
+     - core_reset, both_resets
    * - Second review, case 4
-     - A core reset after 30 of the 69 beats of a 10-bit 16x16 window let the block take the remaining 39 beats as the first window of the next command, and every later window went to the wrong pass.
+     - A core reset comes after 30 of the 69 beats of a 10-bit 16x16 window. No rule said who drops the other 39, and if the reference cache sent them after the reset, the block would take them as the first window of the next command and every later window would go to the wrong pass.
      - High
-     - Settled in the specification. The reference cache, the motion-vector unit and reconstruction discard all transfers in flight on a core reset, and the first reference beat after it starts the first window of the first command after it.
-     - reset_core, review_cases
+     - Settled in the specification. On a core reset the reference cache, the motion-vector unit and reconstruction discard every transfer in flight, and the first reference beat accepted after the reset starts the first window of the first command accepted after it.
+     - core_reset
+
+Tests of the second review
+--------------------------
+
+Each case has a directed test.
+Each test was seen to fail on a copy of the RTL with the fix taken out, or for case 4 with the window intake keeping its state through a core reset.
+A part of a run can be run alone with ``+only=NAME`` (the part names are given below).
+
+* Case 1, directed run.
+  The part ``lone_block`` sends one uni-predicted 16x16 HEVC block straight after power-up, with both banks empty, and waits at most 2,000 cycles for its 32 beats without sending anything else.
+  It repeats this at 10 bits and with a bi-predicted block.
+  The part ``small_stream`` sends streams of 48 H.264 chroma 2x2 blocks, uni-predicted and bi-predicted, at 8 and 10 bits, with the reference stream always valid and ``pred_tready`` held high.
+  Every beat is checked, and every block must end within a bounded time.
+* Case 2, directed run.
+  The part ``chroma_two`` sends the chroma sizes 2x2, 2x4, 4x2, 8x2 and 2x8, uni-predicted and bi-predicted, for HEVC and H.264 at 8 and 10 bits, and expects each to be predicted and none to be counted in ERROR_COUNT.
+  The sizes run adds chroma 18x2, 2x18, 64x2 and 2x64, and the illegal run checks that luma sides of 2 are still rejected.
+* Case 3, core_reset run.
+  The part ``waiting_command`` sets VP9 at 10 bits, H.264 at 10 bits and AV1 at 8 bits, and in a fourth round writes MODE while the core is in reset.
+  A command waits at the port across each reset.
+  For VP9 and AV1 its fractions lie outside the HEVC luma range, so the reset modes would reject it.
+  The part checks that ``cmd_ready`` stays 0 for at least one ring period after ``core_rst_n`` rises and is 1 within 24 ring cycles, and that the waiting command is predicted with the ring's modes.
+  The both_resets run covers a waiting command while the ring is also in reset, which must take the defaults.
+* Case 4, core_reset run.
+  The part ``mid_window`` resets the core after 1, 30 or 68 beats of a 69-beat 10-bit 16x16 window, and after 69 or 99 of the 138 beats of a bi-predicted block, with the next beat held valid at the reset or not.
+  The testbench drops the rest of the window, as the reference cache must, and checks the next four commands beat by beat.
