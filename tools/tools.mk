@@ -1,5 +1,5 @@
 # Commands of each stage, included by the Makefile at the repository root.
-# The Makefile gives RTL_FILES, FUNC_SDC, SYNTH_DIR, LAYOUT_DIR and EQCHECK_DIR.
+# The Makefile gives RTL_FILES, FUNC_SDC, SYNTH_DIR, LAYOUT_DIR and EQUIVALENCE_DIR.
 
 THREADS := 8
 comma := ,
@@ -40,27 +40,27 @@ endef
 # EQUIVALENCE, SYNTHESIZED NETLIST AGAINST THE RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
 # the reference, the netlist and the stages one folder below.
-define run_eqcheck
-rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+define run_equivalence
+rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 gatesyn ref --top cortes_mc --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
-  -o $(EQCHECK_DIR)/in/ref.v --findings $(EQCHECK_DIR)/in/findings.txt $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1
-cp $(SYNTH_DIR)/cortes_mc.v $(EQCHECK_DIR)/in/net.v
-cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
-cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
+  -o $(EQUIVALENCE_DIR)/in/ref.v --findings $(EQUIVALENCE_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1
+cp $(SYNTH_DIR)/cortes_mc.v $(EQUIVALENCE_DIR)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
+sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(EQUIVALENCE_DIR)/job.yaml
+cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
 endef
 
 # EQUIVALENCE, PLACED NETLIST AGAINST THE RTL
 # The placed netlist carries the stitched chains, so scan_en and scan_mode are held at 0, where the
 # scan outputs are 0 as in the RTL.
-define run_eqcheck_placed
-rm -rf $(EQCHECK_PLACED_DIR) && mkdir -p $(EQCHECK_PLACED_DIR)/in
+define run_equivalence_placed
+rm -rf $(EQUIVALENCE_PLACED_DIR) && mkdir -p $(EQUIVALENCE_PLACED_DIR)/in
 gatesyn ref --top cortes_mc --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
-  -o $(EQCHECK_PLACED_DIR)/in/ref.v --findings $(EQCHECK_PLACED_DIR)/in/findings.txt $(RTL_FILES) > $(EQCHECK_PLACED_DIR)/ref.log 2>&1
-cp $(LAYOUT_DIR)/placed.v $(EQCHECK_PLACED_DIR)/in/net.v
-cp -r $(SYNTH_DIR)/stages $(EQCHECK_PLACED_DIR)/in/stages
-sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(EQCHECK_PLACED_DIR)/job.yaml
-cd $(EQCHECK_PLACED_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
+  -o $(EQUIVALENCE_PLACED_DIR)/in/ref.v --findings $(EQUIVALENCE_PLACED_DIR)/in/findings.txt $(RTL_FILES) > $(EQUIVALENCE_PLACED_DIR)/ref.log 2>&1
+cp $(LAYOUT_DIR)/placed.v $(EQUIVALENCE_PLACED_DIR)/in/net.v
+cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_PLACED_DIR)/in/stages
+sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(EQUIVALENCE_PLACED_DIR)/job.yaml
+cd $(EQUIVALENCE_PLACED_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
 endef
 
 # KIT CELL MODELS FOR SIMULATION
