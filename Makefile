@@ -1,14 +1,14 @@
 BUILD := build/cortes_mc
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/layout
-EQCHECK_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck
-EQCHECK_PLACED_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/eqcheck_placed
+EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence
+EQUIVALENCE_PLACED_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence_placed
 FUNC_SDC := constraints/cortes_mc_func.sdc
 RTL_FILES := rtl/cmc_pkg.sv $(sort $(filter-out rtl/cmc_pkg.sv,$(wildcard rtl/*.sv)))
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds early eqcheck eqcheck-placed check-floorplan clock-skew ci picture views signoff FORCE
+.PHONY: synth floorplan place cts route gds early equivalence equivalence-placed check-floorplan clock-skew ci picture views signoff FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/cortes_mc.v
@@ -83,11 +83,11 @@ clock-skew: $(LAYOUT_DIR)/final.def
 early: $(LAYOUT_DIR)/placed.def
 	signoff run signoff/cortes_mc.toml --early $(LAYOUT_DIR)/placed.def
 
-eqcheck: $(SYNTH_DIR)/cortes_mc.v
-	$(run_eqcheck)
+equivalence: $(SYNTH_DIR)/cortes_mc.v
+	$(run_equivalence)
 
-eqcheck-placed: $(LAYOUT_DIR)/placed.def
-	$(run_eqcheck_placed)
+equivalence-placed: $(LAYOUT_DIR)/placed.def
+	$(run_equivalence_placed)
 
 # PICTURES
 # Drawn large so that the cells show, then scaled down for the README

@@ -26,7 +26,7 @@ step function signoff run signoff/cortes_mc.toml --only lock,design,bench,covera
 # FLOW THROUGH PLACEMENT
 step placement make place
 step early signoff run signoff/cortes_mc.toml --early build/cortes_mc/layout/placed.def --out build/signoff/ci_early -j 8
-step equivalence make eqcheck-placed
+step equivalence make equivalence-placed
 step floorplan make check-floorplan
 step scan_chains make scan-shift
 step reset_unknowns make xprop xprop-placed
