@@ -47,6 +47,15 @@ The project's own checks on the same build all passed: the floorplan rules (``ch
 shift through all nine chains, the four-state reset runs on the RTL and on the placed netlist, and the SLVT
 share (7.1% of the routed cells).
 
+Clean rebuild
+-------------
+
+``make signoff`` in a fresh clone of commit ``a2b108f`` rebuilt synthesis, the layout and the views, and
+ran the whole sign-off and the project's checks in 22 minutes::
+
+  SIGNOFF PASS cortes_mc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff: 7 passed, 0 failed
+
 Still open
 ----------
 
@@ -56,5 +65,3 @@ Still open
   of the status handshake's request. No better test has been written for them yet.
 - The planned clock trunk and spine are not built; the tree builder's own tree meets the skew targets.
 - Every SRAM figure rests on typical-only views and is an estimate.
-- ``make signoff`` from a clean checkout was not run in this form; the stages it runs were run one by one
-  in the work tree.
