@@ -98,3 +98,8 @@ max = 6
 figure = "large_block_cycles_at_4_lanes"   # 16x16 bi-predicted luma, scaling inversely with lanes
 value = "bench_large_block_cycles * bench_lanes / 4"
 max = 190
+
+# OUTLINE, FROZEN AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                 # 400.734 x 89.370 um at 53% starting utilization
+max = 35814
