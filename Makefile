@@ -8,14 +8,15 @@ RTL_FILES := rtl/cmc_pkg.sv $(sort $(filter-out rtl/cmc_pkg.sv,$(wildcard rtl/*.
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route gds early equivalence equivalence-placed check-floorplan clock-skew ci picture views signoff FORCE
+.PHONY: synth floorplan place cts route eco gds early equivalence equivalence-placed check-floorplan clock-skew ci picture views signoff FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/cortes_mc.v
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/placed.def
 cts: $(LAYOUT_DIR)/cts.def
-route: $(LAYOUT_DIR)/final.def
+route: $(LAYOUT_DIR)/routed.def
+eco: $(LAYOUT_DIR)/final.def
 gds: $(LAYOUT_DIR)/final.gds
 
 # INPUT DIGESTS
@@ -44,6 +45,10 @@ $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/placed.def $(FUNC_SDC) flow/corners.tcl 
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.def flow/corners.tcl flow/timing_report.tcl flow/route.tcl FORCE
 	$(digest)
 
+$(LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/routed.def constraints/cortes_mc_shift.sdc flow/corners.tcl flow/timing_report.tcl \
+  flow/eco.tcl FORCE
+	$(digest)
+
 $(LAYOUT_DIR)/gds.sha256: $(LAYOUT_DIR)/final.def flow/merge_gds.py FORCE
 	$(digest)
 
@@ -64,8 +69,13 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/place.sha256
 $(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.sha256
 	$(call run_layout_stage,cts)
 
-$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/route.sha256
+# Routing ends with the routed database (routed.odb, routed.def), without fill. The ECO stage repairs what
+# fails on its extracted wires in both modes, fills, and writes the final views and eco.rpt
+$(LAYOUT_DIR)/routed.def: $(LAYOUT_DIR)/route.sha256
 	$(call run_layout_stage,route)
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/eco.sha256
+	$(call run_layout_stage,eco)
 
 # The GDS is streamed from the final DEF, so it holds the same cells, wires and vias as the database
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256

@@ -28,20 +28,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# OUTLINE
-# The core holds cells and macros at 53%; it is at least 312 rows tall for the upright 84 um window SRAMs,
-# and taller only where a 4.5:1 die asks for more
+# FROZEN OUTLINE
+# Fixed at RTL freeze from the measured cell area at 53% starting utilization (derivation in the
+# specification, section Outline). A netlist that no longer fits the core at 53% stops the stage, so a
+# change of the RTL cannot move the outline without notice.
 set utilization 0.53
 set row_height 0.27
 set site_width 0.054
 set margin 1.08
-set least_rows 312
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height_at_aspect [expr {(-7.0 * $margin + sqrt(49.0 * $margin * $margin + 18.0 * $core_area)) / 9.0}]
-set rows [expr {max($least_rows, int(ceil($height_at_aspect / $row_height)))}]
+set rows 323
+set sites 7381
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+set needed_area [expr {($cell_area + $macro_area) / $utilization}]
+if {$needed_area > $core_width * $core_height} {
+  error [format "cells and macros need %.1f um2 of core at 53%%, the frozen core has %.1f um2" \
+    $needed_area [expr {$core_width * $core_height}]]
+}
+puts [format "starting utilization %.2f%% of the frozen core" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -63,43 +63,10 @@ if {$antenna_nets > 0} {
   set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 }
 
-# REPAIR ON EXTRACTED WIRES
-# Global routes read some short port paths slower than the extracted wires do, so timing is read again on
-# these and mended in one incremental round where it fails
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
-set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "extracted after detailed route: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
-if {$setup_wns < 0 || $hold_wns < 0} {
-  step_time routed_repair {
-    global_route -start_incremental
-    repair_timing -hold_margin 5
-    detailed_placement
-    global_route -end_incremental
-    detailed_route -output_drc $out/route_drc.rpt -verbose 1
-  }
-}
-
-# FILL
-# Each threshold flavour has its own implant, so its gaps take fillers of the same flavour
-set fillers {}
-foreach flavor {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
-}
-filler_placement $fillers
-global_connect
-check_placement
-
-# FINAL VIEWS
-# The database and the DEF are written ahead of extraction, which drops the router's patches
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $out/final.v
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-read_spef $out/final.spef
-write_timing_report $out/final_timing.rpt $out/final.rpt
+# ROUTED DATABASE
+# Repair on extracted wires, fill and the final views follow in the ECO stage
+write_db $out/routed.odb
+write_def $out/routed.def
 
 set drc_markers 0
 if {[file exists $out/route_drc.rpt]} {
@@ -111,7 +78,7 @@ if {[file exists $out/route_drc.rpt]} {
   }
   close $drc_report
 }
-set summary [open $out/final.rpt a]
+set summary [open $out/routed.rpt w]
 puts $summary "router_drc_markers $drc_markers"
 puts $summary "antenna_nets $antenna_nets"
 close $summary
