@@ -58,15 +58,20 @@ foreach master $sram_masters {
 }
 
 # PORT REGISTERS
-# Registers that take data from a core_clk input or give it to an output; clocks, resets and ring ports
-# have budgets of their own
+# Registers that take data from a core_clk input or give it to an output, in one group for each
+# interface; clocks, resets and ring ports have budgets of their own
+set port_groups {
+  cmd {cmd_valid cmd_data[*]} {cmd_ready}
+  ref {ref_tvalid ref_tdata[*] ref_tlast} {ref_tready}
+  pred {pred_tready} {pred_tvalid pred_tdata[*] pred_tlast pred_tuser[*]}
+}
 set port_cells {}
-set timed_inputs [get_ports {cmd_valid cmd_data[*] ref_tvalid ref_tdata[*] ref_tlast pred_tready}]
-set timed_outputs [get_ports {cmd_ready ref_tready pred_tvalid pred_tdata[*] pred_tlast pred_tuser[*]}]
-foreach pin [concat [get_fanout -from $timed_inputs -flat -endpoints_only] \
-  [get_fanin -to $timed_outputs -flat -startpoints_only]] {
-  if {[regexp {^(.+)/[^/]+$} [get_full_name $pin] -> cell]} {
-    dict set port_cells $cell 1
+foreach {group inputs outputs} $port_groups {
+  foreach pin [concat [get_fanout -from [get_ports $inputs] -flat -endpoints_only] \
+    [get_fanin -to [get_ports $outputs] -flat -startpoints_only]] {
+    if {[regexp {^(.+)/[^/]+$} [get_full_name $pin] -> cell]} {
+      dict lappend port_cells $cell $group
+    }
   }
 }
 
@@ -103,13 +108,28 @@ foreach corner {slow fast} {
 
   set worst_offset 0.0
   set worst_register {}
+  set group_sum {}
+  set group_count {}
+  set group_worst {}
+  foreach {group inputs outputs} $port_groups {
+    dict set group_sum $group 0.0
+    dict set group_count $group 0
+    dict set group_worst $group 0.0
+  }
   foreach entry $latencies {
     lassign $entry time name
     regsub {/[^/]+$} $name {} cell
     if {![dict exists $port_cells $cell]} continue
-    set offset [expr {abs($time - $mean)}]
-    if {$offset > $worst_offset} {
-      set worst_offset $offset
+    set offset [expr {$time - $mean}]
+    foreach group [lsort -unique [dict get $port_cells $cell]] {
+      dict incr group_count $group
+      dict set group_sum $group [expr {[dict get $group_sum $group] + $offset}]
+      if {abs($offset) >= abs([dict get $group_worst $group])} {
+        dict set group_worst $group $offset
+      }
+    }
+    if {abs($offset) > $worst_offset} {
+      set worst_offset [expr {abs($offset)}]
       set worst_register $cell
     }
   }
@@ -118,9 +138,18 @@ foreach corner {slow fast} {
   foreach entry [lrange $latencies [llength $register_pins] end] {
     lappend sram_text [format %.1f [lindex $entry 0]]
   }
-  puts [format "%-5s mean %.1f ps, skew %.1f ps (%.1f at %s to %.1f at %s), SRAM clocks %s" $corner $mean $skew \
+  puts [format "%-5s insertion delay %.1f to %.1f ps, mean %.1f ps" $corner $earliest $latest $mean]
+  puts [format "%-5s skew %.1f ps (%.1f at %s to %.1f at %s), SRAM clocks %s" $corner $skew \
     $earliest $earliest_pin $latest $latest_pin [join $sram_text " "]]
   puts [format "%-5s worst port register %.1f ps from the mean at %s" $corner $worst_offset $worst_register]
+  foreach {group inputs outputs} $port_groups {
+    if {[dict get $group_count $group] == 0} {
+      error "no port registers found for the $group ports"
+    }
+    puts [format "%-5s %-4s port registers: %3d, mean %+.1f ps, worst %+.1f ps from the core mean" $corner $group \
+      [dict get $group_count $group] [expr {[dict get $group_sum $group] / [dict get $group_count $group]}] \
+      [dict get $group_worst $group]]
+  }
   if {$skew > $skew_limit} {
     puts [format "%-5s skew %.1f ps is over the limit of %.1f ps" $corner $skew $skew_limit]
     set failed 1
