@@ -10,7 +10,7 @@ placed database (``placed.odb`` of the current layout) and the same routing flow
 What was built
 --------------
 
-With ``FLOW_CLOCK_TRUNK=1`` the clock tree stage builds, all by query from the port, the die and the
+With ``FLOW_CLOCK_TRUNK=1`` the clock tree stage of commit ``bea2fbd`` builds, all by query from the port, the die and the
 sinks:
 
 - three trunk buffers (BUFx12f, stages of at most 100 um) from the east pin at (400.7, 23.8) to the root
@@ -80,7 +80,8 @@ The tree builder's tree stays the default. The planned trunk adds about 70 ps of
 three to five levels. It has 4 ps more routed skew at SS and 6 ps more in sign-off's reading, 1,157 more
 cells (408 more hold buffers at the tree stage) and 11 ps less setup slack. Its port registers are no nearer the mean,
 since the balanced tree already puts them within 6 ps. The clock tree section of the specification now
-describes the tree builder's tree, and the trunk stays in the stage behind ``FLOW_CLOCK_TRUNK``.
+describes the tree builder's tree. The trunk was taken out of the stage after these runs, so the stage
+builds one structure; commit ``bea2fbd`` holds it.
 
 Faults met
 ----------
