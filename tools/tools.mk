@@ -98,11 +98,46 @@ grep -q 'XPROP PASS' $(2)/xprop.log
 endef
 
 # HAND-OFF VIEWS
-# run_views FOLDER: abstract, netlist, one SPEF and a timing model for each corner, each corner in a session of its own
+# run_views FOLDER: timing models of each mode at each corner, one session each, then the abstract, the
+# netlist and the integrator's constraints
 define run_views
-rm -rf $(1) && mkdir -p $(1)
-for process in SS TT FF; do \
-  FLOW_THREADS=$(THREADS) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(LAYOUT_DIR) FLOW_VIEWS=$(1) VIEW_PROCESS=$$process \
-    laypnr -threads $(THREADS) -no_splash -exit -log $(1)/views_$$process.log flow/views.tcl > /dev/null || exit 1; \
+rm -rf $(1) && mkdir -p $(1)/work
+for mode in func shift; do \
+  for process in SS TT FF; do \
+    FLOW_THREADS=$(THREADS) FLOW_OUT=$(LAYOUT_DIR) FLOW_VIEWS=$(1) VIEW_PROCESS=$$process VIEW_MODE=$$mode \
+      VIEW_SDC=constraints/cortes_mc_$$mode.sdc \
+      laypnr -threads $(THREADS) -no_splash -exit -log $(1)/work/views_$${mode}_$$process.log flow/views.tcl > /dev/null \
+      || exit 1; \
+  done; \
 done
+endef
+
+# run_view_check FOLDER: each timing model in a wrapper against the flat block at the same corner. The flat
+# block is timed in OpenROAD, which reads the DEF, and the wrapper in OpenSTA alone, as an integrator's timer
+define run_view_check
+mkdir -p $(1)/check
+python3 scripts/compare_views.py wrapper $(1)/cortes_mc.v $(1)/check/cortes_mc_wrapper.v
+for mode in func shift; do \
+  for process in SS TT FF; do \
+    for side in flat model; do \
+      timer=openroad; [ $$side = flat ] || timer="sta -no_init"; \
+      VIEW_CHECK_WORK=$(1)/check VIEW_CHECK_SIDE=$$side VIEW_CHECK_MODE=$$mode VIEW_CHECK_PROCESS=$$process \
+        VIEW_CHECK_DEF=$(LAYOUT_DIR)/final.def VIEW_CHECK_SPEF=$(1)/cortes_mc.spef \
+        VIEW_CHECK_SDC=$$([ $$side = flat ] && echo constraints || echo $(1))/cortes_mc_$$mode.sdc \
+        VIEW_CHECK_MODEL=$(1)/cortes_mc_$${mode}_$$process.lib VIEW_CHECK_TABLE=$(1)/check/$${side}_$${mode}_$$process.txt \
+        $$timer -threads $(THREADS) -no_splash -exit scripts/view_ports.tcl > $(1)/check/$${side}_$${mode}_$$process.log 2>&1 \
+        || { tail -5 $(1)/check/$${side}_$${mode}_$$process.log; exit 1; }; \
+    done; \
+  done; \
+done
+python3 scripts/compare_views.py compare --views $(1) --report $(1)/check/comparison.txt
+endef
+
+# run_abstract_trial FOLDER: the abstract in a small top, with a grid onto its supply pins and a net across it,
+# routed and then checked
+define run_abstract_trial
+TRIAL_WORK=$(1)/trial TRIAL_THREADS=$(THREADS) TRIAL_LEF=$(1)/cortes_mc.lef \
+  openroad -threads $(THREADS) -no_splash -exit scripts/abstract_trial.tcl > $(1)/trial.log 2>&1 \
+  || { tail -5 $(1)/trial.log; exit 1; }
+python3 scripts/check_abstract.py $(1)/cortes_mc.lef $(1)/trial/trial.def $(1)/trial/trial_drc.rpt
 endef
