@@ -110,12 +110,23 @@ picture: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def
 	convert $(LAYOUT_DIR)/final_full.png -resize 900x runs/routed.png
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes
+# GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF and the integrator's constraints
+# of both modes, listed with their sizes in views.txt. VIEWS_DIR on the command line moves them.
 VIEWS_DIR := $(BUILD)/views
 views: $(LAYOUT_DIR)/final.gds
 	$(call run_views,$(VIEWS_DIR))
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/cortes_mc.gds
-	cp constraints/cortes_mc_func.sdc constraints/cortes_mc_shift.sdc $(VIEWS_DIR)/
+	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/cortes_mc.spef
+	cd $(VIEWS_DIR) && ls -l --time-style=+ cortes_mc.* cortes_mc_*.lib cortes_mc_*.sdc \
+	  | awk '{printf "%-26s %12d bytes\n", $$NF, $$5}' > views.txt
+	cat $(VIEWS_DIR)/views.txt
+
+# Each timing model read back in a wrapper under the integrator's constraints, against the flat block, and
+# the abstract routed in a small top
+.PHONY: check-views
+check-views: views
+	$(call run_view_check,$(VIEWS_DIR))
+	$(call run_abstract_trial,$(VIEWS_DIR))
 
 # SIGN-OFF
 # Every level from the committed files to GDS and views, the sign-off command, then the project's own checks

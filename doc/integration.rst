@@ -1,88 +1,206 @@
 CORTES-MC integration notes
 ===========================
 
-CORTES-MC is a flat ASAP7 hard macro with seven SRAM macros inside, placed between the reference cache (north) and reconstruction (south), with the motion-vector unit to the west.
+CORTES-MC is a flat ASAP7 hard macro with seven SRAM macros inside.
+The SoC places one copy in each of its two decoder cores, between the reference cache to the north and reconstruction to the south, with the motion-vector unit to the west and the register ring and clock entry to the east.
 Its ports and their behaviour are specified in *CORTES-MC interface*, and its floorplan and clocking in *CORTES-MC specification*.
+These notes give what the integrator needs to place and time the block from its views.
+
+Figures that follow from the layout are collected in the section Figures of the current layout, each with the run that measured it.
+They will move when the layout changes (lane count, clock structure), so the other sections give rules and budgets and refer to that table.
+
+Outline and placement
+---------------------
+
+The die is 400.734 um wide and 89.370 um tall (35,814 um2), with its origin at the lower left corner.
+The block is placed in R0. Its pin edges face their neighbours in that orientation only, and the abstract declares no symmetry.
+
+==========  =============================================  ======  =====
+Edge        Ports                                          Layer   Pins
+==========  =============================================  ======  =====
+North       ``ref_*``                                      M5      131
+South       ``pred_*``                                     M5      139
+West        ``cmd_*``                                      M4      98
+East        ``ring_*``, clocks, resets, ``scan_*``         M4      58
+==========  =============================================  ======  =====
+
+Every signal pin is a 24 nm wide, 84 nm deep shape at the die edge on its layer's track.
+The block's origin must stand on a multiple of 48 nm from the top's track origin, so that the M4 and M5 pins meet the top's tracks, and a multiple of 8.64 um keeps the M7 tracks and the rows as well.
+
+The block routes its signals on M2 to M7 and uses M1 to M7 over its whole area, the macros included.
+The abstract therefore obstructs M1 to M7 and the cuts V1 to V6 over the whole outline, so the SoC may route over the block on M8 and M9 only.
+The SoC grid connects to the block's supply pins on M7 from above (section Power).
 
 Clocks
 ------
 
-``core_clk`` runs at 1.1 GHz (0.909 ns) and is shared with the decoder.
-``ring_clk`` runs at 200 MHz (5.0 ns) and is asynchronous to it.
-In scan shift both run at 100 MHz.
-Both enter at the east edge.
+============  ==========  ===========  ==========================================================
+Clock         func        shift        Reaches
+============  ==========  ===========  ==========================================================
+``core_clk``  0.909 ns    10 ns        datapath, control, the seven SRAMs and the eight core chains
+``ring_clk``  5.0 ns      10 ns        ring node, ring registers, ring side of the crossings, the ring chain
+============  ==========  ===========  ==========================================================
 
-Inside the block, core-domain skew is held within 80 ps, and every port register lies within 40 ps of the core mean arrival at SS and FF.
-The port budgets below count from that mean arrival.
+Both clocks enter at the east edge.
+They are asynchronous to each other. Every crossing between them lies inside the block, through two-flop synchronizers and four-phase handshakes, and each port belongs to one clock only.
+At the top the two clocks can be declared asynchronous, and no path between them at the block's ports needs timing.
+
+Each clock drives its own tree inside the block.
+The core tree holds core-domain skew within 80 ps, SRAM clock pins included, and every port register within 40 ps of the mean arrival of the core registers, at SS and at FF.
+The insertion delay from each clock pin to the mean register is in the figures table.
+The port budgets count from that mean arrival, so the integrator's tree must clock each neighbour's port registers at the block's clock pin arrival plus that insertion delay, as the budgets below assume.
+
+Ports and budgets
+-----------------
+
+A budget is the time outside the block, counted from the mean clock arrival at the block's registers.
+For an input, the neighbour's clock-to-output, logic and wire up to the block's pin must take at most the budget, and at least 0 ps, so that the block's hold needs no more than the clock arrival.
+For an output, the neighbour's wire, logic and setup after the block's pin must take at most the budget, and the neighbour's hold requirement at the pin must be 0 ps or less.
+The ready and valid that run against the data have the same budget as the data.
+
+==================  ===================================  =====  ========  =========  ===========
+Interface           Ports                                Clock  In func   In shift   Output load
+==================  ===================================  =====  ========  =========  ===========
+Commands            ``cmd_*``                            core   455 ps    3.0 ns     10 fF
+Reference stream    ``ref_*``                            core   364 ps    3.0 ns     5 fF
+Predictions         ``pred_*``                           core   410 ps    3.0 ns     5 fF
+Register ring       ``ring_*``                           ring   2.0 ns    3.0 ns     5 fF
+Test, core chains   ``scan_in[7:0]``, ``scan_out[7:0]``  core   455 ps    3.0 ns     5 fF
+Test controls       ``scan_en``, ``scan_mode``           core   455 ps    constant
+Test, ring chain    ``scan_in[8]``, ``scan_out[8]``      ring   455 ps    3.0 ns     5 fF
+==================  ===================================  =====  ========  =========  ===========
+
+The block was closed with every input driven by ``BUFx4_ASAP7_75t_R`` and the output loads above.
+
+The constraints for each mode (``cortes_mc_func.sdc``, ``cortes_mc_shift.sdc`` in the views) state these budgets around the timing model.
+They count from the clock pin instead of the mean register, by adding the arrival of the block's reference port register at the corner, which the file holds for SS, TT and FF.
+The variable ``cortes_mc_corner`` selects the corner before the file is read (SS by default).
+They drive the data inputs by ``BUFx4_ASAP7_75t_R`` but not the clock pins, which the integrator's tree drives, and they keep the block's 5% early and late derates, because the models are written without derates.
+
+Timing models
+-------------
+
+There is one Liberty model for each mode and corner: ``cortes_mc_func_SS.lib`` to ``cortes_mc_shift_FF.lib``.
+The two modes differ in their clocks, periods and case analysis (``scan_en`` and ``scan_mode`` at 0 in func and at 1 in shift).
+Each model was written from the routed, extracted layout with one corner loaded, and without port drivers, so its arcs hold the block's own delays only.
+Each model was read back in a wrapper under the constraints above and compared port by port with the flat block under its own constraints (*Hand-off views*, a run record).
+They agree within 15 ps at every port, and within 3 ps at most ports.
+The command inputs differ most. Their long port wires can stand in a model only as a lumped pin capacitance, so the model reads their hold up to 13 ps better and their setup up to 12 ps worse than the flat block.
+On the register ring the model reads up to 12 ps less slack.
+When timing the top with the models, the integrator should keep 15 ps of hold margin at the ``cmd_*`` inputs, or time the top flat with the block's netlist and SPEF.
+The smallest port margin is the hold of ``scan_in[8]`` at FF (4.5 ps in the flat block), which leaves the ring chain's input no room for early data.
+
+The SPEF is the one extraction of the routed layout.
+The kit ships one set of extraction rules, so that SPEF serves SS, TT and FF alike.
 
 Resets
 ------
 
-Both resets are active low, may assert at any time and release in any order.
-The block synchronizes their release in its own domains, so no sequencing is needed outside.
+Both resets are active low, assert asynchronously at any time and release in any order.
+The block synchronizes each release in its own domain, so no sequencing is needed outside.
 
-============  =================================  ===============
-Reset         Minimum low time                   Example
-============  =================================  ===============
-core_rst_n    24 ``core_clk`` cycles             21.8 ns
-ring_rst_n    8 ``ring_clk`` cycles              40 ns
-============  =================================  ===============
+============  ===========================  =======
+Reset         Minimum low time             Example
+============  ===========================  =======
+core_rst_n    24 ``core_clk`` cycles       21.8 ns
+ring_rst_n    8 ``ring_clk`` cycles        40 ns
+============  ===========================  =======
 
-On a core reset the reference cache, the motion-vector unit and reconstruction must discard every transfer in flight with the block (*CORTES-MC interface*, section Resets).
-After a core reset ``cmd_ready`` stays low until the block has reloaded its modes from the ring, within 24 ring cycles.
-The reset inputs are timed as asynchronous inputs with a maximum delay of one core period.
+A core reset alone clears the whole core, its queued commands, windows, blocks and counters included.
+Transfers may still complete on the first three ``core_clk`` edges after ``core_rst_n`` falls. After that ``cmd_ready``, ``ref_tready`` and ``pred_tvalid`` stay 0 until the core is ready again.
+The reference cache, the motion-vector unit and reconstruction must discard every transfer in flight with the block on a core reset, such as a window half sent, a command waiting at the port or a block half received, and must treat every transfer of the three ports from the fall of ``core_rst_n`` on as void.
+After the release the core asks the ring for its mode set and is ready within 24 ring cycles of the rise of ``core_rst_n``, or of ``ring_rst_n`` if that rises later.
+The ring keeps running through a core reset.
 
-Ports
+A ring reset alone returns the ring registers to their defaults (MODE to HEVC, 8 bits) and loses the frames on the ring, but the core keeps running.
+``ring_out_valid`` is 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls until the node forwards its first frame after the reset.
+Frames whose header arrives in the first 8 ring cycles after the release are lost too.
+
+Each reset input is bounded by one core period (909 ps) from the pin to its synchronizer, and has no hold requirement.
+
+Power
 -----
 
-Budgets are the delays outside the block.
-Each applies to inputs and outputs alike, including the ready or valid that runs against the data.
-The inputs are driven by ``BUFx4_ASAP7_75t_R``.
+The supply pins are the M7 straps, 19 of VDD and 19 of VSS, each 0.544 um wide and running from 1.071 um to 88.299 um above the bottom edge.
+VDD straps lie at x = 3.896 um + 21.6 um k and VSS straps at x = 2.808 um + 21.6 um k, for k from 0 to 18.
+The SoC grid connects to every strap from M8 by via arrays.
 
-==================  ======================================  =====  ==================================  ===========
-Interface           Ports                                   Edge   Budget, in and out                  Output load
-==================  ======================================  =====  ==================================  ===========
-Commands            ``cmd_*``                               West   455 ps                              10 fF
-Reference stream    ``ref_*``                               North  364 ps                              5 fF
-Predictions         ``pred_*``                              South  410 ps                              5 fF
-Register ring       ``ring_*``                              East   2.0 ns of ``ring_clk``              5 fF
-Clocks and resets   ``core_clk``, ``ring_clk``, resets      East   resets as above                     none
-Test                ``scan_*``                              East   455 ps in func, 3.0 ns in shift     5 fF
-==================  ======================================  =====  ==================================  ===========
+The block's static drop was measured with the SoC grid reaching each strap at two points, 22.32 um and 67.04 um above the bottom edge, which is where two horizontal SoC straps would cross the block.
+The SoC grid must reach every strap at least at those two heights, and more via points only lower the drop.
+The limit is 3% per rail, counting 3 mW for each active SRAM.
+The drop of the SoC grid above the straps adds to the block's and is the integrator's to budget.
+The measured drop and the workload power are in the figures table.
 
-North and south pins are on M5, east and west pins on M4.
-The block routes signals on M2 to M7, inside the specification's M1 to M7. M1 holds only the cells' own pins, because a router wire on M1 across a pin breaks the kit's rule V0.M1.AUX.3.
-The SRAM cells are empty in the block's GDS, since the kit's fakeram macros ship no layout. The integrator merges each memory's own layout into them.
-
-The block holds one node of the register ring.
-A request for it carries a hop count equal to its position on the ring, and the node forwards every frame 3 ``ring_clk`` cycles after its header arrives.
-
-Scan
+Test
 ----
 
-There are nine chains: ``scan_in[7:0]`` and ``scan_out[7:0]`` on ``core_clk``, and ``scan_in[8]`` and ``scan_out[8]`` on ``ring_clk``.
-``scan_en`` also enables the clock gates for test, and ``scan_mode`` must be held at 0 in functional mode.
+All flops but those of the two reset synchronizers are scan flops, in nine chains.
 
-Supply
-------
+======  ============  ===================================  =======================
+Chains  Clock         Ports                                Length
+======  ============  ===================================  =======================
+0 to 7  ``core_clk``  ``scan_in[7:0]``, ``scan_out[7:0]``  see the figures table
+8       ``ring_clk``  ``scan_in[8]``, ``scan_out[8]``      see the figures table
+======  ============  ===================================  =======================
 
-The VDD and VSS straps on M7 are the block's supply pins, and the SoC grid connects to them by vias.
-The block's static drop stays within 3% per rail, counting 3 mW for each active SRAM.
-The drop is measured with the SoC grid reaching every M7 strap through via arrays at two heights, 22.3 um and 67.0 um above the die's bottom edge, which is where two horizontal SoC straps would cross the block.
-The SoC grid must reach each strap at least at those two points; more via points only lower the drop.
-The drop of the SoC grid above them adds to it and is the integrator's to budget.
+=========  ===========  =============  ==============================================================
+Mode       ``scan_en``  ``scan_mode``  Notes
+=========  ===========  =============  ==============================================================
+func       0            0              ``scan_out`` reads 0, as in the RTL
+shift      1            1              both clocks at 100 MHz; ``scan_en`` also opens the clock gates
+=========  ===========  =============  ==============================================================
+
+Each chain's last flop reaches its ``scan_out`` through an AND with ``scan_mode``.
+The core chains and the ring chain are separate, so each shifts on its own clock.
+
+Estimates
+---------
+
+The SRAM timing views are typical only, and the block's analysis derates them by 10%.
+Every figure that rests on them is an estimate: the block's internal setup and hold around the SRAMs, the minimum period in the core models, the SRAMs' 3 mW each in the drop analysis, and the macro share of the workload power (about 43 mW of 71 mW).
+No port path passes through an SRAM, because every SRAM input comes from a register and every output is registered next to the macro, so the port timing of the models does not rest on those views.
 
 Views
 -----
 
-The Makefile builds the hand-off views:
+``make views`` builds the views from the final layout into one folder and lists them with their sizes in ``views.txt``.
 
-* GDS
-* abstract LEF
-* Liberty timing views for each corner
-* gate-level netlist
-* SPEF for each corner
-* SDC for the ``func`` and ``shift`` modes
+==========================  ====================================================================
+File                        Contents
+==========================  ====================================================================
+``cortes_mc.gds``           the whole block with fill; the seven SRAM cells are empty
+``cortes_mc.lef``           abstract: size, signal pins, M7 supply pins, obstructions by layer
+``cortes_mc_MODE_C.lib``    timing model of mode func or shift at corner SS, TT or FF
+``cortes_mc.v``             gate-level netlist with the scan chains stitched, without fill and tap cells
+``cortes_mc.spef``          parasitics of the routed layout, for every corner
+``cortes_mc_MODE.sdc``      constraints around the block for mode func or shift
+==========================  ====================================================================
 
-The SRAM timing views are typical only, with a 10% derate in the block's analysis.
-Timing and power figures that rest on them are estimates.
+The GDS leaves each SRAM as an empty cell named after its macro (``fakeram_256x128``, ``fakeram7_64x256``, ``fakeram_256x64``), because the kit's memories ship no layout.
+Each placement of such a cell carries its instance name as GDS property 1 (``u_window_buffer.g_sram[0].u_sram.u_macro`` and so on), and the integrator merges each memory's own layout into the cell of its name.
+
+Figures of the current layout
+-----------------------------
+
+The layout is that of the run record *Sign-off pass*.
+"Sign-off" is the sign-off run in that record, "skew script" and "stitching" the project's skew script and the scan stitching report on the same build, and "views" the run of the record *Hand-off views* on the same layout.
+
+==========================================================  ======================================  ============
+Figure                                                      Value                                   Run
+==========================================================  ======================================  ============
+``core_clk`` insertion to the mean register, SS / TT / FF   255.6 / 193.5 / 158.7 ps                views
+``core_clk`` earliest and latest register, SS               242.8 and 270.9 ps                      views
+``core_clk`` earliest and latest register, FF               149.9 and 169.5 ps                      views
+``ring_clk`` insertion to the mean register, SS / TT / FF   47.0 / 35.5 / 29.1 ps                   views
+core-domain skew with the SRAM clock pins, SS / FF          17.3 / 11.5 ps (target 80 ps)           skew script
+port registers from the core mean                           6.4 ps (target 40 ps)                   sign-off
+setup slack, func, SS                                       +36.3 ps                                sign-off
+hold slack, func and shift, FF                              +5.1 ps                                 sign-off
+port slack and model accuracy by interface                  in *Hand-off views*                     views
+static IR drop per rail                                     1.85% (limit 3%)                        sign-off
+power on the bench workload                                 71.2 mW                                 sign-off
+chain lengths, ``scan_in[7:0]``                             1,547 or 1,548 flops                    stitching
+chain length, ``scan_in[8]``                                138 flops                               stitching
+==========================================================  ======================================  ============
+
+The insertion delays are taken from the clock pin with no driver in front of it. Sign-off's own figure of the core mean (269.4 ps at SS) also counts the ``BUFx4_ASAP7_75t_R`` that its constraints put in front of the clock pin, and is timed by another timer.

@@ -58,6 +58,17 @@ for cell in layout.each_cell():
 if missing:
     sys.exit(f"cells without a layout: {' '.join(sorted(missing)[:20])}")
 
+# Fill, and the SRAMs as empty cells whose placements carry their instance names for the memories' own layouts
+fillers = sum(1 for instance in top.each_inst() if instance.cell.name.startswith("FILLER"))
+if fillers == 0:
+    sys.exit("no filler cells: the DEF holds no fill")
+sram_instances = [instance for instance in top.each_inst() if instance.cell.name in srams]
+for instance in sram_instances:
+    if not instance.cell.is_empty():
+        sys.exit(f"SRAM cell {instance.cell.name} is not empty")
+    if not instance.property(1):
+        sys.exit(f"an instance of {instance.cell.name} carries no instance name")
+
 # Each via layer of the signal routing, by its number in the platform's layer map
 for name, number in [("V1", 21), ("V2", 25), ("V3", 35), ("V4", 45), ("V5", 55), ("V6", 65)]:
     index = layout.find_layer(number, 0)
@@ -65,4 +76,5 @@ for name, number in [("V1", 21), ("V2", 25), ("V3", 35), ("V4", 45), ("V5", 55),
         sys.exit(f"no shapes on {name}: the routing was not read")
 
 layout.write(gds_file)
-print(f"wrote {gds_file}: top cell {top.name}, {layout.cells()} cells")
+print(f"wrote {gds_file}: top cell {top.name}, {layout.cells()} cells, {fillers} fillers, "
+      f"{len(sram_instances)} empty SRAM instances")
