@@ -12,6 +12,18 @@ module cortes_mc_tb;
   localparam int LONE_BLOCK_CYCLES = 2000;
   localparam int SMALL_STREAM_BLOCKS = 48;
   localparam int READY_RING_CYCLES = 24;
+  localparam int ROW_SAMPLES = 4;           // samples of one output row in a prediction beat
+
+  // THROUGHPUT WORKLOAD
+  localparam int LARGE_WARM = 3;
+  localparam int LARGE_COUNT = 10;
+  localparam int SMALL_WARM = 4;
+  localparam int SMALL_COUNT = 16;
+  localparam int TAIL_BLOCKS = 8;           // sent after the last measured block, so the window ends in steady state
+
+  // STATUS CROSSING
+  localparam int STATUS_ROUNDS = 40;
+  localparam int STATUS_POLLS = 12;         // three ring cycles each, past the 24-cycle bound
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -112,6 +124,7 @@ module cortes_mc_tb;
   int beats_checked = 0;
   int ref_taken = 0;
   longint tlast_cycles[$];
+  real accept_time = 0.0;        // rising edge that took the last command
 
   // RESET BOOKKEEPING
   real core_reset_start = 0.0;
@@ -125,6 +138,7 @@ module cortes_mc_tb;
   // RING MONITOR STATE
   typedef struct {
     int start;
+    real stamp;                  // rising edge that sent the first word, where a read answer was sampled
     int length;
     logic [15:0] word0;
     logic [15:0] word1;
@@ -220,6 +234,7 @@ module cortes_mc_tb;
       cmd_flush = 1'b0;
     end else begin
       if (cmd_valid && cmd_ready_sample) begin
+        accept_time = $realtime;
         if (cmd_legal_queue.pop_front()) accepted_legal++;
         else accepted_illegal++;
         void'(cmd_queue.pop_front());
@@ -348,8 +363,11 @@ module cortes_mc_tb;
     if (!ring_rst_n) begin
       out_current.length = 0;
     end else if (ring_out_valid === 1'b1) begin
-      if (out_current.length == 0) out_current.start = ring_cycle;
-      if (out_current.length == 0) out_current.word0 = ring_out_data;
+      if (out_current.length == 0) begin
+        out_current.start = ring_cycle;
+        out_current.stamp = $realtime - RING_PERIOD / 2.0;
+        out_current.word0 = ring_out_data;
+      end
       if (out_current.length == 1) out_current.word1 = ring_out_data;
       out_current.length++;
     end else if (out_current.length > 0) begin
@@ -741,16 +759,16 @@ module cortes_mc_tb;
   endtask
 
   // MODEL SELF-CHECK, VALUES WORKED BY HAND
-  function automatic void hand_check(string name, command_t c, int expected_row[4]);
+  function automatic void hand_check(string name, command_t c, int expected_row[ROW_SAMPLES]);
     cmc_block block;
     logic [127:0] data;
     block = new();
     block.build(c, pictures[0], pictures[1], 10, 10, 10, 10);
     data = block.pred_beats[0].data;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (int'(data[16 * lane +: 16]) != expected_row[lane]) begin
-        fail($sformatf("model check %s: lane %0d is %0d, worked value %0d", name, lane, data[16 * lane +: 16],
-                       expected_row[lane]));
+    for (int position = 0; position < ROW_SAMPLES; position++) begin
+      if (int'(data[16 * position +: 16]) != expected_row[position]) begin
+        fail($sformatf("model check %s: position %0d is %0d, worked value %0d", name, position,
+                       data[16 * position +: 16], expected_row[position]));
       end
     end
   endfunction
@@ -925,11 +943,11 @@ module cortes_mc_tb;
     if (block.pred_beats.size() != 32) fail($sformatf("model check: %0d beats for 16x16", block.pred_beats.size()));
     foreach (block.pred_beats[n]) begin
       strip = n / 8;
-      for (int lane = 0; lane < 8; lane++) begin
-        row = 2 * (n % 8) + lane / 4;
-        col = 4 * strip + lane % 4;
-        if (int'(block.pred_beats[n].data[16 * lane +: 16]) != ((x0 + col + 7 * (y0 + row)) & 255)) begin
-          fail($sformatf("model check: ramp beat %0d lane %0d", n, lane));
+      for (int position = 0; position < 2 * ROW_SAMPLES; position++) begin
+        row = 2 * (n % 8) + position / ROW_SAMPLES;
+        col = ROW_SAMPLES * strip + position % ROW_SAMPLES;
+        if (int'(block.pred_beats[n].data[16 * position +: 16]) != ((x0 + col + 7 * (y0 + row)) & 255)) begin
+          fail($sformatf("model check: ramp beat %0d position %0d", n, position));
         end
       end
       if (block.pred_beats[n].last != (n == 31)) fail($sformatf("model check: ramp beat %0d last", n));
@@ -937,41 +955,72 @@ module cortes_mc_tb;
   endfunction
 
   // TEST: SUSTAINED THROUGHPUT
-  task automatic test_workload();
+  // H side cycles of one pass: a window row takes the greater of its window reads and its positions over the lanes
+  function automatic int h_pass_cycles(int sw, int sh, int standard, int bd);
+    int rows;
+    int reads;
+    int groups;
+    rows = sh + taps(standard, 0) - 1;
+    reads = window_beats(sw, sh, standard, 0, bd);
+    groups = (rows * sw + cmc_pkg::LANES - 1) / cmc_pkg::LANES;
+    return (reads > groups) ? reads : groups;
+  endfunction
+
+  function automatic command_t workload_command(int width, int height);
     command_t c;
-    int warm;
-    int count;
-    real cycles;
+    c = base_command(0, 1, width, height);
+    c.frac_x0 = $urandom_range(3, 1);
+    c.frac_y0 = $urandom_range(3, 1);
+    c.frac_x1 = $urandom_range(3, 1);
+    c.frac_y1 = $urandom_range(3, 1);
+    return c;
+  endfunction
+
+  function automatic real window_cycles(int warm, int count);
+    if (tlast_cycles.size() <= warm + count) begin
+      fail($sformatf("%0d blocks ended, %0d needed for the measurement", tlast_cycles.size(), warm + count + 1));
+      return 0.0;
+    end
+    return real'(tlast_cycles[warm + count] - tlast_cycles[warm]) / count;
+  endfunction
+
+  // Checks a figure against the specification's target and against the floor that its binding resource sets
+  function automatic void judge_figure(string name, real cycles, real bound, real target);
+    if (cycles < bound) begin
+      fail($sformatf("%s %0.2f lies below the bound %0.2f of its binding resource", name, cycles, bound));
+    end
+    if (cycles > target) fail($sformatf("%s %0.2f exceeds the target %0.2f", name, cycles, target));
+  endfunction
+
+  task automatic test_workload();
+    real large_cycles;
+    real small_cycles;
+    real large_bound;
+    real small_bound;
     set_mode(HEVC, 10);
     fill_random();
-    for (int i = 0; i < 14; i++) begin
-      c = base_command(0, 1, 16, 16);
-      c.frac_x0 = $urandom_range(3, 1);
-      c.frac_y0 = $urandom_range(3, 1);
-      c.frac_x1 = $urandom_range(3, 1);
-      c.frac_y1 = $urandom_range(3, 1);
-      send(c);
-    end
+    for (int i = 0; i < LARGE_WARM + LARGE_COUNT + 1 + TAIL_BLOCKS; i++) send(workload_command(16, 16));
     wait_idle();
-    warm = 3;
-    count = 10;
-    cycles = real'(tlast_cycles[warm + count] - tlast_cycles[warm]) / count;
+    large_cycles = window_cycles(LARGE_WARM, LARGE_COUNT);
+    large_bound = 2.0 * h_pass_cycles(16, 16, HEVC, 10);
     tlast_cycles.delete();
-    for (int i = 0; i < 24; i++) begin
-      c = base_command(0, 1, (i % 2) ? 8 : 4, (i % 2) ? 4 : 8);
-      c.frac_x0 = $urandom_range(3, 1);
-      c.frac_y0 = $urandom_range(3, 1);
-      c.frac_x1 = $urandom_range(3, 1);
-      c.frac_y1 = $urandom_range(3, 1);
-      send(c);
+    for (int i = 0; i < SMALL_WARM + SMALL_COUNT + 1 + TAIL_BLOCKS; i++) begin
+      send(workload_command((i % 2) ? 8 : 4, (i % 2) ? 4 : 8));
     end
     wait_idle();
-    $display("FIGURE lanes 4");
-    $display("FIGURE large_block_cycles %0.2f", cycles);
-    warm = 4;
-    count = 16;
-    cycles = real'(tlast_cycles[warm + count] - tlast_cycles[warm]) / count;
-    $display("FIGURE small_block_cycles %0.2f", cycles);
+    small_cycles = window_cycles(SMALL_WARM, SMALL_COUNT);
+    small_bound = real'(h_pass_cycles(4, 8, HEVC, 10) + h_pass_cycles(8, 4, HEVC, 10));
+
+    // Two pass switches per bi-predicted block
+    $display("FIGURE lanes %0d", cmc_pkg::LANES);
+    $display("FIGURE large_block_cycles %0.2f", large_cycles);
+    $display("INFO large_block_h_bound %0.2f", large_bound);
+    $display("INFO large_block_switch_cost %0.2f", (large_cycles - large_bound) / 2.0);
+    $display("FIGURE small_block_cycles %0.2f", small_cycles);
+    $display("INFO small_block_h_bound %0.2f", small_bound);
+    $display("INFO small_block_switch_cost %0.2f", (small_cycles - small_bound) / 2.0);
+    judge_figure("large_block_cycles", large_cycles, large_bound, 190.0 * 4.0 / cmc_pkg::LANES);
+    judge_figure("small_block_cycles", small_cycles, small_bound, 72.0);
     check_counters();
   endtask
 
@@ -1387,7 +1436,7 @@ module cortes_mc_tb;
   endtask
 
   // TEST: REGISTER RING
-  task automatic test_ring();
+  task automatic test_ring_registers();
     logic [15:0] header;
     logic [15:0] value;
     bit got;
@@ -1491,6 +1540,73 @@ module cortes_mc_tb;
     pred_hold = 1'b0;
     check_counters();
     expect_register(REG_MODE, mode_word(AV1, 8), "MODE at the end");
+  endtask
+
+  // Read frames of one register back to back, each answered three ring cycles after its data word
+  task automatic ring_poll(int address, int frames);
+    for (int i = 0; i < frames; i++) ring_send_run(2, ring_header(0, 0, 0, address), 16'($urandom));
+    ring_cycles(6);
+  endtask
+
+  // A count crosses in a word held stable while the handshake runs, so a read can show it only after the
+  // two synchronizer flops and the copy register, over three ring periods after its event at the port.
+  // It must show it within the specification's 24 ring cycles.
+  task automatic test_status_latency();
+    logic [15:0] count_before;
+    real age;
+    real first_new;
+    int answers;
+    fill_random();
+    set_mode(HEVC, 8);
+    for (int round = 0; round < STATUS_ROUNDS; round++) begin
+      part = $sformatf("status latency, round %0d", round);
+      wait_idle();
+      ring_cycles(16);
+      ring_read(REG_CMD_COUNT, count_before);
+      out_runs.delete();
+      fork
+        ring_poll(REG_CMD_COUNT, STATUS_POLLS);
+        begin
+          ring_cycles(4);
+          #(RING_PERIOD * (round % 8) / 8.0);
+          send(base_command(0, 0, 4, 4));
+        end
+      join
+      answers = 0;
+      first_new = 0.0;
+      foreach (out_runs[i]) begin
+        if (out_runs[i].word0 !== ring_header(1, 0, 0, REG_CMD_COUNT)) continue;
+        answers++;
+        age = out_runs[i].stamp - accept_time;
+        if (out_runs[i].word1 === count_before + 16'd1) begin
+          if (age <= 3.0 * RING_PERIOD) begin
+            fail($sformatf("CMD_COUNT read %0.3f ns after the command was taken shows it already", age));
+          end
+          if (first_new == 0.0) first_new = age;
+        end else if (out_runs[i].word1 === count_before) begin
+          if (age > READY_RING_CYCLES * RING_PERIOD) begin
+            fail($sformatf("CMD_COUNT read %0.3f ns after the command was taken still reads %0d", age,
+                           count_before));
+          end
+        end else begin
+          fail($sformatf("CMD_COUNT reads %0d, expected %0d or %0d", out_runs[i].word1, count_before,
+                         count_before + 16'd1));
+        end
+      end
+      if (answers != STATUS_POLLS) fail($sformatf("%0d of %0d status reads answered", answers, STATUS_POLLS));
+      if (first_new == 0.0) fail("no read showed the new count");
+      if (diagnose) begin
+        $display("%s: first read with the new count %0.3f ns after the command was taken", part, first_new);
+      end
+      out_runs.delete();
+    end
+    part = "";
+    check_counters();
+  endtask
+
+  task automatic test_ring();
+    if (selected("registers")) test_ring_registers();
+    if (selected("status_latency")) test_status_latency();
   endtask
 
   // TEST: CORE RESET WITH A COMMAND OR A WINDOW IN FLIGHT
@@ -1749,13 +1865,61 @@ module cortes_mc_tb;
     end
   endtask
 
-  always @(posedge ring_rst_n) ring_release_cycle = ring_cycle;
+  real ring_release_time = 0.0;
+
+  always @(posedge ring_rst_n) begin
+    ring_release_cycle = ring_cycle;
+    ring_release_time = $realtime;
+  end
 
   // TEST: BOTH RESETS
+  // With the core released first, the core's status transfer must wait for the ring, so the ring's copy never
+  // shows the counts from before the resets.
+  task automatic test_status_after_resets();
+    int answers;
+    fill_random();
+    for (int round = 0; round < 4; round++) begin
+      part = $sformatf("status copy after both resets, round %0d", round);
+      set_mode(round % 2 ? VP9 : HEVC, 10);
+      for (int i = 0; i < 5 + round; i++) send(base_command(0, i % 2, 8, 8));
+      check_counters();
+      core_phase();
+      fork
+        core_reset_pulse(CORE_RESET_CYCLES);
+        ring_reset_pulse(RING_RESET_CYCLES + 4 * round);
+      join
+      mode_standard = HEVC;
+      mode_bd = 8;
+      out_runs.delete();
+      for (int i = 0; i < 16; i++) begin
+        ring_send_run(2, ring_header(0, 0, 0, (i % 2) ? REG_BLOCK_COUNT : REG_CMD_COUNT), 16'($urandom));
+      end
+      ring_cycles(6);
+      answers = 0;
+      foreach (out_runs[i]) begin
+        if (out_runs[i].word0 !== ring_header(1, 0, 0, REG_CMD_COUNT)
+            && out_runs[i].word0 !== ring_header(1, 0, 0, REG_BLOCK_COUNT)) continue;
+        answers++;
+        if (out_runs[i].word1 !== 16'h0000) begin
+          fail($sformatf("%s reads %0d %0.1f ns after the ring reset, expected 0",
+                         (out_runs[i].word0[7:0] == REG_CMD_COUNT) ? string'("CMD_COUNT") : string'("BLOCK_COUNT"),
+                         out_runs[i].word1, out_runs[i].stamp - ring_release_time));
+        end
+      end
+      if (answers < 12) fail($sformatf("%0d of 16 reads answered after the resets", answers));
+      ring_recover();
+      for (int i = 0; i < 3; i++) send(random_command());
+      check_counters();
+    end
+    part = "";
+  endtask
+
   task automatic test_both_resets();
     command_t c;
     int core_length;
     int ring_length;
+    if (selected("status_copy")) test_status_after_resets();
+    if (!selected("rounds")) return;
     fill_random();
     for (int round = 0; round < 6; round++) begin
       set_mode((round % 3) + 1, 10);
