@@ -1,7 +1,7 @@
 CORTES-MC design review
 =======================
 
-The plan was reviewed before design work by working concrete cases through it, and a second review added four cases.
+The plan was reviewed before design work by working concrete cases through it, a second review added four cases, and a review of the three-lane design added five.
 Each row gives the failing case, its severity, the fix, and the testbench run or flow check that covers it.
 The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
 
@@ -104,6 +104,31 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
      - High
      - Settled in the specification. On a core reset the reference cache, the motion-vector unit and reconstruction discard every transfer in flight, and the first reference beat accepted after the reset starts the first window of the first command accepted after it.
      - core_reset
+   * - Three lanes, case 1
+     - A 6x8 HEVC chroma pass at 10 bits ends with a group that ends two chunks, and a 2x8 pass follows. The staging argument covered only the cycles inside a pass, so a chunk of the next pass might end while one still waits in the single holding register.
+     - High as raised
+     - No chunk is lost. The next pass's first row starts against its own beats per row, so its first group comes one cycle later at the earliest and ends no chunk, and a side-2 pass starts with an empty job. The specification now states the pass switch, and the holding register asserts that it never overflows.
+     - directed, part chroma_switch
+   * - Three lanes, case 2
+     - A 16x16 luma row with 6 groups at 10 bits needs a lane count of 3 + 6 - 1 = 8, which a 3-bit counter wraps to 0, so the next row would start 3 cycles early and overlap the lanes.
+     - Medium
+     - The lane count is 4 bits wide at 3 lanes, and the row sequencer asserts that a job never starts while the previous one runs.
+     - workload at 3 lanes
+   * - Three lanes, case 3
+     - At 3 lanes the estimated cell area leaves the frozen core at about 51% starting utilization, against 53%.
+     - Medium
+     - Choosing 3 lanes reopens the RTL freeze, and the outline is recomputed from the measured area at 53% under the locked die area.
+     - ``scripts/check_floorplan.py`` on the floorplan of the 3-lane freeze
+   * - Three lanes, case 4
+     - The large-block figure of 180.9 cycles lay below the 184 cycles of the H lanes, so the measurement window held a transient, and the testbench printed the lane count as a literal 4.
+     - Medium
+     - A figure below the floor of its binding resource fails the run, and the testbench measures away from the start and the end of the stream and prints the lane count of the build.
+     - workload
+   * - Three lanes, case 5
+     - If a chunk carried one plane a cycle, H.264 16x16 luma at 3 lanes would need 1.5 staging writes a cycle.
+     - Low
+     - A chunk carries both planes of one tile row, as the staging input does at 4 lanes.
+     - standards at 3 lanes
 
 Tests of the second review
 --------------------------
@@ -129,3 +154,15 @@ A part of a run can be run alone with ``+only=NAME`` (the part names are given b
 * Case 4, core_reset run.
   The part ``mid_window`` resets the core after 1, 30 or 68 beats of a 69-beat 10-bit 16x16 window, and after 69 or 99 of the 138 beats of a bi-predicted block, with the next beat held valid at the reset or not.
   The testbench drops the rest of the window, as the reference cache must, and checks the next four commands beat by beat.
+
+Tests of the three-lane review
+------------------------------
+
+The runs are those of the testbench on a build at 3 lanes (``CMC_LANES`` = 3) with assertions enabled.
+
+* Case 1.
+  The chunk assembler asserts that no chunk starts in a register whose chunk still waits.
+  On a copy whose staging writes were held back until both chunk registers were full, the workload run stopped on this assertion.
+  The directed part ``chroma_switch`` sends these pass pairs (6x8 then 2x8, 14x8 then 2x8, 10x4 then 2x2) back to back at 10 and 8 bits, and it stopped on the same assertion on that copy.
+* Case 2.
+  On a copy with a 3-bit lane count, the workload run stopped on the assertion that a row's job starts only after the previous job.

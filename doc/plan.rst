@@ -32,14 +32,15 @@ The units, in the order of the data:
   One word is one reference beat.
   Its window sequencer walks the pass order of the queued commands and steers each window into the next slot of its list, so one slot fills while the H side reads the other.
 * **Scheduler** (``cmc_scheduler``) splits blocks into sub-blocks and passes, and runs the issue loop.
-* **H side** (``cmc_hside``) reads a window row by row through the row aligner, which presents ``LANES`` + T - 1 consecutive samples to ``LANES`` eight-tap multiply-add lanes that share one coefficient set.
+* **H side** (``cmc_hside``) reads a window row by row through the row aligner, which gives each of ``LANES`` eight-tap multiply-add lanes its eight samples.
+  The lanes share one coefficient set.
   Staging registers gather four rows of intermediates (double-buffered) and write them as tiles.
 * **Transpose buffer** (``cmc_tp_buffer``) holds two 64x256 SRAMs in ping-pong, bank 0 and bank 1.
   A word is a 4x4 tile of 16-bit signed intermediates.
-* **V side** (``cmc_vside``) reads tiles down each 4-column strip into a window register and produces ``LANES`` predictions a cycle, with a second fixed six-tap filter per lane for H.264 luma.
+* **V side** (``cmc_vside``) reads tiles down each 4-column strip into a window register and produces ``LANES`` predictions a cycle in row order, with a second fixed six-tap filter per lane for H.264 luma.
 * **Weighting** (``cmc_weight``) weights, offsets, rounds and clips.
   One 256x64 SRAM holds the L0 pass of a bi-predicted sub-block until its L1 pass arrives.
-* **Output packer** (``cmc_packer``) puts two rows of four predictions into each 128-bit beat.
+* **Output packer** (``cmc_packer``) puts two rows of one strip, four predictions each, into each 128-bit beat.
 * **Ring node and registers** (``cmc_ring_node``, ``cmc_ring_regs``, ``cmc_core_regs``, ``cmc_handshake``) run on ``ring_clk``.
   Modes cross to the core, and status crosses to the ring, by four-phase handshakes.
 
@@ -380,6 +381,86 @@ The loop's registers sit in one region of about 20 um at the middle of the block
 The H descriptor queue (``HQ_DEPTH`` = 4) lets the scheduler issue ahead of the H side, so the broadcast latency adds no cycles between passes.
 The row aligner prefetches the first row of the next window for the same reason.
 
+H side
+------
+
+Rows and groups
+~~~~~~~~~~~~~~~
+
+The H side takes the passes from its descriptor queue in broadcast order.
+For each pass it reads the window rows top to bottom, each row as its beats per row consecutive window SRAM reads, so every beat is read exactly once.
+The outputs of a pass are the positions (r, c) for window row r and column c from 0 to sw - 1, numbered p = r x sw + c.
+The lanes take them in groups, lane j of a group taking its j-th position.
+
+At L = 4 a group is four columns of one row, starting at a multiple of 4.
+A row takes ceil(sw/4) groups, and the lanes for columns at or beyond sw compute values that the V side carries and the packer replaces by 0.
+
+At L = 3 the groups are packed across row ends: group k of a pass takes positions 3k, 3k + 1 and 3k + 2.
+A group can therefore hold the last one or two positions of row r and the first two or one of row r + 1, and we call it a straddling group.
+It never spans three rows, because sw is at least 2.
+Groups are not packed across passes.
+The last group of a pass may hold only one or two positions, its other lanes idle, and the next pass starts again at lane 0.
+A pass takes ceil((sh + T - 1) x sw / 3) groups, 123 for a 16x16 luma pass with 8 taps.
+
+The group sequencer works in row jobs.
+Job r holds the groups whose last position lies in row r, and the job of the last row of a pass also takes the final partial group.
+With a_r = (r x sw) mod 3 positions of row r - 1 still waiting when row r begins, job r has floor((a_r + sw) / 3) groups (ceil for the last row of the pass), and its first group straddles when a_r is not 0.
+For sw = 16 the jobs run 5, 5 and 6 groups, and for sw = 2 every third job is empty.
+
+Row aligner
+~~~~~~~~~~~
+
+The row aligner holds two window rows in two entries that alternate row by row.
+Each beat is written into its row's entry as it returns from the window SRAM, and job r starts in the cycle after the last beat of row r lands.
+Row r starts its reads only when the lanes will have finished job r - 1 by the time its last beat lands, so a row takes max(groups of its job, beats per row) cycles and its job never waits for the lanes.
+Row r + 1 then overwrites the entry of row r - 1 no earlier than the first group of job r, and that group is the last one that reads row r - 1.
+A straddling group therefore finds both of its rows in the aligner, the older one in the other entry.
+
+The aligner gives every lane its own eight samples, from a register in front of the lanes.
+Lane j of a group starting at column c of row r takes samples c + j to c + j + 7 of row r.
+In a straddling group with a = a_r positions from row r - 1, lanes 0 to a - 1 take samples from column sw - a + j of the other entry, and lanes a to 2 take them from column j - a of row r.
+The selection lies before the register, so no mux stands between the register and the lane products.
+At L = 3 the entries do the column selection themselves.
+Row r is written a_r positions to the right, and its entry moves three positions to the left after each group of job r.
+Every lane then reads positions j to j + 7, from the older entry for lanes below a_r in the first group of a job and from the newer entry otherwise, and the older entry has stopped exactly at column sw - a_r.
+An entry holds 25 positions, since column 22 of a 23-sample row lands at position 24.
+At L = 4 the groups start at multiples of 4, and the register holds one shared view of 11 samples as before.
+
+The H.264 second plane takes its integer sample from each lane's own view (sample 2, or 3 when frac_x = 3), so a straddling lane takes it from its own row.
+Plane 1 travels with plane 0 through the staging below.
+
+A side of 6 is exactly two groups, so no group straddles.
+A side of 2 makes every group straddle, and one job in three is empty.
+Its rows are read-bound, since each takes at least one beat while its two positions take two thirds of a group.
+
+Stripe staging
+~~~~~~~~~~~~~~
+
+Position (r, c) of a pass lands in stripe floor(r / 4), in row r mod 4 of that stripe and column c.
+The stripes of a pass alternate between the two staging buffers.
+At L = 4 a group fills columns 4t to 4t + 3 of one stripe row, which is row r mod 4 of tile column t.
+
+At L = 3 the three positions of a group may fall into two stripe rows, and a group that straddles rows 4m + 3 and 4m + 4 falls into both buffers.
+The lane values therefore pass through a chunk assembler in front of the staging.
+A chunk is one row of one tile (columns 4t to 4t + 3 of one stripe row) in both planes, four 16-bit values of plane 0 and, for H.264 luma, four 10-bit values of plane 1.
+The assembler writes it into the staging when its last column (4t + 3, or sw - 1 in the last tile column) has arrived.
+Columns at or beyond sw in a chunk are written as 0.
+The staging thus takes at most one tile row a cycle at either lane count, and the lanes feed no staging flop directly.
+
+A group touches at most two chunks, and it ends two chunks only when one of them is the two-column last chunk of a side of 2, 6, 10 or 14.
+The assembler then writes one of them and keeps the other in a holding register, and a held chunk is always written before a new one.
+One holding register is enough, because a cycle in which no chunk ends follows every group that ends two chunks.
+Inside a pass, with sides of 6, 10 and 14 the group after such a group begins a row and ends no chunk, and with a side of 2 the job after it is empty or ends the pass.
+At a pass switch the first row of the next pass starts only when the lanes will be free for it, counted with its own beats per row, so its first group comes one cycle after the last group of the previous pass at the earliest.
+That group holds columns 0 to 2 and ends no chunk when the side is 4 or more.
+With a side of 2 the first job of the pass is empty, and its first group comes at least two cycles after the last group of the previous pass.
+
+Tile column t of a stripe is written once chunk t of the stripe's last row is in, plane 0 tiles first and then plane 1, one tile a cycle.
+At L = 3 the last chunk of a stripe may arrive with the first group of the next row's job, while the same group starts the next stripe in the other buffer.
+A staging buffer is refilled only after its last tile write.
+The first row of a stripe therefore starts only when the buffer it reuses will have written its last tile before the row's first chunk arrives, and at L = 3 that last tile is counted from the straddling group that brings the buffer's last chunk.
+The tile word format and the tile addresses do not depend on L.
+
 Transpose buffer
 ----------------
 
@@ -438,9 +519,23 @@ V side
 
 The V descriptor queue holds ``VQ_DEPTH`` = 4 passes, one per V credit.
 For each pass the V side waits for the written flag, then walks the 4-column strips left to right.
-For each strip it reads the tiles of that column top to bottom (both planes for H.264 luma) into a window register and produces one output row of four predictions a cycle, rows top to bottom.
+For each strip it reads the tiles of that column top to bottom (both planes for H.264 luma) into a window register.
 A read returns its tile on ``tpr_data`` exactly 3 cycles after ``tpr_en``.
+
+The outputs of a strip are its positions (y, q) for rows y from 0 to sh - 1 and columns q from 0 to 3, in row order, numbered 4y + q.
+A strip of two columns (the last one of a side of 2, 6, 10 or 14) is walked as four columns too.
 Lanes for columns at or beyond the sub-block width produce values that the packer replaces by 0.
+The lanes take L consecutive positions a cycle, and groups are not packed across strips.
+
+At L = 4 a group is one output row of four predictions, rows top to bottom.
+
+At L = 3 group k of a strip takes positions 3k to 3k + 2, so a 4-column row splits over two cycles.
+The first groups are (row 0, columns 0 to 2), (row 0 column 3, row 1 columns 0 and 1), (row 1 columns 2 and 3, row 2 column 0) and (row 2, columns 1 to 3), and the pattern repeats every three rows.
+A strip takes ceil(4 sh / 3) groups, 22 for 16 rows, and its last group may hold one or two positions.
+Each column of the window keeps its own eight rows of plane 0 (six of plane 1) and moves up one row after each use, so the columns of a strip are never more than one row apart.
+Lane j of group k uses column (3k + j) mod 4.
+The four column places of the window rotate by one place with each group, so that lane j always reads place j and place 3 rests, and no mux stands before the lane products.
+A column takes its next rows from the tiles read ahead for the strip, as at four lanes.
 
 The V side leaves three idle cycles between the L0 and L1 passes of a bi-predicted sub-block, for the weighting SRAM below.
 It stalls when the output packer has no credit left.
@@ -448,21 +543,28 @@ It stalls when the output packer has no credit left.
 Weighting SRAM
 --------------
 
-The L0 pass of a bi-predicted sub-block writes its P0 values into the 256x64 SRAM, four 16-bit values a word, one word per V output cycle and in V output order.
-A 16x16 sub-block takes 64 words.
-The L1 pass reads the words back in the same order, and the weighting combines P0 with P1 by the formulas above.
+The L0 pass of a bi-predicted sub-block writes its P0 values into the 256x64 SRAM, one word per V output cycle and in V output order, the value of lane j in the 16-bit field j.
+At L = 4 a word holds four values, and a 16x16 sub-block takes 64 words.
+At L = 3 a word holds the three values of one group, field 3 is unused, and a 16x16 sub-block takes 88 words (22 groups in each of 4 strips).
+The L1 pass reads the words back in the same order, so each L1 group meets the P0 values of its own positions lane by lane, and the weighting combines P0 with P1 by the formulas above.
 Uni-predicted passes do not use the SRAM.
 
 Because the SRAM's inputs and outputs are registered, the L1 pass requests its reads ahead of its outputs while the L0 writes trail the V outputs.
-Without a gap, the first L1 reads of a 16x16 pass (from cycle s + 62 of the L0 start s) would meet the last L0 writes (s + 62 to s + 64).
-Three idle cycles between the passes separate them, and the port is busy for 64 + 3 + 64 = 131 cycles per 16x16 bi-predicted sub-block.
+Without a gap, the first L1 reads would meet the last L0 writes (at L = 4 for a 16x16 pass, reads from cycle s + 62 of the L0 start s against writes from s + 62 to s + 64).
+Three idle cycles between the passes separate them at either lane count.
+The port is busy for 64 + 3 + 64 = 131 cycles per 16x16 bi-predicted sub-block at L = 4, and for 88 + 3 + 88 = 179 at L = 3.
 The wrapper asserts that a read and a write are not requested together.
 
 Output packer
 -------------
 
 The packer pairs two V output rows of one strip into one beat (lanes 0 to 3 from the even row, lanes 4 to 7 from the odd row) and zeroes lanes beyond the sub-block width.
-This is the order of *CORTES-MC interface*, section Predictions, and it needs no reorder store.
+Strip position 4y + q goes to lane 4 (y mod 2) + q of beat floor(y / 2) of the strip.
+At L = 4 each V cycle fills one half of a beat.
+At L = 3 a group can complete one beat and begin the next, so the packer gathers a beat over up to three cycles in an assembly register and moves it into its FIFO when lane 7 is written.
+A strip always ends on a whole beat, because sh is even.
+The V side starts a group only when it holds an output credit for every beat that the group completes.
+This is the order of *CORTES-MC interface*, section Predictions, at either lane count, and it needs no reorder store.
 The packer returns a credit to the V side for each beat that leaves, drives ``pred_tlast`` and ``pred_tuser`` from the pass descriptor, and pulses ``block_done`` for ``BLOCK_COUNT`` when a block's last beat leaves.
 The flops behind ``pred_tvalid`` run on the ungated clock.
 
@@ -471,58 +573,72 @@ Lanes and throughput
 
 ``LANES`` (L) is the number of samples per cycle per pass.
 It is planned at 4, and 3 to 6 are accepted.
-We set it after the first placed cell count, to 3 or 4, whichever gives nearer 50,000 placed cells.
+The RTL builds at L = 3 and at L = 4.
+The package takes L from the macro ``CMC_LANES``, which is 4 when it is not defined, and the flow and the testbench define it for a build at 3.
+We build and place both counts and keep the one whose placed cell count is nearer 50,000.
+Choosing L = 3 reopens the RTL freeze.
+The cell area at 3 lanes is then measured and the outline recomputed from it at 53% starting utilization, with the aspect ratio inside 4.05 to 4.95 (section Outline).
+The locked die area of 35,814 um2 stays a ceiling, and a smaller outline meets it.
 At L = 4 all luma widths are multiples of 4, so no lane idles at a row end.
-The H side spends max(ceil(sw/L), beats per row) cycles on a window row, since the aligner reads each beat once.
+At L = 3 the H side packs positions across row ends (section H side).
+The H side spends max(groups of its job, beats per row) cycles on a window row, since the aligner reads each beat once.
 
-A 16x16 bi-predicted luma block with 8 taps needs the following at L = 4:
+A 16x16 bi-predicted luma block with 8 taps needs the following:
 
-===========================  ======================================  ======
-Resource                     Work per block                          Cycles
-===========================  ======================================  ======
-H lanes                      2 passes x 23 rows x 16 / 4             184
-V lanes                      2 passes x 256 predictions / 4          128
-Weighting SRAM port          64 writes, 3 idle, 64 reads             131
-Reference stream, 10 bits    2 windows x 23 rows x 3 beats           138
-Reference stream, 8 bits     2 windows x 23 rows x 2 beats           92
-Prediction stream            256 predictions / 8 a beat              32
-===========================  ======================================  ======
+===========================  ==============================================  ======  ======
+Resource                     Work per block                                  L = 4   L = 3
+===========================  ==============================================  ======  ======
+H lanes                      2 passes x ceil(23 rows x 16 / L)               184     246
+V lanes                      2 passes x 4 strips x ceil(64 / L)              128     176
+Weighting SRAM port          writes, 3 idle, reads                           131     179
+Reference stream, 10 bits    2 windows x 23 rows x 3 beats                   138     138
+Reference stream, 8 bits     2 windows x 23 rows x 2 beats                   92      92
+Prediction stream            256 predictions / 8 a beat                      32      32
+===========================  ==============================================  ======  ======
 
-The target is 190 x 4 / L cycles, 190 at L = 4.
-The H lanes bind and may lose at most 6 cycles per block, 3 per pass switch, so the scheduler issues a pass in the cycle after the previous one.
+The target is 190 x 4 / L cycles, 190 at L = 4 and 253.3 at L = 3.
+The H lanes bind at both counts and at both bit depths.
+At L = 4 they may lose at most 6 cycles per block, and at L = 3 at most 7.3, so at either count a pass switch may cost at most 3 cycles (252 cycles at L = 3).
+The scheduler therefore issues a pass in the cycle after the previous one, and the H side starts the first row of the next pass as soon as the lanes will be free for it.
+Without packing, L = 3 would need 6 groups a row and 2 x 23 x 6 = 276 cycles.
 
 Other lane counts fail or run close:
 
 * At L = 6 the 10-bit reference stream alone needs 138 beats against 190 x 4 / 6 = 127.
 * At L = 5 the H lanes need ceil(736 / 5) = 148 cycles against 152, which leaves 2 per switch.
-* At L = 3 the H lanes need 246 cycles against 253, and only by packing positions across row ends.
 
-Small blocks bind on the reference stream and on window reads.
+Small blocks bind on the reference stream, on window reads and, at L = 3, on the H lanes.
 At 10 bits a 4x8 window is 15 rows of 11 samples and an 8x4 window 11 rows of 15, both 2 beats a row:
 
-===================  =================================  =================================
-Resource             4x8 bi                             8x4 bi
-===================  =================================  =================================
-Reference stream     2 x 15 rows x 2 beats = 60         2 x 11 rows x 2 beats = 44
-H side               2 x 15 rows x 2 reads = 60         2 x 11 rows x 2 reads = 44
-V lanes              2 x 32 / 4 = 16                    16
-Weighting SRAM port  8 + 3 + 8 = 19                     19
-===================  =================================  =================================
+===================  ==========================================  ==========================================
+Resource             4x8 bi                                      8x4 bi
+===================  ==========================================  ==========================================
+Reference stream     2 x 15 rows x 2 beats = 60                  2 x 11 rows x 2 beats = 44
+H side, L = 4        2 x 15 rows x 2 reads = 60                  2 x 11 rows x 2 reads = 44
+H side, L = 3        2 x 15 rows x 2 reads = 60                  2 x ceil(88 / 3) groups = 60
+V lanes, L = 4       2 x 32 / 4 = 16                             16
+V lanes, L = 3       2 x ceil(32 / 3) = 22                       2 x 2 strips x ceil(16 / 3) = 24
+Weighting SRAM port  8 + 3 + 8 = 19, at L = 3 11 + 3 + 11 = 25   19, at L = 3 12 + 3 + 12 = 27
+===================  ==========================================  ==========================================
 
 Each block must take at most 72 cycles.
-The 4x8 block binds with 60 cycles and two pass switches, so window intake must overlap filtering completely and a pass switch may cost at most (72 - 60) / 2 = 6 cycles.
+The 4x8 block binds with 60 cycles and two pass switches, and at L = 3 the 8x4 block binds at 60 cycles on its lanes as well.
+Window intake must therefore overlap filtering completely, and a pass switch may cost at most (72 - 60) / 2 = 6 cycles.
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
 
 The workload run of the testbench prints three figures:
 
-* ``FIGURE lanes 4``, the value of ``LANES``.
+* ``FIGURE lanes L``, the value of ``LANES``.
 * ``FIGURE large_block_cycles X`` for HEVC luma at 10 bits, 16x16 bi-predicted, fractions not 0 on both axes and both lists, back to back, with the reference stream always valid and ``pred_tready`` always 1.
   X = (cycle of ``pred_tlast`` of block k + N - cycle of ``pred_tlast`` of block k) / N over N >= 8 blocks after at least 2 blocks of warm-up.
   The target is 190 x 4 / ``LANES``.
 * ``FIGURE small_block_cycles Y`` under the same conditions for alternating 4x8 and 8x4 bi-predicted HEVC luma blocks at 10 bits, Y per block over N >= 16 blocks after warm-up.
   The target is 72.
+
+No figure can lie below the resource that binds it, which is 184 cycles at L = 4 and 246 at L = 3 for the large blocks, and 52 at L = 4 and 60 at L = 3 for the small blocks.
+A figure below that floor shows a broken measurement and fails the run.
 
 Timing targets
 --------------
@@ -625,7 +741,7 @@ If 4.5:1 at 53% gives a core taller than 312 rows, we take that height.
 Below about 5,800 um2 of cells the ratio at 312 rows falls under 4.05.
 We read "about 4.5:1" as 4.05 to 4.95 and report the measured ratio of the die.
 
-The cell area and the final outline are set at RTL freeze from the measured area.
+The cell area and the final outline are set at RTL freeze from the measured area, and a change of ``LANES`` makes a new freeze.
 
 Macros
 ~~~~~~
@@ -681,13 +797,22 @@ The block routes signals on M2 to M7, inside the specification's M1 to M7. M1 ho
 Clock tree
 ----------
 
-``core_clk`` enters at the east edge and runs on a buffered M6 and M7 trunk to the middle of the die.
-There it feeds a spine along the length of the block, with local trees under the spine.
-The SRAM clock pins hang on the register tree and are not balanced separately.
-The spine ends are tapped early, so the port registers at the west, north and south edges arrive with the rest.
+``core_clk`` enters at the east edge, and the tree builder grows one balanced tree from the port.
+A root buffer stands next to the pin, and buffered levels of BUFx12 and BUFx12f cells spread across the block down to leaf clusters at most 30 um across, with a skew limit of 30 ps.
+The nets of the first levels below the root are routed with a non-default rule of double spacing.
+The clock gates are sinks of this tree, and their branches are balanced against the ungated ones.
+
+The SRAM clock pins are taken off ``core_clk`` before the tree is built, because the tree builder would otherwise give them a macro tree of their own, clocked far from the registers around them.
+Once the tree stands, each SRAM clock pin gets a buffer of its own beside the nearest ungated leaf buffer, fed from that buffer's input, so it is clocked with its neighbours and adds no load to their leaf.
+The port registers need no taps of their own, because the balanced tree already puts them within a few ps of the core mean arrival.
+``ring_clk`` enters at the east edge and feeds a small local tree under the ring node.
 
 The targets are core-domain skew within 80 ps, SRAM clock pins included, and every port register within 40 ps of the core mean arrival at SS and FF, inside sign-off's bar of 45 ps.
-``ring_clk`` enters at the east edge and feeds a small local tree under the ring node.
+
+We also built the structure first planned here: a buffered M6 and M7 trunk from the east pin to a root buffer in the middle of the die, a spine to four quarter taps, and early taps for the port registers and the clock gates.
+The tree builder balances each tap's tree alone, so the early trees were evened out with delay buffers.
+Routed, it met both targets but had about 70 ps more insertion delay at SS, more skew at SS and less setup slack than the single tree, so the single tree is used.
+The run record *Clock structure* compares the two.
 
 Power grid
 ----------

@@ -3,7 +3,7 @@ module cmc_hfilter
   import cmc_pkg::*;
 (
   input  logic                    clk,
-  input  logic [10:0][9:0]        aligned,
+  input  logic [H_LANES-1:0][7:0][9:0] views,
 
   // COEFFICIENT LOAD AT THE FIRST GROUP OF A PASS
   input  logic                    coef_load,
@@ -21,8 +21,8 @@ module cmc_hfilter
   input  logic                    round_bd10,
   input  logic                    round_chroma,
 
-  output logic [LANES-1:0][15:0]  plane0,
-  output logic [LANES-1:0][9:0]   plane1
+  output logic [H_LANES-1:0][15:0] plane0,
+  output logic [H_LANES-1:0][9:0]  plane1
 );
 
   // COEFFICIENTS
@@ -45,10 +45,10 @@ module cmc_hfilter
   end
 
   // LANES
-  for (genvar j = 0; j < LANES; j++) begin : g_lane
+  for (genvar j = 0; j < H_LANES; j++) begin : g_lane
     cmc_hlane u_lane (
       .clk     (clk),
-      .samples (aligned[j +: 8]),
+      .samples (views[j]),
       .coef    (coef),
       .standard(round_standard),
       .bd10    (round_bd10),
@@ -58,11 +58,11 @@ module cmc_hfilter
   end
 
   // INTEGER SAMPLE R[r][c + 2 + (frac_x == 3)], DELAYED ALONG THE LANES
-  logic [LANES-1:0][9:0] integer_sample;
+  logic [H_LANES-1:0][9:0] integer_sample;
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < LANES; j++) begin
-      integer_sample[j] <= aligned[j + 2 + int'(plane1_shift)];
+    for (int j = 0; j < H_LANES; j++) begin
+      integer_sample[j] <= views[j][2 + int'(plane1_shift)];
     end
     plane1 <= integer_sample;
   end

@@ -1,13 +1,15 @@
 // Output packer: two rows of a strip per prediction beat, behind a FIFO that returns credits.
-module cmc_packer #(
+module cmc_packer
+  import cmc_pkg::*;
+#(
   parameter int BEATS = 8                 // FIFO beats, equal to the output credits of the vertical side
 ) (
   input  logic            clk,
   input  logic            rst,
   input  logic            scan_en,
   input  logic            in_valid,
-  input  logic [3:0][9:0] in_data,
-  input  logic            in_odd,         // second row of the beat
+  input  logic [V_LANES-1:0][9:0] in_data,
+  input  logic [2:0]      in_beat_lane,   // beat lane of lane 0
   input  logic            in_last,
   input  logic [7:0]      in_tag,
   output logic            credit_ret,
@@ -25,10 +27,10 @@ module cmc_packer #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [4:0] count;
-  logic       commit;
+  logic       commit;                     // the group writes lane 7
   logic       load;
 
-  assign commit = in_valid && in_odd;
+  assign commit = in_valid && 4'(in_beat_lane) + 4'(V_LANES) > 4'd7;
   assign load = count != 5'd0 && (!pred_tvalid || pred_tready);
 
   always_ff @(posedge clk) begin
@@ -72,14 +74,52 @@ module cmc_packer #(
   logic        beat_last [BEATS];
   logic [7:0]  beat_tag [BEATS];
 
-  always_ff @(posedge clk_data) begin
-    if (in_valid && !in_odd) begin
-      beat_data[write_pointer][39:0] <= in_data;
+  if (V_LANES == 4) begin : g_four
+    // The first row of a beat goes straight into its FIFO entry, and the second commits it.
+    always_ff @(posedge clk_data) begin
+      if (in_valid && !in_beat_lane[2]) begin
+        beat_data[write_pointer][39:0] <= in_data;
+      end
+      if (commit) begin
+        beat_data[write_pointer][79:40] <= in_data;
+        beat_last[write_pointer] <= in_last;
+        beat_tag[write_pointer] <= in_tag;
+      end
     end
-    if (commit) begin
-      beat_data[write_pointer][79:40] <= in_data;
-      beat_last[write_pointer] <= in_last;
-      beat_tag[write_pointer] <= in_tag;
+  end else begin : g_three
+    // BEAT ASSEMBLY
+    // A group writes beat lanes in_beat_lane to in_beat_lane + 2. The group that writes lane 7
+    // commits the beat with its own values merged in, and lanes past 7 begin the next beat.
+    logic [7:0][9:0] assembly;
+    logic [7:0][9:0] lane_value;
+    logic [7:0]      lane_write;
+    logic [7:0][9:0] merged;
+
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        lane_value[i] = in_data[0];
+        lane_write[i] = 1'b0;
+        for (int j = 0; j < V_LANES; j++) begin
+          if (3'(in_beat_lane + 3'(j)) == 3'(i)) begin
+            lane_value[i] = in_data[j];
+            lane_write[i] = 1'b1;
+          end
+        end
+        merged[i] = (lane_write[i] && 3'(i) >= in_beat_lane) ? lane_value[i] : assembly[i];
+      end
+    end
+
+    always_ff @(posedge clk_data) begin
+      for (int i = 0; i < 8; i++) begin
+        if (in_valid && lane_write[i]) begin
+          assembly[i] <= lane_value[i];
+        end
+      end
+      if (commit) begin
+        beat_data[write_pointer] <= merged;
+        beat_last[write_pointer] <= in_last;
+        beat_tag[write_pointer] <= in_tag;
+      end
     end
   end
 
@@ -103,9 +143,10 @@ module cmc_packer #(
   end
 
   // CHECKS
+  // At three lanes a group that does not commit only writes the assembly register.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!in_valid || count < 5'(BEATS)) else $error("prediction FIFO overflow");
+      assert (!(V_LANES == 4 ? in_valid : commit) || count < 5'(BEATS)) else $error("prediction FIFO overflow");
     end
   end
 

@@ -1,8 +1,14 @@
 // Shared sizes, descriptor types and window geometry of the interpolation engine.
+`ifndef CMC_LANES
+`define CMC_LANES 4
+`endif
+
 package cmc_pkg;
 
   // SIZING
-  localparam int LANES = 4;              // samples per cycle per filter pass
+  localparam int LANES = `CMC_LANES;     // samples per cycle per filter pass, 3 or 4
+  localparam int H_LANES = LANES;
+  localparam int V_LANES = LANES;
   localparam int TILES_PER_BANK = 64;    // one transpose SRAM word is one 4x4 tile
   localparam int VQ_DEPTH = 4;           // V side descriptor queue, one lane credit a slot
   localparam int HQ_DEPTH = 4;           // H side descriptor queue, bounded by the window slots

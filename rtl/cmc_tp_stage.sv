@@ -6,14 +6,14 @@ module cmc_tp_stage
   input  logic                   rst,
   input  logic                   stage_clk,
 
-  // ROUNDING STAGE OUTPUT, ONE GROUP OF LANES A CYCLE
+  // ONE TILE ROW A CYCLE, FROM THE LANES OR THE CHUNK ASSEMBLER
   input  logic                   stage_valid,
   input  logic                   stage_buffer,
   input  logic [1:0]             stage_row,
   input  logic [1:0]             stage_group,
   input  logic                   stage_last_row,
-  input  logic [LANES-1:0][15:0] stage_plane0,
-  input  logic [LANES-1:0][9:0]  stage_plane1,
+  input  logic [3:0][15:0]       stage_plane0,
+  input  logic [3:0][9:0]        stage_plane1,
 
   // STRIPE DESCRIPTION, TAKEN WITH ROW 0 GROUP 0
   input  logic [2:0]             stripe_rows,
@@ -37,7 +37,7 @@ module cmc_tp_stage
 
   always_ff @(posedge stage_clk) begin
     if (stage_valid) begin
-      for (int j = 0; j < LANES; j++) begin
+      for (int j = 0; j < 4; j++) begin
         plane0_store[stage_buffer][stage_row][{stage_group, 2'(j)}] <= stage_plane0[j];
         if (stripe_planes2) begin
           plane1_store[stage_buffer][stage_row][{stage_group, 2'(j)}] <= stage_plane1[j];

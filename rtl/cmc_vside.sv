@@ -28,14 +28,17 @@ module cmc_vside
   output logic             early_first,
   output logic             next_first,      // first row of a pass reaches the weighting next cycle
   output logic             row_valid,
-  output logic [3:0][16:0] row_data,
+  output logic [V_LANES-1:0][16:0] row_data,
   output logic [1:0]       row_index,
   output logic             row_first,
   output logic             row_pass_end,
   output logic             row_block_end,
-  output logic             row_odd,
+  output logic [2:0]       row_beat_lane,   // output beat lane of lane 0
   output logic             row_narrow       // strip of two columns
 );
+
+  // At four lanes a group starts on beat lane 0 or 4, so only the top bit of the beat lane is carried
+  localparam int BEAT_LOW = (V_LANES == 4) ? 2 : 0;
 
   // PASS QUEUE
   pass_t      queue_pass [VQ_DEPTH];
@@ -80,10 +83,7 @@ module cmc_vside
   logic       strip_run;                  // a strip of the lanes is in progress
   logic       strip_ready;                // a filled strip waits for its first group
   logic       row_active;                 // a row is issued this cycle
-  logic [1:0] phase;                      // row within the group
-  logic       group_half;                 // group of two rows
   logic       group_last;                 // last group of the strip
-  logic [1:0] group_number;               // next group of the strip
   logic [1:0] strip_index;
   logic [1:0] strip_number;
   logic [1:0] filled_index;
@@ -106,6 +106,10 @@ module cmc_vside
   logic       last_row;
   logic       start;
   logic       start_is_last;
+  logic       group_read;
+  logic       group_plane;                // plane of the tile that a group reads
+  logic       group_first;                // first group of a pass
+  logic       add_valid;
 
   // NEXT STRIP TO FILL
   logic [1:0] next_index;
@@ -151,7 +155,6 @@ module cmc_vside
   logic fill_slot_last;
   logic fill_slot_ready;
   logic fill_read;
-  logic group_read;
 
   assign fill_slot_last = fill_slot == (read_two ? 3'd5 : 3'd2);
   assign fill_slot_ready = fill_slot == (read_two ? 3'd4 : 3'd2);
@@ -187,8 +190,6 @@ module cmc_vside
 
   // TILE READS
   // Reads of a strip run in address order: stripe by stripe, plane 0 before plane 1.
-  assign group_read = row_active && !group_last && read_left != 4'd0
-                   && (phase == 2'd0 || (phase == 2'd1 && read_two));
   assign tpr_en = fill_read || group_read;
   assign tpr_addr = read_addr;
   assign tpr_bank = read_bank;
@@ -248,7 +249,7 @@ module cmc_vside
 
   always_ff @(posedge clk) begin
     tag_fill <= {tag_fill[1:0], fill_issue};
-    tag_plane <= {tag_plane[1:0], fill_issue ? (read_two && fill_slot[0]) : phase[0]};
+    tag_plane <= {tag_plane[1:0], fill_issue ? (read_two && fill_slot[0]) : group_plane};
     tag_ready <= {tag_ready[1:0], fill_issue && fill_slot_ready};
   end
 
@@ -262,58 +263,156 @@ module cmc_vside
   // A group is decided one cycle ahead of its first row. The first group of a pass waits for three
   // idle row cycles, so the list 0 stores and the list 1 loads of the weighting never meet and the
   // weighting constants switch between passes.
-  logic [1:0] start_index;
-  logic [1:0] start_group;
-  logic [1:0] start_strip;
-  logic [2:0] start_groups;
-  logic       start_half;
-  logic       start_out;
-  logic       start_last_strip;
-  logic       start_credit_ok;
-  logic       continue_ok;
-  logic       new_ok;
-  logic [4:0] credits;
-  logic [1:0] idle_count;
+  logic [1:0]          start_index;
+  logic [1:0]          start_strip;
+  logic                start_first;        // first group of its strip
+  logic [4:0]          start_beats;        // output beats that the group completes
+  logic                start_out;
+  logic                start_last_strip;
+  logic                start_credit_ok;
+  logic                continue_ok;
+  logic                new_ok;
+  logic [4:0]          credits;
+  logic [1:0]          idle_count;
+  logic                issue_first;
+  logic [2:BEAT_LOW]   issue_beat_lane;
+  logic [3:0]          issue_position;     // strip position of lane 0, modulo 16
 
   assign start_index = strip_run ? strip_index : filled_index;
-  assign start_group = strip_run ? group_number : 2'd0;
   assign start_strip = strip_run ? strip_number : filled_strip;
-  assign start_groups = 3'((queue_pass[start_index].sh + 5'd3) >> 2);
-  assign start_is_last = {1'b0, start_group} == start_groups - 3'd1;
-  assign start_half = start_is_last && queue_pass[start_index].sh[1];
   assign start_out = !(queue_pass[start_index].bi && !queue_pass[start_index].list);
   assign start_last_strip = {1'b0, start_strip} == queue_cols[start_index] - 3'd1;
-  assign start_credit_ok = !start_out || credits >= (start_half ? 5'd1 : 5'd2);
+  assign start_credit_ok = !start_out || credits >= start_beats;
 
-  assign last_row = row_active && (phase == 2'd3 || (group_half && phase == 2'd1));
   assign continue_ok = strip_run && !group_last && (!row_active || last_row);
   assign new_ok = !strip_run && (strip_ready || ready_land)
                && (filled_strip != 2'd0 || idle_count >= 2'd2);
   assign start = (continue_ok || new_ok) && start_credit_ok;
+
+  if (V_LANES == 4) begin : g_four
+    // GROUPS OF FOUR ROWS
+    logic [1:0] phase;                   // row within the group
+    logic       group_half;              // group of two rows
+    logic [1:0] group_number;            // next group of the strip
+    logic [1:0] start_group;
+    logic [2:0] start_groups;
+    logic       start_half;
+
+    assign start_group = strip_run ? group_number : 2'd0;
+    assign start_groups = 3'((queue_pass[start_index].sh + 5'd3) >> 2);
+    assign start_is_last = {1'b0, start_group} == start_groups - 3'd1;
+    assign start_half = start_is_last && queue_pass[start_index].sh[1];
+    assign start_first = start_group == 2'd0;
+    assign start_beats = start_half ? 5'd1 : 5'd2;
+
+    assign last_row = row_active && (phase == 2'd3 || (group_half && phase == 2'd1));
+    assign group_read = row_active && !group_last && read_left != 4'd0
+                     && (phase == 2'd0 || (phase == 2'd1 && read_two));
+    assign group_plane = phase[0];
+    assign issue_first = group_first && phase == 2'd0;
+    assign issue_beat_lane = phase[0];
+    assign issue_position = '0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        phase <= '0;
+        group_number <= '0;
+        group_half <= 1'b0;
+      end else if (start) begin
+        phase <= '0;
+        group_number <= start_group + 2'd1;
+        group_half <= start_half;
+      end else if (row_active && !last_row) begin
+        phase <= phase + 2'd1;
+      end
+    end
+
+    // CHECKS
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!land_tail_first || (row_active && phase == 2'd3)) else $error("plane 0 tile out of step");
+        assert (!land_tail_second || add_valid) else $error("plane 1 tile out of step");
+      end
+    end
+  end else begin : g_three
+    // GROUPS OF THREE POSITIONS
+    // Strip position 4y + q is output row y, column q, and group k takes positions 3k to 3k + 2.
+    // The tile of stripe 3, 4 or 5 is read by the group at position 0, 15 or 30, which lands it after
+    // every column has taken the stripe before and before any column needs it.
+    logic [5:0] group_position;          // lane 0 position of the next group
+    logic       group_next_last;
+    logic       group_next_completes;    // the next group writes lane 7 of a beat
+    logic       issue_read;
+    logic       read_second;             // plane 1 tile of the stripe read last cycle
+    logic       read_first;
+    logic [5:0] start_position;
+    logic [5:0] after_position;
+
+    assign start_position = strip_run ? group_position : 6'd0;
+    assign after_position = start_position + 6'd3;
+    assign start_is_last = strip_run && group_next_last;
+    assign start_first = !strip_run;
+    assign start_beats = (strip_run && group_next_completes) ? 5'd1 : 5'd0;
+
+    assign last_row = row_active;
+    // The fill of the next strip may start with the last group and reload read_left, so the last
+    // group never reads.
+    assign read_first = row_active && issue_read && !group_last && read_left != 4'd0;
+    assign group_read = read_first || read_second;
+    assign group_plane = read_second;
+    assign issue_first = group_first;
+    assign issue_beat_lane = issue_position[2:0];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_position <= '0;
+        group_next_last <= 1'b0;
+        group_next_completes <= 1'b0;
+        issue_position <= '0;
+        issue_read <= 1'b0;
+      end else if (start) begin
+        group_position <= after_position;
+        group_next_last <= 7'(after_position) + 7'd3 >= {queue_pass[start_index].sh, 2'b00};
+        group_next_completes <= after_position[2:0] >= 3'd5;
+        issue_position <= start_position[3:0];
+        issue_read <= start_position == 6'd0 || start_position == 6'd15 || start_position == 6'd30;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_second <= 1'b0;
+      end else begin
+        read_second <= read_first && read_two;
+      end
+    end
+
+    // CHECKS
+    // A column takes the next stripe at its use in the last row of a stripe, positions 12 to 15
+    // modulo 16, so a group from position 10 on may take it.
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(land_tail_first && row_active && issue_position >= 4'd10))
+          else $error("plane 0 tile lands while a column takes the stripe");
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       strip_run <= 1'b0;
       strip_ready <= 1'b0;
       row_active <= 1'b0;
-      phase <= '0;
-      group_number <= '0;
       group_last <= 1'b0;
-      group_half <= 1'b0;
       strip_index <= '0;
       strip_number <= '0;
       idle_count <= '0;
     end else begin
       if (start) begin
         row_active <= 1'b1;
-        phase <= '0;
-        group_number <= start_group + 2'd1;
         group_last <= start_is_last;
-        group_half <= start_half;
       end else if (last_row) begin
         row_active <= 1'b0;
-      end else if (row_active) begin
-        phase <= phase + 2'd1;
       end
 
       if (last_row && group_last) begin
@@ -343,12 +442,11 @@ module cmc_vside
     if (rst) begin
       credits <= 5'(OUT_BEATS);
     end else begin
-      credits <= credits + 5'(out_credit) - ((start && start_out) ? (start_half ? 5'd1 : 5'd2) : 5'd0);
+      credits <= credits + 5'(out_credit) - ((start && start_out) ? start_beats : 5'd0);
     end
   end
 
   // GROUP ATTRIBUTES
-  logic       group_first;
   logic       group_pass_end;
   logic       group_block_end;
   logic       group_narrow;
@@ -362,7 +460,7 @@ module cmc_vside
 
   always_ff @(posedge clk) begin
     if (start) begin
-      group_first <= start_strip == 2'd0 && start_group == 2'd0;
+      group_first <= start_strip == 2'd0 && start_first;
       group_pass_end <= start_is_last && start_last_strip;
       group_block_end <= start_is_last && start_last_strip && queue_pass[start_index].last;
       group_narrow <= start_last_strip && queue_pass[start_index].sw[1];
@@ -377,11 +475,10 @@ module cmc_vside
   end
 
   // ROW SIDEBAND, ONE STAGE PER LANE STAGE
-  logic       add_valid;
   logic       add_first;
   logic       add_pass_end;
   logic       add_block_end;
-  logic       add_odd;
+  logic [2:BEAT_LOW] add_beat_lane;
   logic       add_narrow;
   logic [1:0] add_index;
   logic       add_list1;
@@ -395,7 +492,7 @@ module cmc_vside
   logic       round_first;
   logic       round_pass_end;
   logic       round_block_end;
-  logic       round_odd;
+  logic [2:BEAT_LOW] round_beat_lane;
   logic       round_narrow;
   logic [1:0] round_index;
   logic [1:0] round_standard;
@@ -408,12 +505,13 @@ module cmc_vside
   logic       select_first;
   logic       select_pass_end;
   logic       select_block_end;
-  logic       select_odd;
+  logic [2:BEAT_LOW] select_beat_lane;
   logic       select_narrow;
   logic [1:0] select_index;
   logic       select_h264;
   logic [1:0] select_frac_x;
   logic [1:0] select_frac_y;
+  logic [2:BEAT_LOW] output_beat_lane;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -430,10 +528,10 @@ module cmc_vside
   end
 
   always_ff @(posedge clk) begin
-    add_first <= group_first && phase == 2'd0;
+    add_first <= issue_first;
     add_pass_end <= group_pass_end && last_row;
     add_block_end <= group_block_end && last_row;
-    add_odd <= phase[0];
+    add_beat_lane <= issue_beat_lane;
     add_narrow <= group_narrow;
     add_index <= strip_index;
     add_list1 <= group_list1;
@@ -447,7 +545,7 @@ module cmc_vside
     round_first <= add_first;
     round_pass_end <= add_pass_end;
     round_block_end <= add_block_end;
-    round_odd <= add_odd;
+    round_beat_lane <= add_beat_lane;
     round_narrow <= add_narrow;
     round_index <= add_index;
     round_standard <= add_standard;
@@ -460,7 +558,7 @@ module cmc_vside
     select_first <= round_first;
     select_pass_end <= round_pass_end;
     select_block_end <= round_block_end;
-    select_odd <= round_odd;
+    select_beat_lane <= round_beat_lane;
     select_narrow <= round_narrow;
     select_index <= round_index;
     select_h264 <= round_standard == STD_H264 && !round_chroma;
@@ -470,9 +568,14 @@ module cmc_vside
     row_first <= select_first;
     row_pass_end <= select_pass_end;
     row_block_end <= select_block_end;
-    row_odd <= select_odd;
+    output_beat_lane <= select_beat_lane;
     row_narrow <= select_narrow;
     row_index <= select_index;
+  end
+
+  always_comb begin
+    row_beat_lane = '0;
+    row_beat_lane[2:BEAT_LOW] = output_beat_lane;
   end
 
   assign early_read = add_valid && add_list1;
@@ -515,6 +618,7 @@ module cmc_vside
     .fill_second(land_fill_second),
     .shift_second(add_valid),
     .tail_second(land_tail_second),
+    .position(issue_position),
     .coef_load(ready_land),
     .coef_next(coef_next),
     .tap_next(tap_next),
@@ -548,8 +652,6 @@ module cmc_vside
       assert (!tpr_valid || tag_valid[2]) else $error("tile data without a read");
       assert (!(tag_valid[2] && !tag_fill[2]) || tpr_valid) else $error("group tile missing");
       assert (!(fill_read && group_read)) else $error("two tile reads in one cycle");
-      assert (!land_tail_first || (row_active && phase == 2'd3)) else $error("plane 0 tile out of step");
-      assert (!land_tail_second || add_valid) else $error("plane 1 tile out of step");
       assert (!(strip_ready && strip_run)) else $error("strip filled during its own rows");
     end
   end

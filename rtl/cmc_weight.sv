@@ -13,20 +13,25 @@ module cmc_weight
   input  logic             early_first,
   input  logic             next_first,
   input  logic             row_valid,
-  input  logic [3:0][16:0] row_data,
+  input  logic [V_LANES-1:0][16:0] row_data,
   input  logic [1:0]       row_index,
   input  logic             row_first,
   input  logic             row_pass_end,
   input  logic             row_block_end,
-  input  logic             row_odd,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]       row_beat_lane,   // at four lanes only the top bit varies
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic             row_narrow,
   output logic             out_valid,
-  output logic [3:0][9:0]  out_data,
-  output logic             out_odd,
+  output logic [V_LANES-1:0][9:0] out_data,
+  output logic [2:0]       out_beat_lane,
   output logic             out_last,
   output logic [7:0]       out_tag,
   output logic             retire
 );
+
+  // At four lanes a group starts on beat lane 0 or 4, so only the top bit of the beat lane is carried
+  localparam int BEAT_LOW = (V_LANES == 4) ? 2 : 0;
 
   // PASS CONSTANTS, FIRST STAGE
   // Every case is clip(((P0 * m0 + P1 * m1 + round) >>> shift) + offset). The 8192 that HEVC and
@@ -214,14 +219,18 @@ module cmc_weight
   );
 
   // LIST 0 STORE
+  // Lane j of a group goes to field j of one word. At three lanes field 3 is written as 0.
   logic         store_request;
   logic         load_request;
   logic         sram_ce;
   logic         sram_we;
   logic [7:0]   sram_addr;
   logic [63:0]  sram_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  sram_rdata;
-  logic [63:0]  stored;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16*V_LANES-1:0] store_fields;
+  logic [16*V_LANES-1:0] stored;
   logic [7:0]   store_count;
   logic [7:0]   load_count;
   logic [7:0]   store_addr;
@@ -254,13 +263,15 @@ module cmc_weight
   end
 
   always_ff @(posedge clk_data) begin
-    for (int q = 0; q < 4; q++) begin
-      sram_wdata[16 * q +: 16] <= row_data[q][15:0] - (pass_bias ? 16'd8192 : 16'd0);
+    for (int q = 0; q < V_LANES; q++) begin
+      store_fields[16 * q +: 16] <= row_data[q][15:0] - (pass_bias ? 16'd8192 : 16'd0);
     end
     if (load_capture) begin
-      stored <= sram_rdata;
+      stored <= sram_rdata[16*V_LANES-1:0];
     end
   end
+
+  assign sram_wdata = 64'(store_fields);
 
   cmc_sram_256x64 u_sram (
     .clk(clk),
@@ -272,16 +283,16 @@ module cmc_weight
   );
 
   // PRODUCTS
-  logic signed [25:0] product_first [4];
-  logic signed [25:0] product_second [4];
-  logic               product_odd;
+  logic signed [25:0] product_first [V_LANES];
+  logic signed [25:0] product_second [V_LANES];
+  logic [2:BEAT_LOW]  product_beat_lane;
   logic               product_pass_end;
   logic               product_block_end;
   logic               product_narrow;
   logic [1:0]         product_index;
 
   always_ff @(posedge clk_data) begin
-    for (int q = 0; q < 4; q++) begin
+    for (int q = 0; q < V_LANES; q++) begin
       if (pass_load) begin
         product_first[q] <= 26'(signed'(stored[16 * q +: 16])) * 26'(pass_m0);
         product_second[q] <= 26'(signed'(row_data[q])) * 26'(pass_m1);
@@ -293,7 +304,7 @@ module cmc_weight
   end
 
   always_ff @(posedge clk) begin
-    product_odd <= row_odd;
+    product_beat_lane <= row_beat_lane[2:BEAT_LOW];
     product_pass_end <= row_pass_end;
     product_block_end <= row_block_end;
     product_narrow <= row_narrow;
@@ -301,8 +312,8 @@ module cmc_weight
   end
 
   // SUMS
-  logic signed [27:0] sum [4];
-  logic               sum_odd;
+  logic signed [27:0] sum [V_LANES];
+  logic [2:BEAT_LOW]  sum_beat_lane;
   logic               sum_pass_end;
   logic               sum_block_end;
   logic               sum_narrow;
@@ -323,13 +334,13 @@ module cmc_weight
   end
 
   always_ff @(posedge clk_data) begin
-    for (int q = 0; q < 4; q++) begin
+    for (int q = 0; q < V_LANES; q++) begin
       sum[q] <= 28'(product_first[q]) + 28'(product_second[q]) + pass_round;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_odd <= product_odd;
+    sum_beat_lane <= product_beat_lane;
     sum_pass_end <= product_pass_end;
     sum_block_end <= product_block_end;
     sum_narrow <= product_narrow;
@@ -337,20 +348,36 @@ module cmc_weight
   end
 
   // SHIFT, OFFSET AND CLIP
-  logic signed [28:0] result [4];
-  logic [9:0]         top;
+  // Columns 2 and 3 of a strip of two columns are outside the sub-block and leave as 0.
+  logic signed [28:0]     result [V_LANES];
+  logic [9:0]             top;
+  logic [V_LANES-1:0]     blank;
+  logic [2:BEAT_LOW]      out_lane_high;
 
   assign top = pass_bd10 ? 10'd1023 : 10'd255;
 
   always_comb begin
-    for (int q = 0; q < 4; q++) begin
+    for (int q = 0; q < V_LANES; q++) begin
       result[q] = 29'(sum[q] >>> pass_shift) + 29'(pass_offset);
     end
   end
 
+  if (V_LANES == 4) begin : g_four
+    for (genvar q = 0; q < 4; q++) begin : g_blank
+      assign blank[q] = sum_narrow && q >= 2;
+    end
+  end else begin : g_three
+    logic [V_LANES-1:0][1:0] column;
+
+    for (genvar q = 0; q < V_LANES; q++) begin : g_blank
+      assign column[q] = 2'(sum_beat_lane[1:0] + 2'(q));
+      assign blank[q] = sum_narrow && column[q][1];
+    end
+  end
+
   always_ff @(posedge clk_data) begin
-    for (int q = 0; q < 4; q++) begin
-      if ((sum_narrow && q >= 2) || result[q] < 0) begin
+    for (int q = 0; q < V_LANES; q++) begin
+      if (blank[q] || result[q] < 0) begin
         out_data[q] <= 10'd0;
       end else if (result[q] > signed'(29'(top))) begin
         out_data[q] <= top;
@@ -358,9 +385,14 @@ module cmc_weight
         out_data[q] <= result[q][9:0];
       end
     end
-    out_odd <= sum_odd;
+    out_lane_high <= sum_beat_lane;
     out_last <= sum_block_end;
     out_tag <= pass_tag;
+  end
+
+  always_comb begin
+    out_beat_lane = '0;
+    out_beat_lane[2:BEAT_LOW] = out_lane_high;
   end
 
   // CHECKS

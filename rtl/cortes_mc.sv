@@ -362,12 +362,12 @@ module cortes_mc
   logic             early_first;
   logic             next_first;
   logic             row_valid;
-  logic [3:0][16:0] row_data;
+  logic [V_LANES-1:0][16:0] row_data;
   logic [1:0]       row_index;
   logic             row_first;
   logic             row_pass_end;
   logic             row_block_end;
-  logic             row_odd;
+  logic [2:0]       row_beat_lane;
   logic             row_narrow;
 
   cmc_vside #(.OUT_BEATS(OUTPUT_BEATS)) u_vside (
@@ -398,14 +398,14 @@ module cortes_mc
     .row_first(row_first),
     .row_pass_end(row_pass_end),
     .row_block_end(row_block_end),
-    .row_odd(row_odd),
+    .row_beat_lane(row_beat_lane),
     .row_narrow(row_narrow)
   );
 
   // WEIGHTING
   logic            weighted_valid;
-  logic [3:0][9:0] weighted_data;
-  logic            weighted_odd;
+  logic [V_LANES-1:0][9:0] weighted_data;
+  logic [2:0]      weighted_beat_lane;
   logic            weighted_last;
   logic [7:0]      weighted_tag;
 
@@ -424,11 +424,11 @@ module cortes_mc
     .row_first(row_first),
     .row_pass_end(row_pass_end),
     .row_block_end(row_block_end),
-    .row_odd(row_odd),
+    .row_beat_lane(row_beat_lane),
     .row_narrow(row_narrow),
     .out_valid(weighted_valid),
     .out_data(weighted_data),
-    .out_odd(weighted_odd),
+    .out_beat_lane(weighted_beat_lane),
     .out_last(weighted_last),
     .out_tag(weighted_tag),
     .retire(retire)
@@ -441,7 +441,7 @@ module cortes_mc
     .scan_en(scan_en),
     .in_valid(weighted_valid),
     .in_data(weighted_data),
-    .in_odd(weighted_odd),
+    .in_beat_lane(weighted_beat_lane),
     .in_last(weighted_last),
     .in_tag(weighted_tag),
     .credit_ret(out_credit),

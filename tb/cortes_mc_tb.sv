@@ -1258,6 +1258,32 @@ module cortes_mc_tb;
   endtask
 
   // Chroma blocks with a side of 2 are legal for HEVC and H.264
+  // Pass pairs where a pass that ends two staging chunks in its last group is followed by a side-2 pass,
+  // back to back with no gaps, at both bit depths
+  task automatic test_chroma_switch();
+    int shapes[6][2] = '{'{6, 8}, '{2, 8}, '{14, 8}, '{2, 8}, '{10, 4}, '{2, 2}};
+    bit done;
+    int cycles;
+    fill_random();
+    cmd_gap_pct = 0;
+    ref_gap_pct = 0;
+    pred_stall_pct = 0;
+    for (int bd = 10; bd >= 8; bd -= 2) begin
+      set_mode(HEVC, bd);
+      part = $sformatf("chroma pass switches, HEVC %0d bits", bd);
+      for (int k = 0; k < 4; k++) begin
+        foreach (shapes[s]) begin
+          send(base_command(1, k % 2, shapes[s][0], shapes[s][1]));
+        end
+      end
+      wait_predictions(4000, done, cycles);
+      if (!done) begin
+        abort($sformatf("blocks not predicted after %0d cycles: %0d beats missing", cycles, expected.size()));
+      end
+    end
+    part = "";
+  endtask
+
   task automatic test_chroma_two();
     int shapes[5][2] = '{'{2, 2}, '{2, 4}, '{4, 2}, '{8, 2}, '{2, 8}};
     command_t c;
@@ -2055,6 +2081,7 @@ module cortes_mc_tb;
         if (selected("lone_block")) test_lone_block();
         if (selected("small_stream")) test_small_stream();
         if (selected("chroma_two")) test_chroma_two();
+        if (selected("chroma_switch")) test_chroma_switch();
         if (selected("hand_cases")) send_hand_cases();
       end
       "standards": test_standards(22, 15);
