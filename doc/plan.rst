@@ -5,7 +5,7 @@ CORTES-MC interpolates inter-prediction blocks for HEVC, H.264, VP9 and AV1.
 It takes one command per prediction block, reads the reference windows that the reference cache streams in, filters each window horizontally and then vertically through a transpose buffer, applies the bi-prediction weights and offsets, and streams the predictions to reconstruction.
 Samples are 8 or 10 bits, and the outputs are bit-exact to the formulas below.
 
-The block is one flat hard macro in ASAP7, closed at 1.1 GHz at the slow corner, with about 50,000 placed standard cells and seven SRAM macros.
+The block is one flat hard macro in ASAP7, closed at 1.1 GHz at the slow corner, with seven SRAM macros and about 66,000 placed standard cells at three filter lanes (section Size).
 The SoC places one copy in each of its two decoder cores.
 We keep it flat because one sign-off run covers it and a partition boundary would cut the scheduler's broadcast, which is the path that sets the clock.
 
@@ -574,11 +574,10 @@ Lanes and throughput
 ``LANES`` (L) is the number of samples per cycle per pass.
 It is planned at 4, and 3 to 6 are accepted.
 The RTL builds at L = 3 and at L = 4.
-The package takes L from the macro ``CMC_LANES``, which is 4 when it is not defined, and the flow and the testbench define it for a build at 3.
-We build and place both counts and keep the one whose placed cell count is nearer 50,000.
-Choosing L = 3 reopens the RTL freeze.
-The cell area at 3 lanes is then measured and the outline recomputed from it at 53% starting utilization, with the aspect ratio inside 4.05 to 4.95 (section Outline).
-The locked die area of 35,814 um2 stays a ceiling, and a smaller outline meets it.
+The package takes L from the macro ``CMC_LANES``, which is 3 when it is not defined, so the flow and the sign-off runs build 3 lanes, and a build at 4 defines it.
+We built and placed both counts and keep the one whose placed cell count is nearer 50,000, provided both throughput figures meet their targets and placed timing is within about 5% of the period.
+That is L = 3 (section Size).
+Choosing L = 3 reopened the RTL freeze, and the outline was recomputed from the cell area at 3 lanes (section Outline).
 At L = 4 all luma widths are multiples of 4, so no lane idles at a row end.
 At L = 3 the H side packs positions across row ends (section H side).
 The H side spends max(groups of its job, beats per row) cycles on a window row, since the aligner reads each beat once.
@@ -639,6 +638,49 @@ The workload run of the testbench prints three figures:
 
 No figure can lie below the resource that binds it, which is 184 cycles at L = 4 and 246 at L = 3 for the large blocks, and 52 at L = 4 and 60 at L = 3 for the small blocks.
 A figure below that floor shows a broken measurement and fails the run.
+Eight more blocks follow the last measured one, so the H side still has work queued when the window closes and both ends of the window see the stream in steady state.
+Beside each figure the run prints its floor (``INFO large_block_h_bound``, ``INFO small_block_h_bound``) and the cycles lost per pass switch (``INFO large_block_switch_cost``, ``INFO small_block_switch_cost``).
+
+=============================  ================  ================
+Workload run                   L = 3             L = 4
+=============================  ================  ================
+16x16 bi, cycles per block     246.00 (246)      184.00 (184)
+target                         253.3             190
+cost per pass switch           0.00              0.00
+4x8 and 8x4 bi, per block      68.50 (60)        55.00 (52)
+target                         72                72
+cost per pass switch           4.25              1.50
+=============================  ================  ================
+
+Floors are in parentheses. The figures come from the runs recorded in *Lane count* (runs).
+
+Size
+~~~~
+
+The plan estimated about 50,000 placed cells and 6,500 um2 of standard cells, with no split by unit.
+Measured at the three-lane freeze, synthesis gives 59,134 cells and 8,647 um2 of standard cells, and the routed layout 66,120 cells and 10,206 um2, after scan, the clock tree, port buffers and hold and timing repair.
+At four lanes the same flow gave 61,506 synthesized and 68,383 routed cells.
+The split by unit below comes from a synthesis that keeps every module as its own level, so its totals are about 7% above the flat netlist's.
+
+=================================================  =================  =================
+Unit                                               Cells, um2, L = 3  Cells, um2, L = 4
+=================================================  =================  =================
+H side: aligner, lanes, stripe staging             27,203  3,808      26,728  3,735
+V side: window registers, lanes                    20,149  2,771      23,276  3,133
+Weighting                                          4,763   653        5,965   816
+Output packer                                      3,072   464        2,864   418
+Window buffer control                              2,671   381        2,666   382
+Transpose buffer control                           1,860   273        2,011   282
+Scheduler                                          1,289   208        1,255   207
+Command intake                                     935     137        938     137
+Ring, registers, crossings, pipes, clock gates     1,447   199        1,472   200
+Total                                              63,389  8,894      67,175  9,310
+=================================================  =================  =================
+
+The lanes are a smaller share than the plan assumed.
+Each 8-tap lane costs about 320 cells on the H side and 550 on the V side, while the staging, window registers and SRAM channels are the same at both counts.
+Three lanes save one lane on each side but add the two-row aligner and the chunk assembler, so the block shrinks by only 3.5%.
+The requirement's figure of about 50,000 placed cells is missed by 32% at three lanes.
 
 Timing targets
 --------------
@@ -742,6 +784,10 @@ Below about 5,800 um2 of cells the ratio at 312 rows falls under 4.05.
 We read "about 4.5:1" as 4.05 to 4.95 and report the measured ratio of the die.
 
 The cell area and the final outline are set at RTL freeze from the measured area, and a change of ``LANES`` makes a new freeze.
+At the three-lane freeze the floorplan reads 8,647 um2 of standard cells from the synthesized netlist's cell sizes, so the core needs (8,647 + 9,432) / 0.53 = 34,113 um2.
+A 4.5:1 die with 1.08 um margins is then 86.2 um tall, more than 312 rows, so the core takes ceil(86.23 / 0.27) = 320 rows (86.40 um) and ceil(34,113 / 86.40 / 0.054) = 7,312 sites (394.848 um).
+The die is 397.008 x 88.560 um, 35,159 um2, with an aspect of 4.483, inside the locked ceiling of 35,814 um2.
+The floorplan script holds these rows and sites as fixed numbers and stops when a netlist no longer fits them at 53%.
 
 Macros
 ~~~~~~

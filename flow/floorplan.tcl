@@ -36,8 +36,8 @@ set utilization 0.53
 set row_height 0.27
 set site_width 0.054
 set margin 1.08
-set rows 323
-set sites 7381
+set rows 320
+set sites 7312
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set needed_area [expr {($cell_area + $macro_area) / $utilization}]

@@ -1,6 +1,6 @@
 // Shared sizes, descriptor types and window geometry of the interpolation engine.
 `ifndef CMC_LANES
-`define CMC_LANES 4
+`define CMC_LANES 3
 `endif
 
 package cmc_pkg;
