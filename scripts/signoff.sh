@@ -22,6 +22,7 @@ step() {
 
 # LAYOUT AND VIEWS
 step views make views
+step view_models make check-views
 
 # SIGN-OFF
 step signoff signoff run signoff/cortes_mc.toml -j 8
