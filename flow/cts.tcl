@@ -41,6 +41,31 @@ foreach bterm [$block getBTerms] {
   insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer -net_name port_net
   puts "[$bterm getName]: port buffer added"
 }
+
+# The command logic lies east of the window SRAMs, about 100 um from the cmd_* pins. A port buffer left
+# beside its logic puts that whole wire on the port, which a timing model can only hold as a lumped pin
+# capacitance, so every port buffer far from its pin is moved to the pin and the long wire lies behind it.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk ring_clk}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match {BUF*} [[$buffer getMaster] getName]]} continue
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [$buffer getLocation] x y
+  set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+  if {$distance < 20.0} continue
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  puts [format "%s: port buffer moved %.1f um to its pin" [$bterm getName] $distance]
+}
 detailed_placement
 
 # SRAM CLOCK PINS

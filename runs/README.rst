@@ -77,3 +77,33 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 10,527
      - ``signoff_pass.rst``
+   * - ab0207c
+     - ECO stage on the sign-off pass layout
+     - ECO
+     - +29.6
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 router
+     - 10,527
+     - ``eco_stage.rst``: nothing to repair, nothing changed
+   * - bea2fbd
+     - planned clock trunk
+     - ECO
+     - +25.5 (sign-off)
+     - 0
+     - +7.1 (FF, sign-off)
+     - 0
+     - 0 router
+     - 69,540 cells
+     - ``clock_structure.rst``: not kept
+   * - c3e0fd1
+     - three-lane trial
+     - ECO
+     - +15.1
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0 router
+     - 10,206
+     - ``lanes.rst``: three lanes chosen
