@@ -140,3 +140,21 @@ Not done
   a full top.
 - The SRAM views are typical only, so the block's internal timing around them stays an estimate. No port path
   passes through an SRAM.
+
+On the three-lane layout
+------------------------
+
+The first clean ``make signoff`` of the three-lane design (commit ``dafd330``) failed this check on one port::
+
+  func_SS cmd_data[25] setup: model 128.3 ps against flat 143.9 ps (-15.6 ps)
+  func_SS cmd_data[25] hold: model 130.4 ps against flat 114.7 ps (+15.7 ps)
+  shift_SS cmd_data[25] setup: model 6401.6 ps against flat 6419.1 ps (-17.5 ps)
+  shift_SS cmd_data[25] hold: model 130.4 ps against flat 114.4 ps (+16.0 ps)
+  VIEWS CHECK FAIL: 6 models, 4 faults
+
+The cause was the one found above on the command ports, grown past the tolerance. The command logic lies
+east of the window SRAMs, and the first cell on twelve ``cmd_*`` nets stood 58 to 102 um from its pin
+(``cmd_data[25]`` drove ``load_slew5456`` 97.3 um away). The clock tree stage now moves every port buffer
+that lies more than 20 um from its pin onto the pin, before the tree is built, so the long wire lies behind
+the buffer, inside the block. It moved the buffers of 12 command ports and 6 scan outputs, every port net
+now ends within 18.1 um of its pin, and setup at SS rose from +15.1 to +21.1 ps in the flow's own reading.
