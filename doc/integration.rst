@@ -12,7 +12,7 @@ They will move when the layout changes (lane count, clock structure), so the oth
 Outline and placement
 ---------------------
 
-The die is 400.734 um wide and 89.370 um tall (35,814 um2), with its origin at the lower left corner.
+The die is 397.008 um wide and 88.560 um tall (35,159 um2), with its origin at the lower left corner.
 The block is placed in R0. Its pin edges face their neighbours in that orientation only, and the abstract declares no symmetry.
 
 ==========  =============================================  ======  =====
@@ -85,10 +85,9 @@ The two modes differ in their clocks, periods and case analysis (``scan_en`` and
 Each model was written from the routed, extracted layout with one corner loaded, and without port drivers, so its arcs hold the block's own delays only.
 Each model was read back in a wrapper under the constraints above and compared port by port with the flat block under its own constraints (*Hand-off views*, a run record).
 They agree within 15 ps at every port, and within 3 ps at most ports.
-The command inputs differ most. Their long port wires can stand in a model only as a lumped pin capacitance, so the model reads their hold up to 13 ps better and their setup up to 12 ps worse than the flat block.
-On the register ring the model reads up to 12 ps less slack.
-When timing the top with the models, the integrator should keep 15 ps of hold margin at the ``cmd_*`` inputs, or time the top flat with the block's netlist and SPEF.
-The smallest port margin is the hold of ``scan_in[8]`` at FF (4.5 ps in the flat block), which leaves the ring chain's input no room for early data.
+The command ports agree within 3 ps, because each port buffer stands at its pin and the long wire to the command logic lies inside the block.
+On the register ring the model reads up to 11 ps less slack than the flat block, which is the difference between the timer that writes the models and OpenSTA on these short paths.
+The smallest port margin is the hold of the ring inputs at FF (14.3 ps in the flat block, 12.6 ps in the model).
 
 The SPEF is the one extraction of the routed layout.
 The kit ships one set of extraction rules, so that SPEF serves SS, TT and FF alike.
@@ -121,7 +120,7 @@ Each reset input is bounded by one core period (909 ps) from the pin to its sync
 Power
 -----
 
-The supply pins are the M7 straps, 19 of VDD and 19 of VSS, each 0.544 um wide and running from 1.071 um to 88.299 um above the bottom edge.
+The supply pins are the M7 straps, 19 of VDD and 19 of VSS, each 0.544 um wide and running from 1.071 um to 87.489 um above the bottom edge.
 VDD straps lie at x = 3.896 um + 21.6 um k and VSS straps at x = 2.808 um + 21.6 um k, for k from 0 to 18.
 The SoC grid connects to every strap from M8 by via arrays.
 
@@ -182,25 +181,25 @@ Each placement of such a cell carries its instance name as GDS property 1 (``u_w
 Figures of the current layout
 -----------------------------
 
-The layout is that of the run record *Sign-off pass*.
-"Sign-off" is the sign-off run in that record, "skew script" and "stitching" the project's skew script and the scan stitching report on the same build, and "views" the run of the record *Hand-off views* on the same layout.
+The layout is that of the run record *Closure at three lanes* (commit ``190125f``).
+"Sign-off" is the sign-off run in that record, "skew script" and "stitching" the project's skew script and the scan stitching report on the same build, and "views" ``make check-views`` on the same layout.
 
 ==========================================================  ======================================  ============
 Figure                                                      Value                                   Run
 ==========================================================  ======================================  ============
-``core_clk`` insertion to the mean register, SS / TT / FF   255.6 / 193.5 / 158.7 ps                views
-``core_clk`` earliest and latest register, SS               242.8 and 270.9 ps                      views
-``core_clk`` earliest and latest register, FF               149.9 and 169.5 ps                      views
-``ring_clk`` insertion to the mean register, SS / TT / FF   47.0 / 35.5 / 29.1 ps                   views
-core-domain skew with the SRAM clock pins, SS / FF          17.3 / 11.5 ps (target 80 ps)           skew script
-port registers from the core mean                           6.4 ps (target 40 ps)                   sign-off
-setup slack, func, SS                                       +36.3 ps                                sign-off
-hold slack, func and shift, FF                              +5.1 ps                                 sign-off
+``core_clk`` insertion to the mean register, SS / TT / FF   253.4 / 191.5 / 157.2 ps                views
+``core_clk`` earliest and latest register, SS               233.2 and 273.5 ps                      views
+``core_clk`` earliest and latest register, FF               145.5 and 169.0 ps                      views
+``ring_clk`` insertion to the mean register, SS / TT / FF   45.6 / 34.4 / 28.3 ps                   views
+core-domain skew with the SRAM clock pins, SS / FF          20.4 / 15.1 ps (target 80 ps)           skew script
+port registers from the core mean                           11.2 ps (target 40 ps)                  sign-off
+setup slack, func, SS                                       +29.0 ps                                sign-off
+hold slack, func and shift, FF                              +8.0 ps                                 sign-off
 port slack and model accuracy by interface                  in *Hand-off views*                     views
-static IR drop per rail                                     1.85% (limit 3%)                        sign-off
-power on the bench workload                                 71.2 mW                                 sign-off
-chain lengths, ``scan_in[7:0]``                             1,547 or 1,548 flops                    stitching
+static IR drop per rail                                     1.83% (limit 3%)                        sign-off
+power on the bench workload                                 73.5 mW                                 sign-off
+chain lengths, ``scan_in[7:0]``                             1,564 or 1,565 flops                    stitching
 chain length, ``scan_in[8]``                                138 flops                               stitching
 ==========================================================  ======================================  ============
 
-The insertion delays are taken from the clock pin with no driver in front of it. Sign-off's own figure of the core mean (269.4 ps at SS) also counts the ``BUFx4_ASAP7_75t_R`` that its constraints put in front of the clock pin, and is timed by another timer.
+The insertion delays are taken from the clock pin with no driver in front of it. Sign-off's own figure of the core mean (266.4 ps at SS) also counts the ``BUFx4_ASAP7_75t_R`` that its constraints put in front of the clock pin, and is timed by another timer.

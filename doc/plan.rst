@@ -658,7 +658,7 @@ Size
 ~~~~
 
 The plan estimated about 50,000 placed cells and 6,500 um2 of standard cells, with no split by unit.
-Measured at the three-lane freeze, synthesis gives 59,134 cells and 8,647 um2 of standard cells, and the routed layout 66,120 cells and 10,206 um2, after scan, the clock tree, port buffers and hold and timing repair.
+Measured at the three-lane freeze, synthesis gives 59,134 cells and 8,647 um2 of standard cells, and the routed layout of commit ``190125f`` 66,158 cells and 10,224 um2, after scan, the clock tree, port buffers and hold and timing repair.
 At four lanes the same flow gave 61,506 synthesized and 68,383 routed cells.
 The split by unit below comes from a synthesis that keeps every module as its own level, so its totals are about 7% above the flat netlist's.
 
@@ -679,7 +679,7 @@ Total                                              63,389  8,894      67,175  9,
 
 The lanes are a smaller share than the plan assumed.
 Each 8-tap lane costs about 320 cells on the H side and 550 on the V side, while the staging, window registers and SRAM channels are the same at both counts.
-Three lanes save one lane on each side but add the two-row aligner and the chunk assembler, so the block shrinks by only 3.5%.
+Three lanes save one lane on each side but add the two-row aligner and the chunk assembler, so the routed block shrinks by only 3% (68,383 to 66,158 cells).
 The requirement's figure of about 50,000 placed cells is missed by 32% at three lanes.
 
 Timing targets

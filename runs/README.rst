@@ -107,3 +107,23 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router
      - 10,206
      - ``lanes.rst``: three lanes chosen
+   * - 190125f
+     - closure at three lanes, record run
+     - sign-off
+     - +29.0
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 10,224
+     - ``closure.rst``: SIGNOFF PASS
+   * - 72c03dd
+     - release 1.0, make signoff from a clean checkout
+     - sign-off
+     - +29.0
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 10,224
+     - ``release_1_0.rst``: SIGNOFF PASS, 8 of 8 own steps, 33 minutes
