@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of CORTES-MC is commit ``72c03dd``, tagged ``v1.0``. Later commits change only the README, the
-records in ``runs/`` and the open items in ``signoff/pending``, none of which a build reads.
+Release 1.0 of CORTES-MC is commit ``72c03dd``, tagged ``v1.0``. Later commits change only documents: the README, ``doc/``,
+the records in ``runs/`` and the open items in ``signoff/pending``, none of which a flow stage reads.
 
 What the release holds
 ----------------------
