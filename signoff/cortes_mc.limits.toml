@@ -101,5 +101,5 @@ max = 190
 
 # OUTLINE, FROZEN AT RTL FREEZE
 [[goal]]
-figure = "die_area_um2"                 # 400.734 x 89.370 um at 53% starting utilization
-max = 35814
+figure = "die_area_um2"                 # 397.008 x 88.560 um at 53% starting utilization, three lanes
+max = 35160
