@@ -627,32 +627,39 @@ Window intake must therefore overlap filtering completely, and a pass switch may
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
 
-The workload run of the testbench prints three figures:
+The workload run of the testbench measures both throughput figures in each of eight luma cases, HEVC, H.264, VP9 and AV1 at 8 and at 10 bits, and prints three figures:
 
 * ``FIGURE lanes L``, the value of ``LANES``.
-* ``FIGURE large_block_cycles X`` for HEVC luma at 10 bits, 16x16 bi-predicted, fractions not 0 on both axes and both lists, back to back, with the reference stream always valid and ``pred_tready`` always 1.
-  X = (cycle of ``pred_tlast`` of block k + N - cycle of ``pred_tlast`` of block k) / N over N >= 8 blocks after at least 2 blocks of warm-up.
-  The target is 190 x 4 / ``LANES``.
-* ``FIGURE small_block_cycles Y`` under the same conditions for alternating 4x8 and 8x4 bi-predicted HEVC luma blocks at 10 bits, Y per block over N >= 16 blocks after warm-up.
-  The target is 72.
+* ``FIGURE large_block_cycles X``, the worst case of 16x16 bi-predicted luma blocks, back to back, with the reference stream always valid and ``pred_tready`` always 1.
+  In each case X = (cycle of ``pred_tlast`` of block k + N - cycle of ``pred_tlast`` of block k) / N over N = 12 blocks after 3 blocks of warm-up.
+  The target is 190 x 4 / ``LANES`` in every case.
+* ``FIGURE small_block_cycles Y``, the worst case of alternating 4x8 and 8x4 bi-predicted luma blocks under the same conditions, Y per block over N = 24 blocks after 4 blocks of warm-up.
+  The target is 72 in every case.
 
-No figure can lie below the resource that binds it, which is 184 cycles at L = 4 and 246 at L = 3 for the large blocks, and 52 at L = 4 and 60 at L = 3 for the small blocks.
-A figure below that floor shows a broken measurement and fails the run.
+Fractions are not 0 on either axis in either list.
+HEVC, VP9 and AV1 draw them at random, and VP9 and AV1 step through the four filter types, so AV1's four-tap kernels run on the 4x8 and 8x4 blocks.
+H.264 steps through three classes of quarter positions, a third of the measured blocks each: the diagonal positions e, g, p and r, the positions i and k, which also read plane 1, and f, q and j, which read plane 0 alone.
+
+Each case prints its figure, its floor with the resource that sets it, and the cycles lost per pass switch (``INFO hevc_10bit_large_block_cycles``, ``..._floor``, ``..._switch_cost``).
+The floor is the largest of the H side's cycles, the weighting SRAM port's, the reference stream's and the prediction stream's for the block pair, and the H side sets it in every case.
+A figure below its floor shows a broken measurement, and a figure above its target is a miss; either fails the run.
 Eight more blocks follow the last measured one, so the H side still has work queued when the window closes and both ends of the window see the stream in steady state.
-Beside each figure the run prints its floor (``INFO large_block_h_bound``, ``INFO small_block_h_bound``) and the cycles lost per pass switch (``INFO large_block_switch_cost``, ``INFO small_block_switch_cost``).
 
 =============================  ================  ================
-Workload run                   L = 3             L = 4
+Workload run, worst case       L = 3             L = 4
 =============================  ================  ================
-16x16 bi, cycles per block     246.00 (246)      184.00 (184)
+16x16 bi, cycles per block     247.00 (224)      190.00 (168)
 target                         253.3             190
-cost per pass switch           0.00              0.00
-4x8 and 8x4 bi, per block      68.50 (60)        55.00 (52)
+4x8 and 8x4 bi, per block      68.83 (50)        55.00 (52)
 target                         72                72
-cost per pass switch           4.25              1.50
 =============================  ================  ================
 
-Floors are in parentheses. The figures come from the runs recorded in *Lane count* (runs).
+Floors are in parentheses. At L = 3 both worst cases are H.264 at 10 bits. At L = 4 the large one is H.264 at 10 bits and the small one HEVC, VP9 and AV1 at 10 bits.
+Every case of both lane counts is listed in *Luma cases* (runs).
+
+H.264 luma loses about 11 cycles at each pass switch, where the other standards lose none on the large blocks.
+Its passes take 48 tiles, so a bank holds one pass, and the H side can start a pass only when the V side has returned the pass before the previous one.
+The loop through one bank (H pass, close and written flag, V pass, tile return) then sets the rate instead of the H side alone.
 
 Size
 ~~~~
@@ -786,7 +793,7 @@ We read "about 4.5:1" as 4.05 to 4.95 and report the measured ratio of the die.
 The cell area and the final outline are set at RTL freeze from the measured area, and a change of ``LANES`` makes a new freeze.
 At the three-lane freeze the floorplan reads 8,647 um2 of standard cells from the synthesized netlist's cell sizes, so the core needs (8,647 + 9,432) / 0.53 = 34,113 um2.
 A 4.5:1 die with 1.08 um margins is then 86.2 um tall, more than 312 rows, so the core takes ceil(86.23 / 0.27) = 320 rows (86.40 um) and ceil(34,113 / 86.40 / 0.054) = 7,312 sites (394.848 um).
-The die is 397.008 x 88.560 um, 35,159 um2, with an aspect of 4.483, inside the locked ceiling of 35,814 um2.
+The die is 397.008 x 88.560 um, 35,159 um2, with an aspect of 4.483, inside the specification's ceiling of 35,160 um2.
 The floorplan script holds these rows and sites as fixed numbers and stops when a netlist no longer fits them at 53%.
 
 Macros

@@ -100,3 +100,11 @@ Open items
 - The SRAMs have typical-only views and no layout: every SRAM figure is an estimate, and their GDS cells are
   empty for the integrator to fill.
 - The timing models read the register ring's ports up to 11.2 ps below the flat block.
+
+Correction
+----------
+
+The open item on H.264 above is wrong. No run gave the figure of about 570 cycles, and the eight-case
+workload run on this release's RTL measured 247.00 cycles a block for H.264 10-bit 16x16 bi-predicted luma
+and 68.83 for its 4x8 and 8x4 blocks, inside both targets (``luma_cases.rst``). Every luma case of this
+release meets both targets.

@@ -15,11 +15,25 @@ module cortes_mc_tb;
   localparam int ROW_SAMPLES = 4;           // samples of one output row in a prediction beat
 
   // THROUGHPUT WORKLOAD
+  localparam int WORKLOAD_CASES = 8;        // four standards at 8 and 10 bits
   localparam int LARGE_WARM = 3;
-  localparam int LARGE_COUNT = 10;
+  localparam int LARGE_COUNT = 12;
   localparam int SMALL_WARM = 4;
-  localparam int SMALL_COUNT = 16;
+  localparam int SMALL_COUNT = 24;
   localparam int TAIL_BLOCKS = 8;           // sent after the last measured block, so the window ends in steady state
+  localparam int WEIGHT_GAP = 3;            // idle cycles between the L0 and L1 passes at the weighting SRAM
+  localparam int RESOURCES = 4;
+
+  // H.264 positions {frac_x, frac_y} by class, each taking a third of the blocks in a fixed cycle, with both
+  // fractions non-zero. Diagonal (e, g, p, r) and i, k read both planes; f, q and the centre j read plane 0 alone.
+  // The measured counts are multiples of 3, and of 6 for the small stream, so the shares are exact and every
+  // class meets both small shapes equally.
+  localparam int H264_CLASSES = 3;
+  localparam int H264_POSITIONS [H264_CLASSES][4][2] = '{
+    '{'{1, 1}, '{3, 1}, '{1, 3}, '{3, 3}},
+    '{'{1, 2}, '{3, 2}, '{1, 2}, '{3, 2}},
+    '{'{2, 1}, '{2, 3}, '{2, 2}, '{2, 2}}
+  };
 
   // STATUS CROSSING
   localparam int STATUS_ROUNDS = 40;
@@ -955,7 +969,8 @@ module cortes_mc_tb;
   endfunction
 
   // TEST: SUSTAINED THROUGHPUT
-  // H side cycles of one pass: a window row takes the greater of its window reads and its positions over the lanes
+  // H side cycles of one pass: a window row takes the greater of its window reads and its positions over the lanes.
+  // AV1 blocks with a side of 4 or less take four-tap kernels but keep the 8-tap window, so their bounds are HEVC's.
   function automatic int h_pass_cycles(int sw, int sh, int standard, int bd);
     int rows;
     int reads;
@@ -966,13 +981,72 @@ module cortes_mc_tb;
     return (reads > groups) ? reads : groups;
   endfunction
 
-  function automatic command_t workload_command(int width, int height);
+  function automatic int v_pass_cycles(int sw, int sh);
+    return ((sw + 3) / 4) * ((4 * sh + cmc_pkg::LANES - 1) / cmc_pkg::LANES);
+  endfunction
+
+  function automatic string resource_name(int resource);
+    case (resource)
+      0: return "h_side";
+      1: return "weighting_port";
+      2: return "reference_stream";
+      default: return "prediction_stream";
+    endcase
+  endfunction
+
+  // Cycles of one resource for a bi-predicted block of one sub-block. The weighting port writes and reads in
+  // step with the V groups, so its count covers the V lanes as well.
+  function automatic int resource_cycles(int resource, int width, int height, int standard, int bd);
+    case (resource)
+      0: return 2 * h_pass_cycles(width, height, standard, bd);
+      1: return 2 * v_pass_cycles(width, height) + WEIGHT_GAP;
+      2: return 2 * window_beats(width, height, standard, 0, bd);
+      default: return block_beats(width, height);
+    endcase
+  endfunction
+
+  // Floor of a stream that alternates two shapes: the busiest resource's cycles per block
+  function automatic real stream_floor(int shapes[2][2], int standard, int bd, output string binding);
+    real cycles;
+    real floor_cycles;
+    floor_cycles = 0.0;
+    binding = "";
+    for (int resource = 0; resource < RESOURCES; resource++) begin
+      cycles = 0.0;
+      foreach (shapes[s]) cycles += real'(resource_cycles(resource, shapes[s][0], shapes[s][1], standard, bd));
+      cycles = cycles / 2.0;
+      if (cycles > floor_cycles) begin
+        floor_cycles = cycles;
+        binding = resource_name(resource);
+      end
+    end
+    return floor_cycles;
+  endfunction
+
+  // Block n of a stream takes H.264 class n mod 3 on both lists. Its two positions are the first two of the class
+  // on even rounds of the cycle and the last two on odd rounds. VP9 and AV1 cycle through the filter types.
+  function automatic command_t workload_command(int width, int height, int index);
     command_t c;
+    int limit;
+    int position_class;
+    int first;
     c = base_command(0, 1, width, height);
-    c.frac_x0 = $urandom_range(3, 1);
-    c.frac_y0 = $urandom_range(3, 1);
-    c.frac_x1 = $urandom_range(3, 1);
-    c.frac_y1 = $urandom_range(3, 1);
+    if (mode_standard == H264) begin
+      position_class = index % H264_CLASSES;
+      first = 2 * ((index / H264_CLASSES) % 2);
+      c.frac_x0 = H264_POSITIONS[position_class][first][0];
+      c.frac_y0 = H264_POSITIONS[position_class][first][1];
+      c.frac_x1 = H264_POSITIONS[position_class][first + 1][0];
+      c.frac_y1 = H264_POSITIONS[position_class][first + 1][1];
+    end else begin
+      limit = frac_limit(mode_standard, 0);
+      c.frac_x0 = $urandom_range(limit, 1);
+      c.frac_y0 = $urandom_range(limit, 1);
+      c.frac_x1 = $urandom_range(limit, 1);
+      c.frac_y1 = $urandom_range(limit, 1);
+      c.filt_x = index % 4;
+      c.filt_y = 3 - c.filt_x;
+    end
     return c;
   endfunction
 
@@ -992,35 +1066,71 @@ module cortes_mc_tb;
     if (cycles > target) fail($sformatf("%s %0.2f exceeds the target %0.2f", name, cycles, target));
   endfunction
 
-  task automatic test_workload();
-    real large_cycles;
-    real small_cycles;
-    real large_bound;
-    real small_bound;
-    set_mode(HEVC, 10);
-    fill_random();
-    for (int i = 0; i < LARGE_WARM + LARGE_COUNT + 1 + TAIL_BLOCKS; i++) send(workload_command(16, 16));
-    wait_idle();
-    large_cycles = window_cycles(LARGE_WARM, LARGE_COUNT);
-    large_bound = 2.0 * h_pass_cycles(16, 16, HEVC, 10);
+  // Blocks warm + 1 to warm + count are the measured ones
+  function automatic string h264_share(int warm, int count);
+    int blocks[H264_CLASSES];
+    foreach (blocks[k]) blocks[k] = 0;
+    for (int i = warm + 1; i <= warm + count; i++) blocks[i % H264_CLASSES]++;
+    return $sformatf("diagonal %0d/%0d two_plane_half %0d/%0d one_plane_half %0d/%0d", blocks[0], count, blocks[1],
+                     count, blocks[2], count);
+  endfunction
+
+  task automatic measure_stream(string name, int shapes[2][2], int warm, int count, real target, output real cycles);
+    real floor_cycles;
+    string binding;
     tlast_cycles.delete();
-    for (int i = 0; i < SMALL_WARM + SMALL_COUNT + 1 + TAIL_BLOCKS; i++) begin
-      send(workload_command((i % 2) ? 8 : 4, (i % 2) ? 4 : 8));
+    for (int i = 0; i < warm + count + 1 + TAIL_BLOCKS; i++) begin
+      send(workload_command(shapes[i % 2][0], shapes[i % 2][1], i));
     end
     wait_idle();
-    small_cycles = window_cycles(SMALL_WARM, SMALL_COUNT);
-    small_bound = real'(h_pass_cycles(4, 8, HEVC, 10) + h_pass_cycles(8, 4, HEVC, 10));
+    cycles = window_cycles(warm, count);
+    floor_cycles = stream_floor(shapes, mode_standard, mode_bd, binding);
 
     // Two pass switches per bi-predicted block
+    $display("INFO %s_cycles %0.2f", name, cycles);
+    $display("INFO %s_floor %0.2f %s", name, floor_cycles, binding);
+    $display("INFO %s_switch_cost %0.2f", name, (cycles - floor_cycles) / 2.0);
+    if (mode_standard == H264) $display("INFO %s_positions %s", name, h264_share(warm, count));
+    judge_figure({name, "_cycles"}, cycles, floor_cycles, target);
+  endtask
+
+  task automatic test_workload();
+    int large_shapes[2][2] = '{'{16, 16}, '{16, 16}};
+    int small_shapes[2][2] = '{'{4, 8}, '{8, 4}};
+    string names[4] = '{"hevc", "h264", "vp9", "av1"};
+    string cases[WORKLOAD_CASES];
+    real large_cycles[WORKLOAD_CASES];
+    real small_cycles[WORKLOAD_CASES];
+    real cycles;
+    int index;
+    int worst_large;
+    int worst_small;
+    fill_random();
+    for (int standard = HEVC; standard <= AV1; standard++) begin
+      for (int bd = 8; bd <= 10; bd += 2) begin
+        index = 2 * standard + (bd - 8) / 2;
+        cases[index] = $sformatf("%s_%0dbit", names[standard], bd);
+        set_mode(standard, bd);
+        measure_stream({cases[index], "_large_block"}, large_shapes, LARGE_WARM, LARGE_COUNT,
+                       190.0 * 4.0 / cmc_pkg::LANES, cycles);
+        large_cycles[index] = cycles;
+        measure_stream({cases[index], "_small_block"}, small_shapes, SMALL_WARM, SMALL_COUNT, 72.0, cycles);
+        small_cycles[index] = cycles;
+      end
+    end
+
+    // Worst case of each figure
+    worst_large = 0;
+    worst_small = 0;
+    for (int i = 1; i < WORKLOAD_CASES; i++) begin
+      if (large_cycles[i] > large_cycles[worst_large]) worst_large = i;
+      if (small_cycles[i] > small_cycles[worst_small]) worst_small = i;
+    end
     $display("FIGURE lanes %0d", cmc_pkg::LANES);
-    $display("FIGURE large_block_cycles %0.2f", large_cycles);
-    $display("INFO large_block_h_bound %0.2f", large_bound);
-    $display("INFO large_block_switch_cost %0.2f", (large_cycles - large_bound) / 2.0);
-    $display("FIGURE small_block_cycles %0.2f", small_cycles);
-    $display("INFO small_block_h_bound %0.2f", small_bound);
-    $display("INFO small_block_switch_cost %0.2f", (small_cycles - small_bound) / 2.0);
-    judge_figure("large_block_cycles", large_cycles, large_bound, 190.0 * 4.0 / cmc_pkg::LANES);
-    judge_figure("small_block_cycles", small_cycles, small_bound, 72.0);
+    $display("FIGURE large_block_cycles %0.2f", large_cycles[worst_large]);
+    $display("INFO large_block_worst_case %s", cases[worst_large]);
+    $display("FIGURE small_block_cycles %0.2f", small_cycles[worst_small]);
+    $display("INFO small_block_worst_case %s", cases[worst_small]);
     check_counters();
   endtask
 
