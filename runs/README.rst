@@ -127,3 +127,13 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 10,224
      - ``release_1_0.rst``: SIGNOFF PASS, 8 of 8 own steps, 33 minutes
+   * - 3398ea1
+     - sign-off, eight-case workload
+     - sign-off
+     - +29.0
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 10,224
+     - ``luma_cases.rst``: SIGNOFF PASS (28 passed), record renewed

@@ -75,6 +75,17 @@ its four descriptors more slowly than the H side fills them.
 
 No case lies above its target, so there is no cause to fix, the RTL is unchanged, and no ECO was made.
 
+The whole sign-off run on the release layout with this bench (commit ``3398ea1``, ``--record``) gave SIGNOFF
+PASS, 28 passed. Its record moved in three figures: the two bench figures, and power on the workload's
+activity from 73.5 to 72.6 mW, since the run now spends most of its cycles in eight modes and no longer in
+HEVC alone. Mutants were caught as before, 28 of 30 and 18 of 20, with the same four survivors.
+
+::
+
+  figures: bench_lanes=3 bench_large_block_cycles=247 bench_small_block_cycles=68.83 ... power_mw=72.633
+           period_ns=0.909 setup_slack_ns=0.029025 hold_slack_ns=0.008012 ... large_block_cycles_at_4_lanes=185.25
+  SIGNOFF PASS cortes_mc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Checks seen to fail
 -------------------
 
