@@ -139,6 +139,13 @@ ci:
 
 FORCE:
 
+# FORMAL CHECKS OF TWO SURVIVING MUTANTS
+# Proofs and bounded checks of the H side's close hold-off and the weighting's pass offset under the input
+# rules that they rest on, outside continuous integration (about five minutes)
+.PHONY: formal
+formal:
+	tests/formal/run_formal.sh
+
 # SCAN AND RESET SIMULATIONS
 .PHONY: scan-shift xprop xprop-placed
 

@@ -137,3 +137,13 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 10,224
      - ``luma_cases.rst``: SIGNOFF PASS (28 passed), record renewed
+   * - 59d6d78
+     - clean ``make signoff``
+     - sign-off
+     - +29.0
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 10,224
+     - ``luma_cases.rst``: SIGNOFF PASS, 8 of 8 own steps, 47 minutes

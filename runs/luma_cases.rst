@@ -115,6 +115,10 @@ case, so the H.264 targets do not catch them. Over six of the twelve bench runs 
 all. The specification gives no cycle count finer than the targets that a test could hold them to, so they
 stay listed as survivors.
 
+``make signoff`` from a clean checkout of commit ``59d6d78`` rebuilt every stage, the views and their checks
+in 47 minutes, and gave SIGNOFF PASS (28 passed, the record check among them) with all eight of the project's
+own steps passing. Its final DEF is identical to the release build's.
+
 Not run
 -------
 
