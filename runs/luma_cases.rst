@@ -9,8 +9,8 @@ it on the release 1.0 RTL, which is unchanged at this commit (``git diff v1.0 --
 Figures
 -------
 
-From sign-off's bench check in the simulator that sign-off uses (``signoff run ... --only lock,design,bench``,
-16 of 16 runs passed, workload run 0.5 s), L = 3. Seeds 2 and 3 gave the same figures. Floors are the H side's
+From sign-off's bench check, which builds the testbench in Verilator (``signoff run ... --only
+lock,design,bench``, 16 of 16 items passed, workload run 0.5 s), L = 3. Seeds 2 and 3 gave the same figures. Floors are the H side's
 cycles for the block pair, which bind every case; the switch cost is the loss per pass switch.
 
 ==============  =============  =======  ===========  =============  =======  ===========
