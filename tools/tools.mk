@@ -37,6 +37,14 @@ CLOCK_SKEW_LAYOUT=$(1) CLOCK_SKEW_SPEF=$(2) FLOW_THREADS=$(THREADS) \
   laypnr -threads $(THREADS) -no_splash -exit scripts/clock_skew.tcl
 endef
 
+# CELL CENSUS
+# run_census DATABASE FOLDER: cells by kind and unit in the router, on a saved database
+define run_census
+mkdir -p $(2)
+CENSUS_LAYOUT=$(1) CENSUS_SYNTH=$(SYNTH_DIR)/cortes_mc.v CENSUS_OUT=$(2)/census.txt CENSUS_CELLS=$(2)/cells.tsv \
+  FLOW_THREADS=1 laypnr -threads 1 -no_splash -exit -log $(2)/census.log scripts/cell_census.tcl > /dev/null
+endef
+
 # EQUIVALENCE, SYNTHESIZED NETLIST AGAINST THE RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with
 # the reference, the netlist and the stages one folder below.
