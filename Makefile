@@ -90,6 +90,15 @@ check-floorplan: $(LAYOUT_DIR)/placed.def
 clock-skew: $(LAYOUT_DIR)/final.def
 	$(call run_clock_skew,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/final.spef)
 
+# Cells by kind and unit on the final layout, and power by group, kind and unit from the sign-off run's report
+# of the same layout (SIGNOFF_OUT on the command line moves it)
+.PHONY: census
+SIGNOFF_OUT := build/signoff/cortes_mc
+census: $(LAYOUT_DIR)/final.def
+	$(call run_census,$(LAYOUT_DIR)/final.odb,$(BUILD)/census)
+	cat $(BUILD)/census/census.txt
+	python3 scripts/power_census.py $(SIGNOFF_OUT) $(BUILD)/census/cells.tsv
+
 early: $(LAYOUT_DIR)/placed.def
 	signoff run signoff/cortes_mc.toml --early $(LAYOUT_DIR)/placed.def
 
