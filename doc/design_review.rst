@@ -1,7 +1,7 @@
 CORTES-MC design review
 =======================
 
-The plan was reviewed before design work by working concrete cases through it, a second review added four cases, and a review of the three-lane design added five.
+The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, and a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven.
 Each row gives the failing case, its severity, the fix, and the testbench run or flow check that covers it.
 The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
 
@@ -129,6 +129,41 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
      - Low
      - A chunk carries both planes of one tile row, as the staging input does at 4 lanes.
      - standards at 3 lanes
+   * - Recovery, case 1
+     - Synthesis gates every enable shared by four or more bits, so the issue decision and the loads qualified by ``cmd_valid`` (455 ps input delay) and ``ref_tvalid`` (364 ps) become gate enables, timed against a clock pin that arrives earlier by the gate's delay. The change stated no cost on the path that sets the clock, nor the 40 ps port-register target for registers behind gates.
+     - Medium
+     - No exemption beyond the three ready and valid flops. The cost is measured: the gated layout meets setup at SS, and the gates' enables are timed as clock-gating checks by the flow and by sign-off. The specification states the lost lead.
+     - sign-off slack and clocks, ``make clock-skew`` (port registers from the mean)
+   * - Recovery, case 2
+     - Fed one level above the leaves, the SRAM arrives at that net plus its buffer plus its gate, against the leaf buffer for the registers, so its lead depends on the gate's delay. A latch and AND gate driving the macro pin can be slower than a leaf buffer, and then hold at all 1,154 SRAM inputs gets worse.
+     - Medium, seen
+     - Seen in a trial: the ICGx1 left where the placer put it had a 309 ps slew at SS, the SRAMs were clocked 120 ps after the registers and the skew was 127.8 ps. The gate is now an ICGx4 placed at the macro's clock pin and fed two levels above the leaves. The specification no longer claims a lead.
+     - ``make clock-skew`` (SRAM clock pins counted), sign-off hold at FF and clock-pin slew
+   * - Recovery, case 3
+     - The SRAM taps are added to upper clock nets after the tree is balanced, which shifts whole subtrees, and nothing balances again.
+     - Low
+     - No rebalance. The skew with the SRAM pins counted is measured on the routed layout.
+     - ``make clock-skew``, sign-off clocks
+   * - Recovery, case 4
+     - A 4-bit register loaded under ``if (en)`` has the next state ``en ? d : q`` in the RTL and ``d`` at its data pin in the netlist, so a check of data-pin functions fails on every inferred gate unless the checker takes the gate as a load enable.
+     - Medium
+     - The equivalence job reads synthesis's hints for the gates, with ``scan_en`` held at 0. It proves the gated netlist equal to the RTL and reports a difference on a netlist whose inferred gate had its enable tied low.
+     - ``make equivalence``, ``make equivalence-placed`` in CI, sign-off equiv and rtl
+   * - Recovery, case 5
+     - From the specification's cycle counts, the weighting SRAM is busy in 63 to 71% of cycles, not 58%, so its power saving is overstated.
+     - Low
+     - The duties are those of the testbench's sustained workload, read from sign-off's activity, and the specification now says so. Power figures that rest on the SRAM views are estimates.
+     - sign-off power
+   * - Recovery, case 6
+     - The reset reaches the chip-enable registers on the third core edge, so an SRAM can still see edges at the start of a reset, and at power-up its chip enable is unknown.
+     - Low
+     - The wording now says from the third core edge of a reset on. No function depends on SRAM contents across a reset.
+     - xprop and xprop-placed (control outputs known after reset)
+   * - Recovery, case 7
+     - An ICGx1 for a 128-bit or 256-bit group would drive every clock pin of the group, breaking slew, capacitance and fanout, unless the tree builder buffers below it.
+     - Low
+     - The tree builder buffers every gated net, and the specification says so.
+     - sign-off electrical and clocks
 
 Tests of the second review
 --------------------------

@@ -774,6 +774,20 @@ Clock gates are instantiated in the RTL through ``cmc_icg`` for five groups: the
 Each enable includes the local reset.
 SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrapper modules.
 
+Each SRAM wrapper also gates its macro's clock through ``cmc_icg``, enabled by the registered chip enable, so an SRAM sees a clock edge only in a cycle in which it reads or writes.
+The SRAM views charge their clock-pin power on every edge, and in the testbench's sustained workload the chip enables are high in 22% of cycles for each transpose bank, 23% for each window SRAM and 58% for the weighting SRAM.
+An SRAM's read data therefore holds its last word through idle cycles, where the views leave it undefined, and every reader takes the read data only in the cycle after its read, as before.
+The chip-enable registers clear on the third core edge of a reset, so from then on no SRAM sees an edge until the reset ends.
+The gate of each SRAM is an ICGx4, which the clock tree stage places at the macro's clock pin (section Clock tree).
+
+Inside the gated groups and elsewhere, synthesis turns each enable that four or more register bits share into a clock gate of the kit (ICGx1), in place of a hold multiplexer for each bit, because the kit has no flip-flop with an enable.
+Such an enable holds the synchronous reset of its registers, so they see the reset on one gated edge, as the RTL's gates give it.
+The flops behind ``cmd_ready``, ``ref_tready`` and ``pred_tvalid`` are kept out of this gating.
+The scan swap connects the test enable of each inferred gate to ``scan_en``.
+An inferred gate's enable is timed as a clock-gating check against the gate's clock pin, which arrives earlier than the registers behind it, so the enables from the issue loop and from ``cmd_valid`` and ``ref_tvalid`` lose that lead against the flip-flops' data pins they fed before.
+The tree builder buffers each gated net, and the gated branches are balanced with the rest of the tree.
+The equivalence check reads synthesis's hints for the gates and takes each as a load enable.
+
 Floorplan
 ---------
 
@@ -855,8 +869,11 @@ A root buffer stands next to the pin, and buffered levels of BUFx12 and BUFx12f 
 The nets of the first levels below the root are routed with a non-default rule of double spacing.
 The clock gates are sinks of this tree, and their branches are balanced against the ungated ones.
 
-The SRAM clock pins are taken off ``core_clk`` before the tree is built, because the tree builder would otherwise give them a macro tree of their own, clocked far from the registers around them.
-Once the tree stands, each SRAM clock pin gets a buffer of its own beside the nearest ungated leaf buffer, fed from that buffer's input, so it is clocked with its neighbours and adds no load to their leaf.
+The clock pins of the SRAMs' gates are taken off ``core_clk`` before the tree is built, because the tree builder would otherwise give them a macro tree of their own, clocked far from the registers around them.
+Once the tree stands, each SRAM's clock gate is placed at the macro's clock pin and sized to ICGx4, and it gets a buffer of its own beside the nearest ungated leaf buffer, fed from the net two levels above that buffer's input.
+The buffer and the gate then make two stages from that net against the registers' three, so the SRAM is clocked with the registers that drive its inputs, the gate's delay taking the place of a buffer level, and the buffer adds no load to the leaf.
+An ICGx1 left where the placer put it drove the macro pin over a long wire with a 309 ps slew at SS and clocked the SRAMs 120 ps after the registers (record *Power and area recovery*).
+The taps are added after the tree is balanced, so the skew script's figures, which count the SRAM clock pins, are the check that they did not unbalance it.
 The port registers need no taps of their own, because the balanced tree already puts them within a few ps of the core mean arrival.
 ``ring_clk`` enters at the east edge and feeds a small local tree under the ring node.
 
