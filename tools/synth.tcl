@@ -26,10 +26,16 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# CLOCK GATING
+# Registers that share an enable get a clock gate in place of a hold multiplexer each. The flops behind the
+# ready and valid outputs stay on the ungated clock, as the specification requires
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -except {u_cmd_intake.cmd_ready u_window_buffer.ref_tready u_packer.pred_tvalid}
+
 read_rtl -top cortes_mc {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out_dir/stages
+write_hints $out_dir/stages
 report_results
 report_design_area > $out_dir/area.rpt
 report_cell_usage > $out_dir/cells.rpt

@@ -15,10 +15,13 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT, \
   $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(ASAP7_LIB_DIR)/$(macro).lib)
 
 # SYNTHESIS
-# run_synthesis: writes $(SYNTH_DIR)/cortes_mc.v, its stages for the equivalence check, and reports
+# run_synthesis: writes $(SYNTH_DIR)/cortes_mc.v, its stages and gating hints for the equivalence check, and
+# reports. A register that the gating exceptions name but the design lacks only warns (SEQ-012), so that
+# warning fails the stage.
 define run_synthesis
 SYNTH_THREADS=$(THREADS) gatesyn --run-record $(SYNTH_DIR)/run_record.json tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) \
   > $(SYNTH_DIR)/synth.log 2>&1
+! grep 'SEQ-012' $(SYNTH_DIR)/synth.log
 endef
 
 # LAYOUT STAGES
