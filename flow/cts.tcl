@@ -68,16 +68,22 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked far from the registers around
-# them; they are taken off here and hung on the register tree once it stands
+# SRAM CLOCK GATES
+# Each SRAM is clocked through a gate of its own. The tree builder would put the gates on a tree of their
+# own, clocked far from the registers around them; their clock pins are taken off here and hung on the
+# register tree once it stands
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
+  set gate_driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  set gate [$gate_driver getInst]
+  if {![string match {ICG*} [[$gate getMaster] getName]]} {
+    error "[$inst getName] is not clocked through a clock gate"
+  }
+  set pin [$gate findITerm CLK]
   set net [$pin getNet]
   if {[$net getName] ne "core_clk"} {
-    error "[$inst getName] is clocked by [$net getName], not by core_clk"
+    error "the clock gate of [$inst getName] is clocked by [$net getName], not by core_clk"
   }
   lappend sram_clock_pins $pin
   $pin disconnect
@@ -123,8 +129,31 @@ proc center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each SRAM gets a buffer of its own beside the nearest ungated leaf buffer, fed from that buffer's input,
-# so that it is clocked with the registers around it and adds no load to their leaf
+# Each SRAM's gate stands at the macro's clock pin and is sized to drive it, so that the pin sees a short
+# wire and a sharp edge
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach pin $sram_clock_pins {
+  set gate [$pin getInst]
+  $gate swapMaster $gate_master
+  set macro_pin [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] \
+    {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}] 0]
+  set macro_box [[$macro_pin getInst] getBBox]
+  lassign [center $macro_pin] pin_x pin_y
+  set width [$gate_master getWidth]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $width - 2 * $dbu}]
+  } else {
+    set x [expr {[$macro_box xMax] + 2 * $dbu}]
+  }
+  $gate setLocation $x $pin_y
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+
+# Each gate gets a buffer of its own beside the nearest ungated leaf buffer, fed from the net two levels
+# above that buffer's input. Its buffer and the gate then make two stages from there against the
+# registers' three, so the gate's delay takes the place of a buffer level and the SRAM is clocked with the
+# registers that drive its inputs, not after them, and the leaf carries no extra load.
 set leaves [ungated_leaves core_clk]
 foreach pin $sram_clock_pins {
   lassign [center $pin] pin_x pin_y
@@ -141,11 +170,16 @@ foreach pin $sram_clock_pins {
   }
   set leaf_buffer [$nearest getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
+  foreach level {1 2} {
+    set parent [[$feed getFirstOutput] getInst]
+    if {![string match {BUF*} [[$parent getMaster] getName]]} break
+    set feed [[$parent findITerm A] getNet]
+  }
   $pin connect $feed
   lassign [$leaf_buffer getLocation] x y
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins "[[$pin getInst] getName]/clk"] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins "[[$pin getInst] getName]/CLK"] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clkbuf -net_name sram_clknet
-  puts [format "SRAM clock %s fed from %s beside %s, %.1f um away" [[$pin getInst] getName] [$feed getName] \
+  puts [format "SRAM clock gate %s fed from %s beside %s, %.1f um away" [[$pin getInst] getName] [$feed getName] \
     [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
 }
 
@@ -174,8 +208,11 @@ set start [clock milliseconds]
 repair_design
 repair_timing -setup
 set cells_before_hold [llength [$block getInsts]]
-# Hold keeps 10 ps in hand, because sign-off reads each corner alone and its fast-corner hold can differ by a few ps
+# Hold keeps 10 ps in hand, because sign-off reads each corner alone and its fast-corner hold can differ by a
+# few ps. It may use the kit's delay cells, one of which replaces two or three buffers.
+unset_dont_use {HB*xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10
+set_dont_use {HB*xp67_ASAP7_75t_*}
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 check_placement

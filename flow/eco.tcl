@@ -111,7 +111,9 @@ if {$setup_failing || $hold_failing || $limits_failing} {
     # Hold is read again after the setup repair, which can speed up a short path. It keeps 5 ps in hand,
     # because sign-off reads each corner alone and its fast-corner hold can differ by a few ps.
     if {$hold_failing || [worst_slack -min] < 0} {
+      unset_dont_use {HB*xp67_ASAP7_75t_*}
       repair_timing -hold -hold_margin 5
+      set_dont_use {HB*xp67_ASAP7_75t_*}
     }
 
     # Legalise new and resized cells

@@ -28,7 +28,7 @@ step_time scan_stitch {
 
 # TIMING-DRIVEN PLACEMENT
 step_time global_placement {
-  global_placement -timing_driven -density 0.6
+  global_placement -timing_driven -density 0.6 -keep_resize_below_overflow 0
 }
 
 # REPAIR

@@ -33,7 +33,9 @@ step_time global_route_repair {
   global_route -start_incremental
   repair_design
   repair_timing -setup
+  unset_dont_use {HB*xp67_ASAP7_75t_*}
   repair_timing -hold -hold_margin 10
+  set_dont_use {HB*xp67_ASAP7_75t_*}
   detailed_placement
   global_route -end_incremental
 }

@@ -35,10 +35,33 @@ foreach inst $plain_flops {
   }
   [$scan_flop findITerm SE] connect $scan_enable
 }
+
+# TEST ENABLE OF THE INFERRED CLOCK GATES
+# Synthesis ties the test enable of the gates it infers low, and shift needs every gate open. A tie cell
+# left with no load goes.
+set inferred_gates 0
+foreach inst [$block getInsts] {
+  if {![string match {ICG*} [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  if {[$test_pin getNet] eq $scan_enable} continue
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr inferred_gates
+}
+foreach inst [$block getInsts] {
+  if {[string match {TIELO*} [[$inst getMaster] getName]]} {
+    set tie_net [[$inst findITerm L] getNet]
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
 global_connect
 
 set report [open $out/scan_swap.rpt w]
 puts $report "scan_flops [llength $plain_flops]"
+puts $report "inferred_gates $inferred_gates"
 close $report
 puts "scan flops: [llength $plain_flops]"
 
