@@ -853,9 +853,12 @@ module cmc_hside
     if (!rst) begin
       assert (!(bcast.issue_valid && queue_count == (QUEUE_BITS+1)'(HQ_DEPTH) && !queue_pop))
         else $error("horizontal pass queue overflow");
-      assert (!(bcast.close_valid && close_queued && !close_take))
-        else $error("second close before the first was taken");
-      assert (!(close_todo && close_pending))
+      // A close may follow only once the previous one has toggled its written flag, so from the first
+      // cycle with close_pending low. The cycle that takes the previous close and its last pending cycle
+      // are still too early.
+      close_after_toggle: assert (!(bcast.close_valid && (close_queued || close_pending)))
+        else $error("close before the previous one was written");
+      close_head_free: assert (!(close_todo && close_pending))
         else $error("close reached the queue head while the previous one waits");
       assert (!(trigger && select_busy && !select_last))
         else $error("row output overlaps the previous row");

@@ -2,6 +2,7 @@
 module cmc_tp_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // WRITE PORT
   input  logic         tpw_en,
@@ -55,12 +56,13 @@ module cmc_tp_buffer (
   // MACROS
   for (genvar b = 0; b < 2; b++) begin : g_bank
     cmc_sram_64x256 u_sram (
-      .clk  (clk),
-      .ce   (sram_ce[b]),
-      .we   (sram_we[b]),
-      .addr (sram_addr[b]),
-      .wdata(sram_wdata),
-      .rdata(sram_rdata[b])
+      .clk    (clk),
+      .test_en(scan_en),
+      .ce     (sram_ce[b]),
+      .we     (sram_we[b]),
+      .addr   (sram_addr[b]),
+      .wdata  (sram_wdata),
+      .rdata  (sram_rdata[b])
     );
   end
 

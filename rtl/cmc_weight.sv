@@ -275,6 +275,7 @@ module cmc_weight
 
   cmc_sram_256x64 u_sram (
     .clk(clk),
+    .test_en(scan_en),
     .ce(sram_ce),
     .we(sram_we),
     .addr(sram_addr),

@@ -4,6 +4,7 @@ module cmc_window_buffer
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // REFERENCE STREAM
   input  logic         ref_tvalid,
@@ -161,12 +162,13 @@ module cmc_window_buffer
   // MACROS AND READ REGISTERS
   for (genvar i = 0; i < 4; i++) begin : g_sram
     cmc_sram_256x128 u_sram (
-      .clk  (clk),
-      .ce   (sram_ce[i]),
-      .we   (sram_we[i]),
-      .addr (sram_addr[i]),
-      .wdata(sram_wdata),
-      .rdata(sram_rdata[i])
+      .clk    (clk),
+      .test_en(scan_en),
+      .ce     (sram_ce[i]),
+      .we     (sram_we[i]),
+      .addr   (sram_addr[i]),
+      .wdata  (sram_wdata),
+      .rdata  (sram_rdata[i])
     );
 
     always_ff @(posedge clk) begin

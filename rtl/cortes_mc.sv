@@ -281,6 +281,7 @@ module cortes_mc
   cmc_window_buffer u_window_buffer (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .ref_tvalid(ref_tvalid),
     .ref_tready(ref_tready),
     .ref_tdata(ref_tdata),
@@ -340,6 +341,7 @@ module cortes_mc
   cmc_tp_buffer u_tp_buffer (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .tpw_en(tpw_en),
     .tpw_bank(tpw_bank),
     .tpw_addr(tpw_addr),

@@ -40,30 +40,71 @@ is proved equivalent by the checker.
 Formal proof of survivor 105
 ----------------------------
 
+The H side relies on one input rule: a close is broadcast only after the written flag of every earlier close
+has toggled. That rule follows from the specification's bank rule (a move needs the other bank drained), its
+written flag and its returns. Release 1.0 asserted only that a second close did not come while the first was
+queued and not taken, which lets a close through in the cycle that takes the first and while the first is
+pending. In the working tree after 552346a the H side asserts the whole rule itself:
+
+======================  =============================================  ==================================
+Assertion               Condition                                      Message
+======================  =============================================  ==================================
+``close_after_toggle``  ``!(bcast.close_valid && (close_queued ||      close before the previous one was
+                        close_pending))``                              written
+``close_head_free``     ``!(close_todo && close_pending)``, as before  close reached the queue head while
+                                                                       the previous one waits
+======================  =============================================  ==================================
+
+The written flag toggles at the edge that clears ``close_pending``, so a close is allowed from the first cycle
+with both registers low. The cycle that takes the previous close and its last pending cycle are too early.
+The release 1.0 assertion is dropped, because the new one covers it. The change touches labels and assertions
+only. A scratch equivalence run of the synthesis view of ``cmc_hside``, with the formal cells removed, proved
+it equal to 552346a's (1,904 points), and the same run left survivor 105 unproven.
+
 ``tests/formal/hside_close_check.sv`` wraps ``cmc_hside`` with its lanes, row aligner and staging as empty
-modules, whose outputs are free, and asserts that both forms of ``pass_ready`` agree in every reachable state,
-together with the RTL's own assertion that ``close_todo`` and ``close_pending`` are never both set. Its inputs
-obey one rule: a close is broadcast only after the written flag of every earlier close has toggled. That rule
-follows from the specification's bank rule (a move needs the other bank drained), its written flag and its
-returns, but it is not proved at the top level.
+modules, whose outputs are free, and asserts that both forms of ``pass_ready`` agree in every reachable state.
+It no longer holds a copy of the close rule. The script ``hside_close.sby`` turns the RTL's
+``close_after_toggle`` into an assumption (chformal on that cell), keeps ``close_head_free`` as an assertion
+and removes the H side's other checks, which need the lanes. Each task counts the assertions and assumptions
+it keeps, so a renamed label stops the run.
 
-``make formal`` (``tests/formal/run_formal.sh``) runs each task and expects its ending. The whole run took
-4 minutes 42 seconds and printed FORMAL PASS.
+``make formal`` (``tests/formal/run_formal.sh``) runs each task and expects its ending. On the working tree
+after 552346a the whole run took 2 minutes 54 seconds and printed FORMAL PASS.
 
-====================================================  ========  ========================
-Task                                                  Expected  Result
-====================================================  ========  ========================
-unbounded proof (property-directed reachability)      pass      pass, about 1 s
-bounded, 40 cycles                                    pass      pass
-covers: a close taken, its toggle, a second close     pass      reached by cycle 6
-only the H side's own assertion as the input rule     fail      fails at cycle 3
-no input rule                                         fail      fails at cycle 3
-====================================================  ========  ========================
+=======================================================  ========  ==========================
+Task                                                     Expected  Result
+=======================================================  ========  ==========================
+unbounded proof (property-directed reachability)         pass      pass, under 1 s
+bounded, 40 cycles                                       pass      pass, 109 s
+covers: a close taken, its toggle, a second close        pass      reached by cycle 6
+release 1.0's assertion as the input rule (``loose``)    fail      fails at cycle 3
+no input rule (``open``)                                 fail      fails at cycle 3
+=======================================================  ========  ==========================
 
-So survivor 105 is equivalent to the design in every state that the close rule allows. The run also shows
-a weakness: the H side asserts only that a close is not both to do and pending, which holds for inputs that
-break the close rule. An assertion that no close arrives while one is queued or pending would state the rule
-that the design relies on. It is not added, because release 1.0's RTL stays as it is.
+So survivor 105 is equivalent to the design in every state that the H side's own assertion allows.
+
+We also checked the assertion against the rule and against the design in scratch runs, which are not in
+the repository:
+
+- Under the former harness rule, counted at the ports from closes in and toggles of ``bank_written_tog``
+  out, a close is open exactly when ``close_queued`` or ``close_pending`` is set (unbounded proof, pass). The
+  assertion states the same rule as the former harness.
+- The equivalence also holds when a close may come in the last pending cycle (unbounded proof, pass), so the
+  assertion is one cycle stricter than survivor 105 needs. It keeps that cycle out because the written flag
+  has not toggled at the ports yet.
+- A bounded run with the assertion kept as an assertion failed at cycle 3 when a close could come in the cycle
+  that takes the previous one, and at cycle 4 when it could come in the last pending cycle. A close in the
+  first cycle after the toggle was reached with no failure.
+- A scheduler that moves banks with four tiles still out (``other_free_returned + 4 >= BANK_TILES``) fired
+  ``close_after_toggle`` in the workload run at 5,900.774 ns, ahead of the first data mismatch at
+  6,003.945 ns. In the directed run it fired at 1,326.686 ns, where a copy with release 1.0's H side missed
+  that close and reported only ``close_head_free`` three cycles later.
+
+The twelve bench runs hold the assertion on the design. Each run passed in the simulator
+(``+period_ns=0.909``), and sign-off's bench check, which builds the testbench in Verilator with the
+assertions compiled in, passed 16 of 16 items in 57 s with unchanged figures (247 and 68.83). A probe bound
+into the H side counted 94 to 469 closes a run. The earliest came 10 cycles after the previous close's last
+pending cycle (directed run).
 
 Bounded check of survivor 106
 -----------------------------
@@ -96,6 +137,10 @@ latency keeps passes apart as well. That is not proved.
 Not done
 --------
 
-- No top-level proof of either input rule.
+- No top-level proof of either input rule. The close rule is now asserted by the H side and held in the
+  twelve bench runs, but no proof shows that the scheduler keeps it.
 - No unbounded proof of survivor 106.
-- The scripts that built and checked the mutant netlists stayed in the scratch folder.
+- The scripts that built and checked the mutant netlists stayed in the scratch folder, as did the scratch
+  checks of the close assertion above.
+- No whole sign-off run on the working tree after 552346a. The release layout was built from the RTL before
+  the new assertion.

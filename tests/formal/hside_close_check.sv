@@ -1,4 +1,4 @@
-// H side under the close rule of the bank hand-over, with the two forms of pass_ready compared.
+// H side under its own close rule, with the two forms of pass_ready compared.
 module hside_close_check
   import cmc_pkg::*;
 (
@@ -35,39 +35,17 @@ module hside_close_check
     end
   end
 
-  // CLOSE RULE
-  // A close is broadcast only once the written flag of every earlier close has toggled. The count is
-  // taken at the ports alone: closes in, toggles of bank_written_tog out.
-  logic [1:0] toggles_seen;
-  logic [1:0] closes_open;
-  logic [1:0] toggles_now;
-  logic [1:0] open_now;
-
-  assign toggles_now = 2'(toggles_seen[0] != bank_written_tog[0]) + 2'(toggles_seen[1] != bank_written_tog[1]);
-  assign open_now = closes_open - toggles_now;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      closes_open <= '0;
-      toggles_seen <= '0;
-    end else begin
-      closes_open <= open_now + 2'(bcast.close_valid);
-      toggles_seen <= bank_written_tog;
-    end
-  end
-
-  // CLOSE_RULE_LOOSE keeps only the rule that the H side asserts itself: a second close may come in the
-  // cycle that takes the first. NO_CLOSE_RULE drops the rule.
+  // INPUT RULE
+  // The close rule is the H side's own assertion close_after_toggle, which the script turns into an
+  // assumption. CLOSE_RULE_LOOSE stands in release 1.0's weaker assertion for it, under which a second close
+  // may come in the cycle that takes the first or while the first is pending.
+`ifdef CLOSE_RULE_LOOSE
   always_comb begin
     if (started && !rst) begin
-`ifdef CLOSE_RULE_LOOSE
       assume (!(bcast.close_valid && u_hside.close_queued && !u_hside.close_take));
-`elsif NO_CLOSE_RULE
-`else
-      assume (!(bcast.close_valid && open_now != '0));
-`endif
     end
   end
+`endif
 
   // PROPERTIES
   logic ready_original;
@@ -94,14 +72,13 @@ module hside_close_check
       cover (u_hside.close_pending && u_hside.head_valid);
       cover (u_hside.close_queued && u_hside.close_ahead != '0 && u_hside.pass_ready);
       cover (takes == 2'd1 && u_hside.close_pending && u_hside.head_valid);
-      cover (takes == 2'd2 && toggles_seen != '0 && u_hside.head_valid);
+      cover (takes == 2'd2 && bank_written_tog != '0 && u_hside.head_valid);
     end
   end
 `else
   always_comb begin
     if (started) begin
       assert (ready_original == ready_mutant);
-      assert (!(u_hside.close_todo && u_hside.close_pending));
     end
   end
 `endif

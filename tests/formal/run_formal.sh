@@ -26,6 +26,8 @@ run() {
 }
 
 # H SIDE CLOSE HOLD-OFF
+# The input rule is the RTL's close_after_toggle. loose puts release 1.0's weaker assertion in its place and
+# open drops it, and both must fail.
 run hside_close.sby pdr PASS 600
 run hside_close.sby bmc PASS 1200
 run hside_close.sby cover PASS 600
