@@ -810,6 +810,11 @@ A 4.5:1 die with 1.08 um margins is then 86.2 um tall, more than 312 rows, so th
 The die is 397.008 x 88.560 um, 35,159 um2, with an aspect of 4.483, inside the specification's ceiling of 35,160 um2.
 The floorplan script holds these rows and sites as fixed numbers and stops when a netlist no longer fits them at 53%.
 
+The outline stays frozen after release 1.0, because the integrator has placed the block in its slot between the reference cache and reconstruction.
+Release 1.1 needs fewer cells (7,807 um2 at the floorplan), so the same core starts at 50.5% and ends lower than 1.0's.
+Shrinking the outline would move the pins and the supply straps that the integrator has already connected, and the power and area recovery is not a reason to ask for that.
+The floorplan check holds the frozen rows and sites and reports the utilization that results.
+
 Macros
 ~~~~~~
 
@@ -859,6 +864,8 @@ East         ``ring_*``, clocks, resets, ``scan_*``                  58
 ===========  ======================================================  ====
 
 North and south pins are on M5, east and west pins on M4.
+The pin placer set the positions for release 1.0, and from release 1.1 on the floorplan places every signal pin exactly there from a table written from release 1.0's layout, since the placer follows the netlist and would move them.
+The floorplan check compares each pin with that table.
 The block routes signals on M2 to M7, inside the specification's M1 to M7. M1 holds only the cells' own pins, because a router wire on M1 across a pin breaks the kit's rule V0.M1.AUX.3.
 
 Clock tree

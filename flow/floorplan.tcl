@@ -158,27 +158,15 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # PINS
-proc ports_like {pattern} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend found [$bterm getName]
-    }
+# The pins stay where release 1.0 put them, for the integrator, whatever the netlist now asks of the pin
+# placer. The table was written from that layout by scripts/freeze_pins.py.
+source [file dirname [info script]]/pins.tcl
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "pin [$bterm getName] has no frozen place"
   }
-  return $found
 }
-
-set east_ports {}
-foreach pattern {ring_* core_clk ring_clk core_rst_n ring_rst_n scan_*} {
-  lappend east_ports {*}[ports_like $pattern]
-}
-set_io_pin_constraint -pin_names [ports_like cmd_*] -region left:*
-set_io_pin_constraint -pin_names [ports_like ref_*] \
-  -region [format "top:%.3f-%.3f" [expr {$window_left - $channel}] $window_right]
-set_io_pin_constraint -pin_names [ports_like pred_*] \
-  -region [format "bottom:%.3f-%.3f" [expr {$weighting_left - 40.0}] [expr {$weighting_left + $weighting_width}]]
-set_io_pin_constraint -pin_names $east_ports -region right:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -3,10 +3,16 @@ import os
 import re
 import sys
 
-START_UTILIZATION = (52.0, 54.0)
+# The outline is frozen: rows and sites of the core and the die as release 1.0 fixed them at 53% starting
+# utilization. A smaller netlist leaves the core less full, and only more than 53% fails.
+START_UTILIZATION_MAX = 53.0
+FROZEN_ROWS = 320
+FROZEN_SITES = 7312
+FROZEN_DIE = (397.008, 88.560)
 DIE_ASPECT = (4.05, 4.95)
-LEAST_ROWS = 312
 ROW_HEIGHT = 0.27
+SITE_WIDTH = 0.054
+PIN_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "pins.tcl")
 KEEP_OUT_X = 1.0
 KEEP_OUT_Y = 0.54
 WINDOW_CHANNEL = (6.0, 10.0)
@@ -83,11 +89,17 @@ def read_def(path):
         name = re.match(r"- (\S+)", item).group(1).replace("\\", "")
         layers = re.findall(r"LAYER (\S+)", item)
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
+        shape = re.search(r"LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
         pins[name] = {
             "layers": layers,
             "x": int(placed.group(1)) / scale if placed else None,
             "y": int(placed.group(2)) / scale if placed else None,
         }
+        if placed and shape:
+            x0, y0, x1, y1 = (int(value) for value in shape.groups())
+            pins[name]["centre"] = ((int(placed.group(1)) + (x0 + x1) / 2) / scale,
+                                    (int(placed.group(2)) + (y0 + y1) / 2) / scale)
+            pins[name]["size"] = ((x1 - x0) / scale, (y1 - y0) / scale)
     layout["pins"] = pins
 
     nets = {}
@@ -135,21 +147,46 @@ def check_start(check, layout, masters):
         elif master["class"] != "CORE WELLTAP":
             cells += area
     utilization = 100.0 * (cells + macros) / core_area
-    check.rule(START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1],
-               f"starting utilization {utilization:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2)")
+    check.rule(utilization <= START_UTILIZATION_MAX,
+               f"starting utilization {utilization:.2f}% of the frozen core, at most {START_UTILIZATION_MAX:.0f}% "
+               f"(cells {cells:.0f} um2, macros {macros:.0f} um2)")
 
     die = layout["die"]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     check.rule(DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1],
                f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}")
+    width, height = die[2] - die[0], die[3] - die[1]
+    check.rule(abs(width - FROZEN_DIE[0]) < 0.001 and abs(height - FROZEN_DIE[1]) < 0.001,
+               f"die {width:.3f} x {height:.3f} um, frozen {FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
     core_rows = round((core[3] - core[1]) / ROW_HEIGHT)
-    check.rule(core_rows >= LEAST_ROWS, f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_rows} rows")
+    core_sites = round((core[2] - core[0]) / SITE_WIDTH)
+    check.rule(core_rows == FROZEN_ROWS and core_sites == FROZEN_SITES,
+               f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {core_rows} rows of {core_sites} sites, "
+               f"frozen {FROZEN_ROWS} of {FROZEN_SITES}")
 
 
 def side_of(pin, die):
     x, y = pin["x"], pin["y"]
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
     return min(distances, key=distances.get)
+
+
+def read_pin_table(path):
+    """Layer, centre and size of each pin in the frozen table of place_pin commands."""
+    pins = {}
+    pattern = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} "
+                         r"-pin_size \{(\S+) (\S+)\}$")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            match = pattern.match(line.strip())
+            if not match:
+                raise ValueError(f"unread line in the pin table: {line.strip()}")
+            name, layer = match.group(1), match.group(2)
+            values = [float(value) for value in match.groups()[2:]]
+            pins[name] = (layer, (values[0], values[1]), (values[2], values[3]))
+    return pins
 
 
 def check_pins(check, layout):
@@ -174,6 +211,18 @@ def check_pins(check, layout):
     check.rule(layers <= ROUTING_LAYERS, f"pin layers {' '.join(sorted(layers))} within M1 to M7")
     supply = set(layout["pins"].get("VDD", {}).get("layers", [])) | set(layout["pins"].get("VSS", {}).get("layers", []))
     check.rule(supply == {"M7"}, f"supply pins on {' '.join(sorted(supply)) or 'nothing'}, planned M7")
+    frozen = read_pin_table(PIN_TABLE)
+    moved = []
+    for name, (layer, centre, size) in frozen.items():
+        pin = layout["pins"].get(name)
+        if (pin is None or pin["layers"] != [layer] or "centre" not in pin
+                or max(abs(pin["centre"][0] - centre[0]), abs(pin["centre"][1] - centre[1]),
+                       abs(pin["size"][0] - size[0]), abs(pin["size"][1] - size[1])) > 0.0005):
+            moved.append(name)
+    extra = [name for name in layout["pins"] if name not in frozen and name not in ("VDD", "VSS")]
+    check.rule(frozen and not moved and not extra,
+               f"{len(frozen)} signal pins at their frozen places" + (f", moved: {' '.join(moved[:8])}" if moved else "")
+               + (f", not in the table: {' '.join(extra[:8])}" if extra else ""))
     check.rule(layout["tracks"] == ROUTING_LAYERS, f"routing tracks on {' '.join(sorted(layout['tracks']))}")
 
 
