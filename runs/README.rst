@@ -147,3 +147,73 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 10,224
      - ``luma_cases.rst``: SIGNOFF PASS, 8 of 8 own steps, 47 minutes
+   * - 552346a
+     - rebuild of release 1.0 on a new machine, ``make signoff``
+     - sign-off
+     - +29.0
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 10,224
+     - ``recovery.rst``: SIGNOFF PASS (29 passed), 8 of 8 own steps; the 1.0 figures of the recovery
+   * - scratch B
+     - 1.0 sources, synthesis clock gates, placer leaves the netlist
+     - ECO, power
+     - +12.3
+     - 0
+     - +10.1 (FF)
+     - not read
+     - not run
+     - 9,509
+     - ``recovery.rst``: 54,585 cells, 67.23 mW
+   * - scratch C
+     - B with delay cells in hold repair, SRAM clocks one level up
+     - ECO
+     - +26.9
+     - 0
+     - +9.3 (FF)
+     - not read
+     - not run
+     - 9,358
+     - ``recovery.rst``: 53,102 cells, 2,009 hold buffers
+   * - scratch D
+     - C with the SRAM clock gates, ICGx1 where placed
+     - ECO
+     - +17.4
+     - 0
+     - +9.9 (FF)
+     - not read
+     - not run
+     - not read
+     - ``recovery.rst``: failed, skew 127.8 ps at SS
+   * - scratch E
+     - D with ICGx4 gates at the SRAM pins, fed two levels up
+     - ECO, power
+     - +29.6
+     - 0
+     - +9.4 (FF)
+     - not read
+     - not run
+     - 9,329
+     - ``recovery.rst``: 52,648 cells, 51.62 mW, skew 37.6 ps
+   * - d68a49f
+     - recovery attempt 1, ``make signoff``
+     - sign-off
+     - +33.6
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,329
+     - ``recovery.rst``: failed, record not renewed and 363 pins moved from 1.0
+   * - 83218fe
+     - recovery attempt 2, pins frozen, ``--record``
+     - sign-off
+     - +17.5
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,269
+     - ``recovery.rst``: SIGNOFF PASS (28 passed), 52,439 cells, 50.18 mW, all own checks

@@ -4,7 +4,7 @@ Luma cases
 The workload run measured HEVC luma at 10 bits only, while the throughput targets of the requirement name no
 standard. The run now measures both figures in each of the eight luma cases, HEVC, H.264, VP9 and AV1 at 8
 and 10 bits (the specification, section Throughput figures), and prints the worst case as the figure. We ran
-it on the release 1.0 RTL, which is unchanged at this commit (``git diff v1.0 -- rtl`` is empty).
+it on the release 1.0 RTL, which is unchanged at this commit (``git diff 72c03dd -- rtl`` is empty).
 
 Figures
 -------

@@ -44,7 +44,7 @@ The H side relies on one input rule: a close is broadcast only after the written
 has toggled. That rule follows from the specification's bank rule (a move needs the other bank drained), its
 written flag and its returns. Release 1.0 asserted only that a second close did not come while the first was
 queued and not taken, which lets a close through in the cycle that takes the first and while the first is
-pending. In the working tree after 552346a the H side asserts the whole rule itself:
+pending. From commit ``ec8c3a1`` on the H side asserts the whole rule itself:
 
 ======================  =============================================  ==================================
 Assertion               Condition                                      Message
@@ -68,8 +68,8 @@ It no longer holds a copy of the close rule. The script ``hside_close.sby`` turn
 and removes the H side's other checks, which need the lanes. Each task counts the assertions and assumptions
 it keeps, so a renamed label stops the run.
 
-``make formal`` (``tests/formal/run_formal.sh``) runs each task and expects its ending. On the working tree
-after 552346a the whole run took 2 minutes 54 seconds and printed FORMAL PASS.
+``make formal`` (``tests/formal/run_formal.sh``) runs each task and expects its ending. On the sources of
+commit ``ec8c3a1``, before they were committed, the whole run took 2 minutes 54 seconds and printed FORMAL PASS.
 
 =======================================================  ========  ==========================
 Task                                                     Expected  Result
@@ -142,5 +142,5 @@ Not done
 - No unbounded proof of survivor 106.
 - The scripts that built and checked the mutant netlists stayed in the scratch folder, as did the scratch
   checks of the close assertion above.
-- No whole sign-off run on the working tree after 552346a. The release layout was built from the RTL before
-  the new assertion.
+- The whole sign-off runs with the new assertion are those of the power and area recovery (record *Power
+  and area recovery*); its bench and mutant draws passed there with the same four survivors.

@@ -1,8 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 of CORTES-MC is commit ``72c03dd``, tagged ``v1.0``. Later commits change only documents: the README, ``doc/``,
-the records in ``runs/`` and the open items in ``signoff/pending``, none of which a flow stage reads.
+Release 1.0 of CORTES-MC is commit ``72c03dd``. The commits after it up to ``552346a`` change only the
+testbench and documents, none of which a flow stage reads; the power and area recovery of release 1.1 follows
+(record *Power and area recovery*).
 
 What the release holds
 ----------------------
