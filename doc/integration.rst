@@ -156,7 +156,7 @@ Estimates
 ---------
 
 The SRAM timing views are typical only, and the block's analysis derates them by 10%.
-Every figure that rests on them is an estimate: the block's internal setup and hold around the SRAMs, the minimum period in the core models, the SRAMs' 3 mW each in the drop analysis, and the macro share of the workload power (about 43 mW of 71 mW).
+Every figure that rests on them is an estimate: the block's internal setup and hold around the SRAMs, the minimum period in the core models, the SRAMs' 3 mW each in the drop analysis, and the macro share of the workload power (27.8 mW of 50.2 mW, of which 21 mW are the 3 mW counted for each SRAM).
 No port path passes through an SRAM, because every SRAM input comes from a register and every output is registered next to the macro, so the port timing of the models does not rest on those views.
 
 Views
@@ -181,25 +181,26 @@ Each placement of such a cell carries its instance name as GDS property 1 (``u_w
 Figures of the current layout
 -----------------------------
 
-The layout is that of the run record *Closure at three lanes* (commit ``190125f``).
+The layout is that of release 1.1's recovery, attempt 2 in the run record *Power and area recovery* (commit ``83218fe``).
 "Sign-off" is the sign-off run in that record, "skew script" and "stitching" the project's skew script and the scan stitching report on the same build, and "views" ``make check-views`` on the same layout.
+The outline, the pins and the abstract LEF are those of release 1.0.
 
 ==========================================================  ======================================  ============
 Figure                                                      Value                                   Run
 ==========================================================  ======================================  ============
-``core_clk`` insertion to the mean register, SS / TT / FF   253.4 / 191.5 / 157.2 ps                views
-``core_clk`` earliest and latest register, SS               233.2 and 273.5 ps                      views
-``core_clk`` earliest and latest register, FF               145.5 and 169.0 ps                      views
-``ring_clk`` insertion to the mean register, SS / TT / FF   45.6 / 34.4 / 28.3 ps                   views
-core-domain skew with the SRAM clock pins, SS / FF          20.4 / 15.1 ps (target 80 ps)           skew script
-port registers from the core mean                           11.2 ps (target 40 ps)                  sign-off
-setup slack, func, SS                                       +29.0 ps                                sign-off
-hold slack, func and shift, FF                              +8.0 ps                                 sign-off
-port slack and model accuracy by interface                  in *Hand-off views*                     views
-static IR drop per rail                                     1.83% (limit 3%)                        sign-off
-power on the bench workload                                 73.5 mW                                 sign-off
+``core_clk`` insertion to the mean register, SS / TT / FF   267.9 / 204.8 / 169.8 ps                views
+``core_clk`` earliest and latest sink, SS                   260.1 (an SRAM) and 304.8 ps            skew script
+``core_clk`` earliest and latest sink, FF                   163.7 (an SRAM) and 190.1 ps            skew script
+``ring_clk`` insertion to the mean register, SS / TT / FF   62.1 / 46.8 / 38.4 ps                   views
+core-domain skew with the SRAM clock pins, SS / FF          44.7 / 26.4 ps (target 80 ps)           skew script
+port registers from the core mean, SS / FF                  7.8 / 10.3 ps (target 40 ps)            skew script
+setup slack, func, SS                                       +17.5 ps                                sign-off
+hold slack, func and shift, FF                              +8.8 ps                                 sign-off
+port slack and model accuracy by interface                  within 7.7 ps of the flat block         views
+static IR drop per rail                                     1.40% (limit 3%)                        sign-off
+power on the bench workload                                 50.2 mW                                 sign-off
 chain lengths, ``scan_in[7:0]``                             1,564 or 1,565 flops                    stitching
 chain length, ``scan_in[8]``                                138 flops                               stitching
 ==========================================================  ======================================  ============
 
-The insertion delays are taken from the clock pin with no driver in front of it. Sign-off's own figure of the core mean (266.4 ps at SS) also counts the ``BUFx4_ASAP7_75t_R`` that its constraints put in front of the clock pin, and is timed by another timer.
+The insertion delays are taken from the clock pin with no driver in front of it. Sign-off's own figure of the core mean (284.5 ps at SS) also counts the ``BUFx4_ASAP7_75t_R`` that its constraints put in front of the clock pin, and is timed by another timer.

@@ -5,7 +5,7 @@ CORTES-MC interpolates inter-prediction blocks for HEVC, H.264, VP9 and AV1.
 It takes one command per prediction block, reads the reference windows that the reference cache streams in, filters each window horizontally and then vertically through a transpose buffer, applies the bi-prediction weights and offsets, and streams the predictions to reconstruction.
 Samples are 8 or 10 bits, and the outputs are bit-exact to the formulas below.
 
-The block is one flat hard macro in ASAP7, closed at 1.1 GHz at the slow corner, with seven SRAM macros and about 52,600 placed standard cells at three filter lanes (section Size).
+The block is one flat hard macro in ASAP7, closed at 1.1 GHz at the slow corner, with seven SRAM macros and about 52,400 placed standard cells at three filter lanes (section Size).
 The SoC places one copy in each of its two decoder cores.
 We keep it flat because one sign-off run covers it and a partition boundary would cut the scheduler's broadcast, which is the path that sets the clock.
 
@@ -690,7 +690,7 @@ Three lanes save one lane on each side but add the two-row aligner and the chunk
 Release 1.0 missed the requirement's figure of about 50,000 placed cells by 32% at three lanes.
 
 In release 1.0, 8,508 of the synthesized cells were the hold multiplexers of registers with an enable, since the kit has no flip-flop with one.
-Release 1.1 gates those registers' clocks instead (section Scan and clock gates), so synthesis gives about 47,500 cells and the routed layout about 52,600, 5% above the estimate.
+Release 1.1 gates those registers' clocks instead (section Scan and clock gates), so synthesis gives 47,543 cells and the routed layout of commit ``83218fe`` 52,439, 5% above the estimate.
 The record *Power and area recovery* gives the count by kind and unit of both releases.
 
 Timing targets
