@@ -217,3 +217,13 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 9,269
      - ``recovery.rst``: SIGNOFF PASS (28 passed), 52,439 cells, 50.18 mW, all own checks
+   * - babdfbe
+     - release 1.1, ``make signoff`` from a clean checkout
+     - sign-off
+     - +17.5
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,269
+     - ``release_1_1.rst``: SIGNOFF PASS (29 passed, lock and record), 8 of 8 own steps, 35.7 minutes

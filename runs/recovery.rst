@@ -253,3 +253,10 @@ scan inputs (685 to 1,310), for the reason given under the scratch trials.
 The macros' power fell by 15.0 mW and the registers' by 6.2 mW. The SRAMs now draw 0.79 to 0.84 mW each
 (the weighting SRAM 1.85 mW) on top of the 3 mW each that the specification counts. Both figures rest on
 the typical-only SRAM views and are estimates.
+
+Release
+-------
+
+Both recovery targets were met at the second attempt, and every target of 1.0 held. ``make signoff`` from a
+clean checkout of ``babdfbe`` gave SIGNOFF PASS with the lock and the record check among the 29 passed, and
+all eight own steps passed; its final DEF is the same as attempt 2's (``runs/release_1_1.rst``).
