@@ -127,7 +127,13 @@ For example a 16x16 HEVC luma window at 10 bits is 23 rows of 3 beats, 69 beats,
 A 6x8 HEVC chroma window at 8 bits is 11 rows of 9 samples, one beat a row.
 
 The block frames windows by ``ref_tlast``.
-If a window has more or fewer beats than its geometry gives, the predictions of that block are undefined, but the block still sends that block's beat count with its tag and ``pred_tlast``, never hangs, and handles later windows normally.
+A window is malformed when its beat count differs from sh + T - 1 rows of ceil((sw + T - 1)/S) beats, with T and S taken from the modes and the component of the window's command.
+The block judges each window once, at its ``ref_tlast``, and counts each malformed one in WINDOW_ERROR_COUNT, whatever its length.
+Every other length counts, including 256 beats or more and a length that equals the geometry's modulo a power of two.
+The predictions of a block with a malformed window are undefined, but the block still sends that block's beat count with its tag and ``pred_tlast``, never hangs, and handles later windows normally.
+
+For example a 16x16 HEVC luma window at 10 bits counts unless it has exactly 69 beats, so 68, 70, 66 (one row short), 325 and 581 beats all count once.
+A 16x16 bi-predicted block whose L0 and L1 windows are both malformed counts twice.
 
 Predictions
 -----------
@@ -207,17 +213,18 @@ The latency is the same for every frame, so idle gaps are kept.
 Registers
 ~~~~~~~~~
 
-=======  ===============  ======  ==========  ================================================================
-Address  Name             Access  Reset       Fields
-=======  ===============  ======  ==========  ================================================================
-0x00     MODE             rw      0x0000      [1:0] standard (0 HEVC, 1 H.264, 2 VP9, 3 AV1),
-                                              [2] bit depth (0 8 bits, 1 10 bits)
-0x01     STATUS           ro      0x0002      [0] busy, [1] core not ready, [2] mode transfer pending
-0x02     CMD_COUNT        ro      0x0000      legal commands accepted, modulo 2^16
-0x03     ERROR_COUNT      ro      0x0000      rejected commands, modulo 2^16
-0x04     BLOCK_COUNT      ro      0x0000      blocks whose last beat has left, modulo 2^16
-0x05     ID               ro      0x4D43      constant
-=======  ===============  ======  ==========  ================================================================
+=======  ==================  ======  ==========  ================================================================
+Address  Name                Access  Reset       Fields
+=======  ==================  ======  ==========  ================================================================
+0x00     MODE                rw      0x0000      [1:0] standard (0 HEVC, 1 H.264, 2 VP9, 3 AV1),
+                                                 [2] bit depth (0 8 bits, 1 10 bits)
+0x01     STATUS              ro      0x0002      [0] busy, [1] core not ready, [2] mode transfer pending
+0x02     CMD_COUNT           ro      0x0000      legal commands accepted, modulo 2^16
+0x03     ERROR_COUNT         ro      0x0000      rejected commands, modulo 2^16
+0x04     BLOCK_COUNT         ro      0x0000      blocks whose last beat has left, modulo 2^16
+0x05     ID                  ro      0x4D43      constant
+0x06     WINDOW_ERROR_COUNT  ro      0x0000      malformed windows (section Reference windows), modulo 2^16
+=======  ==================  ======  ==========  ================================================================
 
 Bits not listed read 0, and a write to MODE stores bits [2:0] only.
 All other addresses are unknown.
@@ -229,7 +236,8 @@ STATUS bits:
 * mode transfer pending is 1 from the MODE write, the end of a ring reset or the core request that starts a mode transfer, until the core holds the ring's current MODE value.
   It is kept in the ring domain and reads without delay.
 
-Busy, core not ready and the three counters live in the core and reach the ring as a copy of one core cycle, refreshed continuously.
+Busy and the four counters live in the core and reach the ring as a copy of one core cycle, refreshed continuously.
+Core not ready is formed in the ring domain from its view of the core's reset and mode request.
 A read returns the state that the core had no more than 24 ring cycles before the answered header leaves, so a read that starts 24 ring cycles after the last change returns the current value.
 With the core out of reset, mode transfer pending falls within 24 ring cycles of the write that raised it.
 
@@ -275,7 +283,8 @@ A later frame is taken once an idle cycle has preceded it.
 A ring reset alone returns MODE to 0x0000 (HEVC, 8 bits) and does not stop the core.
 Once the ring is out of reset and sees the core out of reset it sends the default mode set.
 Commands accepted before that set arrives keep the modes that the core held, and later commands use the defaults.
-The counters are not cleared, and STATUS and the counters read their reset values until the first status copy after the reset arrives.
+The counters are not cleared, and STATUS and the counters read their reset values until the first status copy after the reset arrives, which is within 24 ring cycles of the rise of ``ring_rst_n``.
+A read answered in those 24 cycles returns either the reset values or the copy, and later reads follow the rule of section Registers.
 
 Both resets
 ~~~~~~~~~~~
@@ -314,6 +323,7 @@ Requests that meet
      - Free.
        The command uses either the old or the new modes, never a mix of the two.
        The rule of section Modes bounds the choice.
+       Its windows are judged against the modes it took, so a window sized for the other set counts in WINDOW_ERROR_COUNT and the block's predictions are undefined.
    * - A MODE write while the core is in reset
      - Stored in the ring.
        The core receives it with its mode set after the reset, and the first command uses it.
@@ -321,6 +331,13 @@ Requests that meet
      - Returns the old or the new value, never a mix of bits.
    * - Reads of two registers in consecutive frames
      - Each value comes from the copy of one core cycle, and the two need not come from the same one.
+   * - A window with more or fewer beats than its geometry gives
+     - Counted once in WINDOW_ERROR_COUNT at its ``ref_tlast``.
+       The block's predictions are undefined, its beat count, tag and ``pred_tlast`` are kept, and the next window is framed normally.
+   * - A core reset in the middle of a malformed window
+     - Void.
+       A ``ref_tlast`` taken on the three edges after ``core_rst_n`` falls may still be counted, and a read answered before the ring sees the reset may include it.
+       From then on WINDOW_ERROR_COUNT reads 0, and the cut window is never counted.
    * - A read of an unknown address
      - Answered with data 0.
    * - A write to an unknown address

@@ -31,6 +31,7 @@ The units, in the order of the data:
 * **Window buffer** (``cmc_window_buffer``) holds four 256x128 SRAMs, an A and a B slot for each list (list 0 in SRAM 0 and 1, list 1 in SRAM 2 and 3).
   One word is one reference beat.
   Its window sequencer walks the pass order of the queued commands and steers each window into the next slot of its list, so one slot fills while the H side reads the other.
+  Its framing check (``cmc_window_check``) flags each window whose beat count differs from its geometry, and the core registers count the flags.
 * **Scheduler** (``cmc_scheduler``) splits blocks into sub-blocks and passes, and runs the issue loop.
 * **H side** (``cmc_hside``) reads a window row by row through the row aligner, which gives each of ``LANES`` eight-tap multiply-add lanes its eight samples.
   The lanes share one coefficient set.
@@ -41,8 +42,8 @@ The units, in the order of the data:
 * **Weighting** (``cmc_weight``) weights, offsets, rounds and clips.
   One 256x64 SRAM holds the L0 pass of a bi-predicted sub-block until its L1 pass arrives.
 * **Output packer** (``cmc_packer``) puts two rows of one strip, four predictions each, into each 128-bit beat.
-* **Ring node and registers** (``cmc_ring_node``, ``cmc_ring_regs``, ``cmc_core_regs``, ``cmc_handshake``) run on ``ring_clk``.
-  Modes cross to the core, and status crosses to the ring, by four-phase handshakes.
+* **Ring node and registers** (``cmc_ring_node``, ``cmc_ring_regs``) run on ``ring_clk``, and the core registers (``cmc_core_regs``) hold the mode copy and the counters on ``core_clk``.
+  Modes cross to the core, and status crosses to the ring, by four-phase handshakes (``cmc_handshake``), each with its sending half in the sending domain.
 
 Sub-blocks and windows
 ----------------------
@@ -358,6 +359,30 @@ The extremes come from the fraction with the largest tap sums on both axes, with
   P0 ranges from (-56 x 23,529 - 184 x 7,161 + 64) >>> 7 = -20,588 to (184 x 23,529 + 56 x 7,161 + 64) >>> 7 = 36,956.
 
 Less 8,192, HEVC lies between -25,072 and 25,055 and AV1 between -28,780 and 28,764, so both fit a signed 16-bit word.
+
+Window framing check
+--------------------
+
+The reference cache frames windows by ``ref_tlast`` alone, so a window with a beat too many or too few would shift every later row of its pass without a trace.
+The framing check in the window buffer compares each window's beat count with its geometry and counts the mismatches in WINDOW_ERROR_COUNT (*CORTES-MC interface*, section Registers).
+It only observes the stream: ``ref_tready``, the write address, the slots and the fill toggles work as before, so the check adds no cycle to any pass and a malformed window is stored and filtered as it was.
+
+The check loads a command when the window sequencer pops it from its read port of the command queue, which happens only while the sequencer is idle, so never before the previous block's last ``ref_tlast``.
+It latches the block's geometry: the width of the last sub-block column and the height of the last sub-block row (the side modulo 16, or 16), the numbers of sub-block columns and rows less one, T - 1 from the standard and the component, the bit depth and ``bi``.
+A column and a row counter follow the sub-block of the next window.
+They step on the edge that takes a sub-block's last window's ``ref_tlast``, which is its L0 window when uni-predicted and its L1 window when bi-predicted.
+The check then runs in three register stages:
+
+1. The expected index of the last beat, (sh + T - 1) x ceil((sw + T - 1)/S) - 1, at most 68, is computed from the geometry and position registers and registered in every cycle.
+2. At ``ref_tlast`` the window's write address, which is the index of the beat and stops at 255, is compared with the expected index, and the mismatch is registered.
+3. The core registers add the mismatch to WINDOW_ERROR_COUNT.
+
+The expected index is ready two cycles after a pop or a position step.
+The earliest ``ref_tlast`` that it serves comes later than that, because ``ref_tready`` rises only in the second cycle after a pop, falls for a cycle after every ``ref_tlast``, and the shortest legal window (H.264 chroma 2x2) has three beats.
+Since the write address stops at 255 and a legal window has at most 69 beats, a window of any length other than its geometry's gives a mismatch, however long it is.
+
+The count joins the status word in the core registers, which grows from 49 to 65 bits, and the ring side keeps a copy in the same status copy as the other counters, so it follows the same reset and latency rules.
+The ring reads it at address 0x06, which was an unknown address that read 0.
 
 Issue loop
 ----------
@@ -759,10 +784,14 @@ The ring sends the mode set (``standard`` and ``bd10``) by a four-phase handshak
 A write during a running transfer is sent when that transfer completes, so the last value written always reaches the core.
 The core applies a mode set only to commands accepted after it arrives, and a command keeps the modes it was accepted with.
 
-Status (busy, core ready and the three counters) crosses the other way by a repeating four-phase handshake, the whole set at once from one core cycle.
+Status (busy and the four counters, 65 bits, with WINDOW_ERROR_COUNT in the top 16) crosses the other way by a repeating four-phase handshake, the whole set at once from one core cycle.
 One round trip takes four synchronized crossings, each at most 3 cycles of the receiving clock plus one register, which is 8 ring cycles and 8 core cycles (47 ns, under 10 ring cycles).
 Adding the delivery of the newest snapshot (4 ring cycles) and the node's read gives about 16 ring cycles.
 We specify 24 ring cycles as the bound for the crossings seen at the ports.
+The ring forms core not ready itself, from its synchronized view of the core's reset and of the core's mode request.
+
+After a ring reset alone the receiving half restarts from its reset, and the first status copy is taken once the ring's reset has passed its synchronizer and fan-out (4 ring cycles) and the ring sees the core awake again (3 more), with the core's request crossing in 3 ring cycles at most if it has to be raised again, about 10 ring cycles in all.
+We specify that the first copy arrives within 24 ring cycles of the rise of ``ring_rst_n``.
 
 Scan and clock gates
 --------------------
