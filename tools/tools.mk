@@ -74,6 +74,21 @@ sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqche
 cd $(EQUIVALENCE_PLACED_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
 endef
 
+# EQUIVALENCE, ECO NETLIST AGAINST THE PATCHED RTL
+# As for the placed netlist. The ECO's new flops have SE on scan_en and SI on their own QN in this netlist, so
+# with scan_en and scan_mode at 0 the scan outputs are 0 as in the RTL. The gating hints are the patched RTL's
+# synthesis's.
+define run_equivalence_eco
+rm -rf $(EQUIVALENCE_ECO_DIR) && mkdir -p $(EQUIVALENCE_ECO_DIR)/in
+gatesyn ref --top cortes_mc --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
+  -o $(EQUIVALENCE_ECO_DIR)/in/ref.v --findings $(EQUIVALENCE_ECO_DIR)/in/findings.txt $(ECO_RTL_FILES) \
+  > $(EQUIVALENCE_ECO_DIR)/ref.log 2>&1
+cp $(ECO_NETLIST) $(EQUIVALENCE_ECO_DIR)/in/net.v
+cp -r $(ECO_SYNTH)/stages $(EQUIVALENCE_ECO_DIR)/in/stages
+sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(EQUIVALENCE_ECO_DIR)/job.yaml
+cd $(EQUIVALENCE_ECO_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
+endef
+
 # KIT CELL MODELS FOR SIMULATION
 # make_cell_models FOLDER writes the files that cell_models FOLDER lists. The platform models its RVT cells
 # alone; the LVT and SLVT cells have the same functions, so their models are the RVT ones renamed at run time
