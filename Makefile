@@ -4,7 +4,8 @@ LAYOUT_DIR := $(BUILD)/layout
 EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence
 EQUIVALENCE_PLACED_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence_placed
 FUNC_SDC := constraints/cortes_mc_func.sdc
-RTL_FILES := rtl/cmc_pkg.sv $(sort $(filter-out rtl/cmc_pkg.sv,$(wildcard rtl/*.sv)))
+RTL_DIR := rtl
+RTL_FILES := $(RTL_DIR)/cmc_pkg.sv $(sort $(filter-out $(RTL_DIR)/cmc_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
 include tools/tools.mk
 
@@ -145,6 +146,66 @@ signoff:
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
+
+# RELEASE 1.2, ECO ON RELEASE 1.1
+# The frozen RTL and bench stay as release 1.1 has them, so that the stages above rebuild its layout. The
+# window framing check is a patch of each, applied to a copy, and goes into 1.1's routed layout as an ECO.
+ECO := build/cortes_mc_eco
+ECO_SRC := $(ECO)/src
+ECO_SYNTH := $(ECO)/synth
+ECO_LAYOUT := $(ECO)/layout
+ECO_RTL_FILES = $(ECO_SRC)/rtl/cmc_pkg.sv $(sort $(filter-out $(ECO_SRC)/rtl/cmc_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)))
+
+.PHONY: eco-source eco-synth eco-base
+eco-source: $(ECO_SRC)/patched
+eco-synth: $(ECO_SYNTH)/cortes_mc.v
+eco-base: $(ECO)/base.ok
+
+$(ECO_SRC)/inputs.sha256: $(wildcard rtl/*.sv tb/*.sv) eco/rtl.patch eco/tb.patch FORCE
+	$(digest)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
+	touch $@
+
+$(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/patched $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH)/cortes_mc.v: SYNTH_DIR := $(ECO_SYNTH)
+$(ECO_SYNTH)/cortes_mc.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH)/cortes_mc.v: $(ECO_SYNTH)/inputs.sha256
+	rm -rf $(ECO_SYNTH)/stages
+	$(run_synthesis)
+
+# The ECO starts only from a layout whose final DEF is release 1.1's
+$(ECO)/base.ok: $(LAYOUT_DIR)/final.def eco/release_1_1.txt
+	scripts/base_digest.sh check $(LAYOUT_DIR)/final.def eco/release_1_1.txt
+	touch $@
+
+# ECO NETLIST
+# The smallest change that brings release 1.1's routed netlist to the patched RTL, from a comparison with
+# the patched RTL's synthesis, listed cell by cell and proved equivalent to the patched RTL
+ECO_NETLIST_DIR := $(ECO)/netlist
+ECO_NETLIST := $(ECO_NETLIST_DIR)/eco_netlist.v
+EQUIVALENCE_ECO_DIR = $(shell mkdir -p $(ECO) && cd $(ECO) && pwd -P)/equivalence
+
+.PHONY: eco-netlist eco-equivalence
+eco-netlist: $(ECO_NETLIST_DIR)/changes.json
+
+$(ECO_NETLIST_DIR)/inputs.sha256: $(ECO)/base.ok $(LAYOUT_DIR)/final.v $(ECO_SYNTH)/cortes_mc.v scripts/eco_netlist.py FORCE
+	$(digest)
+
+$(ECO_NETLIST_DIR)/changes.json: $(ECO_NETLIST_DIR)/inputs.sha256
+	python3 scripts/eco_netlist.py --base $(LAYOUT_DIR)/final.v --revised $(ECO_SYNTH)/cortes_mc.v \
+	  --liberty $(SLOW_LIBS) --out $@ --listing $(ECO_NETLIST_DIR)/eco_cells.txt --eco-netlist $(ECO_NETLIST) \
+	  > $(ECO_NETLIST_DIR)/eco_netlist.log 2>&1 || { tail -20 $(ECO_NETLIST_DIR)/eco_netlist.log; exit 1; }
+
+eco-equivalence: $(ECO_NETLIST_DIR)/changes.json
+	$(run_equivalence_eco)
 
 FORCE:
 

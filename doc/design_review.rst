@@ -1,7 +1,7 @@
 CORTES-MC design review
 =======================
 
-The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, and a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven.
+The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven, and a review of the window framing check of release 1.2, which read only the requirements and the changed specification, added seven.
 Each row gives the failing case, its severity, the fix, and the testbench run or flow check that covers it.
 The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
 
@@ -164,6 +164,41 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
      - Low
      - The tree builder buffers every gated net, and the specification says so.
      - sign-off electrical and clocks
+   * - Window check, case 1
+     - The latched geometry had no ``bi``, so the position would step after every window. A correct 24x8 bi-predicted HEVC luma block at 10 bits (windows of 45, 45, 30 and 30 beats) would then count twice.
+     - Medium
+     - ``bi`` is latched with the geometry, and the position steps on the L1 window's ``ref_tlast`` when bi-predicted.
+     - directed, part ``window_framing`` (24x24 bi-predicted blocks)
+   * - Window check, case 2
+     - Both read ports of the command queue pop, and the plan did not say which one loads the check or when the position steps. An 8x8 block followed by a 16x16 block would judge a correct window against the wrong geometry if the next command were latched while the previous window streams.
+     - Medium
+     - The window sequencer's pop loads the check, which happens only while the sequencer is idle, after the previous block's last ``ref_tlast``, and the position steps on the ``ref_tlast`` edge. The check asserts that a pop never meets a window end.
+     - directed, part ``window_framing`` (blocks of mixed sizes back to back, random traffic), assertion ``pop_apart_from_window_end``
+   * - Window check, case 3
+     - A MODE write while a command is accepted lets the command take either mode set, so a window sized for the other set counts or not, and a test that expects no count fails.
+     - Medium
+     - The interface row says that a window is judged against the modes its command took and that a window sized for the other set counts.
+     - directed, part ``window_framing`` (windows framed across a MODE change, exact and with the other mode's length)
+   * - Window check, case 4
+     - After a ring reset nothing bounded the first status copy, so a read between the reset and that copy could return either the reset value or the kept count under two rules.
+     - Medium
+     - The first copy arrives within 24 ring cycles of the rise of ``ring_rst_n``, a read answered in those cycles may return either, and the 24-cycle rule applies after them.
+     - ring_reset, part ``window_count``, which requires the kept count by the end of its poll, about 46 ring cycles after the release, and not by 24
+   * - Window check, case 5
+     - The plan's status word was said to hold busy, core ready and four counters in 65 bits, which is 66.
+     - Low
+     - The word is busy and the four counters, 65 bits with WINDOW_ERROR_COUNT in the top 16, and core not ready is formed on the ring side.
+     - ring, part ``window_wrap``, and the counter reads that every run makes
+   * - Window check, case 6
+     - A ``ref_tlast`` taken on the three edges after ``core_rst_n`` falls may still count, so the row that said the cut window is never counted was wrong for those edges.
+     - Low
+     - The row says such a ``ref_tlast`` is void, may show in a read before the ring sees the reset, and that the count reads 0 from then on.
+     - core_reset, part ``window_count`` (cuts at five points of a window, reads during and right after the reset)
+   * - Window check, case 7
+     - The plan put ``cmc_core_regs`` among the units on ``ring_clk`` and had the framing check count by itself, so the one-cycle mismatch pulse could be counted in the wrong domain.
+     - Low
+     - The core registers hold the count on ``core_clk``, and the check gives a pulse to them.
+     - sign-off crossings (the status copy's entry names the ring-side copy)
 
 Tests of the second review
 --------------------------
