@@ -33,6 +33,14 @@ FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(SYNTH_DIR)/cortes_mc.v FLOW_SDC=$(FUNC_SD
 ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(LAYOUT_DIR)/$(1).log
 endef
 
+# run_eco_stage NAME: runs flow/NAME.tcl on release 1.1's layout in $(ECO_BASE) and the change file
+# $(ECO_CHANGES), writing into $(ECO_LAYOUT), and fails on a missing constraint object as run_layout_stage does
+define run_eco_stage
+FLOW_THREADS=$(THREADS) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(ECO_LAYOUT) ECO_BASE=$(ECO_BASE) ECO_CHANGES=$(ECO_CHANGES) \
+  laypnr -threads $(THREADS) -no_splash -exit -log $(ECO_LAYOUT)/$(1).log flow/$(1).tcl > /dev/null
+! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(ECO_LAYOUT)/$(1).log
+endef
+
 # CLOCK SKEW
 # run_clock_skew DATABASE SPEF: the skew script in the router, on a saved database with its parasitics
 define run_clock_skew
