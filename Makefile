@@ -207,6 +207,92 @@ $(ECO_NETLIST_DIR)/changes.json: $(ECO_NETLIST_DIR)/inputs.sha256
 eco-equivalence: $(ECO_NETLIST_DIR)/changes.json
 	$(run_equivalence_eco)
 
+# LAYOUT ECO
+# Release 1.1's final layout takes the change file in three stages, each saving a database: the cells go in
+# beside the logic they serve with every other cell locked, the touched nets are routed with every other wire
+# held, and the closing repair acts only where something fails, before the final views
+ECO_BASE := $(LAYOUT_DIR)
+ECO_CHANGES := $(ECO_NETLIST_DIR)/changes.json
+
+.PHONY: eco-insert eco-route eco-layout eco-gds eco-compare
+eco-insert: $(ECO_LAYOUT)/eco_insert.odb
+eco-route: $(ECO_LAYOUT)/eco_route.odb
+eco-layout: $(ECO_LAYOUT)/final.def
+eco-gds: $(ECO_LAYOUT)/final.gds
+
+$(ECO_LAYOUT)/eco_insert.sha256: $(ECO)/base.ok $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.rpt $(ECO_CHANGES) \
+  $(FUNC_SDC) flow/corners.tcl flow/eco_common.tcl flow/eco_insert.tcl FORCE
+	$(digest)
+
+$(ECO_LAYOUT)/eco_route.sha256: $(ECO_LAYOUT)/eco_insert.odb flow/eco_common.tcl flow/eco_route.tcl FORCE
+	$(digest)
+
+$(ECO_LAYOUT)/eco_close.sha256: $(ECO_LAYOUT)/eco_route.odb constraints/cortes_mc_shift.sdc flow/corners.tcl \
+  flow/timing_report.tcl flow/eco_common.tcl flow/eco_close.tcl FORCE
+	$(digest)
+
+$(ECO_LAYOUT)/eco_insert.odb: $(ECO_LAYOUT)/eco_insert.sha256
+	$(call run_eco_stage,eco_insert)
+
+$(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/eco_route.sha256
+	$(call run_eco_stage,eco_route)
+
+$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/eco_close.sha256
+	$(call run_eco_stage,eco_close)
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_LAYOUT)/final.def $@ > $(ECO_LAYOUT)/gds.log 2>&1
+
+# Every change against release 1.1's final layout must be listed by the change file or the closing repair
+eco-compare: $(ECO_LAYOUT)/final.def
+	python3 scripts/compare_layouts.py $(ECO_BASE)/final.def $(ECO_LAYOUT)/final.def --changes $(ECO_CHANGES) \
+	  --closing $(ECO_LAYOUT)/eco_close_cells.txt --report $(ECO_LAYOUT)/compare.txt
+
+# RELEASE 1.2 VIEWS AND OWN CHECKS
+# The recipes of the flat flow, on the ECO's layout. Each runs in a make call of its own, without
+# prerequisites, so that the layout folder it names reaches only its own recipe.
+ECO_VIEWS := $(ECO)/views
+
+.PHONY: eco-views eco-check-views eco-abstract eco-check-floorplan eco-clock-skew eco-scan-shift eco-xprop
+eco-views: $(ECO_LAYOUT)/final.gds
+	$(MAKE) --no-print-directory eco-views-write
+
+.PHONY: eco-views-write eco-check-views-run
+eco-views-write: LAYOUT_DIR := $(ECO_LAYOUT)
+eco-views-write:
+	$(call run_views,$(ECO_VIEWS))
+	cp $(ECO_LAYOUT)/final.gds $(ECO_VIEWS)/cortes_mc.gds
+	cp $(ECO_LAYOUT)/final.spef $(ECO_VIEWS)/cortes_mc.spef
+	cd $(ECO_VIEWS) && ls -l --time-style=+ cortes_mc.* cortes_mc_*.lib cortes_mc_*.sdc \
+	  | awk '{printf "%-26s %12d bytes\n", $$NF, $$5}' > views.txt
+	cat $(ECO_VIEWS)/views.txt
+
+eco-check-views: eco-views
+	$(MAKE) --no-print-directory eco-check-views-run
+
+eco-check-views-run: LAYOUT_DIR := $(ECO_LAYOUT)
+eco-check-views-run:
+	$(call run_view_check,$(ECO_VIEWS))
+	$(call run_abstract_trial,$(ECO_VIEWS))
+
+# The pins and the abstract are release 1.1's: the abstract LEF of both layouts must be the same file
+eco-abstract: views eco-views
+	cmp $(VIEWS_DIR)/cortes_mc.lef $(ECO_VIEWS)/cortes_mc.lef && echo "abstract: release 1.2's LEF is release 1.1's"
+
+eco-check-floorplan: $(ECO_LAYOUT)/final.def
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(ECO_LAYOUT)/final.def
+
+eco-clock-skew: $(ECO_LAYOUT)/final.def
+	$(call run_clock_skew,$(ECO_LAYOUT)/final.odb,$(ECO_LAYOUT)/final.spef)
+
+eco-scan-shift: $(ECO_LAYOUT)/final.def
+	$(call run_scan_shift,$(ECO_LAYOUT)/final.v,$(ECO_LAYOUT)/scan_chains.rpt,$(ECO)/scan_shift)
+
+eco-xprop: $(ECO_LAYOUT)/final.def
+	$(call run_xprop,$(wildcard models/*.v) $(ECO_RTL_FILES),$(ECO)/xprop)
+	$(call make_cell_models,$(ECO)/xprop_final)
+	$(call run_xprop,$(call cell_models,$(ECO)/xprop_final) $(wildcard models/fakeram*.v) $(ECO_LAYOUT)/final.v,$(ECO)/xprop_final)
+
 FORCE:
 
 # FORMAL CHECKS OF TWO SURVIVING MUTANTS

@@ -20,19 +20,28 @@ step() {
   fi
 }
 
-# LAYOUT AND VIEWS
-step views make views
-step view_models make check-views
+# RELEASE 1.1 REBUILT AS THE BASE
+step base make eco-base
 
-# SIGN-OFF
-step signoff signoff run signoff/cortes_mc.toml -j 8
+# ECO NETLIST AND LAYOUT
+step eco_netlist make eco-equivalence
+step eco_layout make eco-layout eco-gds
+step layout_changes make eco-compare
+
+# VIEWS
+step views make eco-views
+step view_models make eco-check-views
+step abstract make eco-abstract
+
+# SIGN-OFF OF RELEASE 1.2
+step signoff signoff run signoff/cortes_mc_eco.toml -j 8
 
 # OWN CHECKS
-step floorplan make check-floorplan
-step clock_skew make clock-skew
-step scan_chains make scan-shift
-step reset_unknowns make xprop xprop-placed
-step slvt python3 scripts/check_slvt.py build/cortes_mc/layout/final.def
+step floorplan make eco-check-floorplan
+step clock_skew make eco-clock-skew
+step scan_chains make eco-scan-shift
+step reset_unknowns make eco-xprop
+step slvt python3 scripts/check_slvt.py build/cortes_mc_eco/layout/final.def
 
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
