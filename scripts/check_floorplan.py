@@ -291,12 +291,23 @@ def check_chains(check, placed, masters):
         for owner, pin in ends:
             pin_nets[(owner, pin)] = net
 
+    def from_port(net, port):
+        """Whether a net is the port's own or reaches back to it through buffers, as at a port buffer."""
+        for _ in range(8):
+            if net == pin_nets.get(("PIN", port)):
+                return True
+            drivers = [owner for owner, pin in placed["nets"].get(net, []) if pin == "Y"]
+            if len(drivers) != 1 or not components[drivers[0]]["master"].startswith(("BUF", "HB")):
+                return False
+            net = pin_nets.get((drivers[0], "A"))
+        return False
+
     def passes_scan(owner):
         """Buffers and inverters pass a chain on, and so does the AND that gates a scan output with scan_mode."""
         master = components.get(owner, {}).get("master", "")
         if master.startswith(("BUF", "INV", "CKINV", "HB")):
             return True
-        return master.startswith("AND2") and pin_nets.get((owner, "B")) == pin_nets.get(("PIN", "scan_mode"))
+        return master.startswith("AND2") and from_port(pin_nets.get((owner, "B")), "scan_mode")
 
     def next_inputs(net, seen):
         """Scan inputs that a net reaches, through buffers and the inverter pairs of timing repair."""
