@@ -36,9 +36,12 @@ proc eco_figures {} {
   return $figures
 }
 
+# Hold counts as failing below the repair's own 2 ps margin, because sign-off times each corner alone and can
+# read a few ps less than this session
+set hold_margin 2
 proc failing {} {
   set setup [expr {[worst_slack -max] < 0}]
-  set hold [expr {[worst_slack -min] < 0}]
+  set hold [expr {[worst_slack -min] < $::hold_margin}]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count] > 0}]
   list $setup $hold $limits
@@ -84,9 +87,10 @@ foreach line [split [string trim [read $free_file]] \n] {
 }
 close $free_file
 
-# Cells on the small data nets that the change touched are free too: a new load slows the driver and the
-# cells that the driver feeds. Clock and scan enable nets stay out, and a flop is free only as a driver, so
-# that no tree cell is sized and no flop for the sake of its inputs.
+# Gates on the small data nets that the change touched are free too: a new load slows the driver and the
+# cells that the driver feeds. Clock and scan enable nets stay out, so that no tree cell is sized. Flops of
+# release 1.1 stay as they are, because a larger flop reaches under wires routed over its old neighbours
+# (a sized-up driver flop shorted an M2 wire of a held net), so their new loads are buffered instead.
 set nets_file [open $out/eco_nets.txt]
 foreach line [split [string trim [read $nets_file]] \n] {
   set net [$block findNet [lindex $line 0]]
@@ -95,7 +99,7 @@ foreach line [split [string trim [read $nets_file]] \n] {
   if {[lsearch -regexp $pins {^(CLK|GCLK|SE)$}] >= 0} continue
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {([$iterm isOutputSignal] || ![$master isSequential]) && ![$master isBlock]} {
+    if {![$master isSequential] && ![$master isBlock]} {
       dict set free [[$iterm getInst] getName] 1
     }
   }
@@ -156,9 +160,9 @@ proc repair_round {round frozen} {
   # setup repair, which can speed up a short path. Its margin is 2 ps, not the 5 ps of the full flow: any
   # margin pads every end of the layout that meets hold narrowly, and 5 ps put 307 buffers on scan paths of
   # units that the change never reached, where 2 ps put 141 and left hold where release 1.1 had it.
-  if {$hold_failing || [worst_slack -min] < 0} {
+  if {$hold_failing || [worst_slack -min] < $::hold_margin} {
     unset_dont_use {HB*xp67_ASAP7_75t_*}
-    repair_timing -hold -hold_margin 2
+    repair_timing -hold -hold_margin $::hold_margin
     set_dont_use {HB*xp67_ASAP7_75t_*}
   }
   foreach inst $frozen {

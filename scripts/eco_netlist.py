@@ -1274,6 +1274,7 @@ def run(args):
         eco.connect(name, "QN", qn)
         eco.scan.append({"inst": name, "domain": view2[name]["domain"]})
     groups = collections.defaultdict(list)
+    branch_load = {}
     for name in new_registers:
         entry = view2[name]
         reason = "next state of %s" % register_name(name)
@@ -1286,7 +1287,17 @@ def run(args):
             continue
         peers = by_enable.get((entry["domain"], entry["enable"]))
         if peers:
-            branch = max(peers, key=lambda peer: (common_prefix(peer, name), peer))
+            # Synthesis splits a wide enable over several gates of a few registers each, so the new flops are
+            # spread over those gates, the least loaded first, to keep each gated net's slew where it was
+            leaves = collections.defaultdict(list)
+            for peer in peers:
+                leaves[base.netlist.instances[peer][1]["CLK"][0]].append(peer)
+            for leaf in leaves:
+                branch_load.setdefault(leaf, len(leaves[leaf]))
+            leaf = min(leaves, key=lambda net: (branch_load[net],
+                                                -max(common_prefix(peer, name) for peer in leaves[net]), net))
+            branch_load[leaf] += 1
+            branch = max(leaves[leaf], key=lambda peer: (common_prefix(peer, name), peer))
             data = eco.realize(entry["data"], unit, reason)
             eco.connect(name, "D", data)
             eco.clocks.append({"inst": name, "pin": "CLK", "domain": entry["domain"], "branch": branch})

@@ -14,6 +14,22 @@ gds = "build/cortes_mc_eco/layout/final.gds"
 start = "build/cortes_mc/layout/final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the window framing check goes into the placed and routed block of release 1.1, whose pins and supply straps the integrator has connected"
+# The change's new flops join clock leaves of release 1.1's tree, and the gates of the ring node's old read path
+# that lost their loads are removed (runs/eco_1_2_cells.txt)
+except = [
+  "u_core_regs.window_error_count*", "u_ring_regs.window_error_count*", "u_window_buffer.u_window_check.*",
+  "u_status_crossing.held_data[49]$_DFFE_PP_", "u_status_crossing.held_data[50]$_DFFE_PP_",
+  "u_status_crossing.held_data[51]$_DFFE_PP_", "u_status_crossing.held_data[52]$_DFFE_PP_",
+  "u_status_crossing.held_data[53]$_DFFE_PP_", "u_status_crossing.held_data[54]$_DFFE_PP_",
+  "u_status_crossing.held_data[55]$_DFFE_PP_", "u_status_crossing.held_data[56]$_DFFE_PP_",
+  "u_status_crossing.held_data[57]$_DFFE_PP_", "u_status_crossing.held_data[58]$_DFFE_PP_",
+  "u_status_crossing.held_data[59]$_DFFE_PP_", "u_status_crossing.held_data[60]$_DFFE_PP_",
+  "u_status_crossing.held_data[61]$_DFFE_PP_", "u_status_crossing.held_data[62]$_DFFE_PP_",
+  "u_status_crossing.held_data[63]$_DFFE_PP_", "u_status_crossing.held_data[64]$_DFFE_PP_", "_085673_",
+  "_085674_", "_085676_", "_085677_", "_085679_", "_085680_", "_085684_", "_085686_", "_085687_", "_085690_",
+  "_085691_", "_085692_", "_085693_", "_085696_", "_085699_", "_085701_", "_085704_", "_085708_", "_085709_",
+  "_085710_"
+]
 
 # MODES
 [[mode]]
