@@ -74,9 +74,10 @@ report_checks -path_delay min -scenes {fast fast_shift} -group_path_count 1 -fie
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $out/eco_timing.rpt
 
 # CLOSING REPAIR
-# Only what fails is repaired. Release 1.1's cells are dont_touch, except those whose pins the change moved
-# and the gates on the nets it touched, so the repair sizes those and the change's own cells, and adds
-# buffers. A cell of the layout that the repair shifts aside goes back to its place. The cells it adds take
+# Only what fails is repaired. Release 1.1's cells are dont_touch, and so is every net that only they
+# reach, so the repair sizes the change's own cells and adds buffers on the nets that the change touched.
+# Sizing a cell of release 1.1 would move it or reach under wires routed over its old neighbours (a
+# sized-up flop shorted an M2 wire, and a sized-up inverter was legalised one row away). A cell of the layout that the repair shifts aside goes back to its place. The cells it adds take
 # the prefix eco_close_, and they and the resized ones are legalised among locked cells. Nets whose pins
 # changed or moved are routed again while all other wires are held. Timing is read again on the new wires,
 # and a round follows while something still fails and the last round changed a cell.
@@ -87,30 +88,26 @@ foreach line [split [string trim [read $free_file]] \n] {
 }
 close $free_file
 
-# Gates on the small data nets that the change touched are free too: a new load slows the driver and the
-# cells that the driver feeds. Clock and scan enable nets stay out, so that no tree cell is sized. Flops of
-# release 1.1 stay as they are, because a larger flop reaches under wires routed over its old neighbours
-# (a sized-up driver flop shorted an M2 wire of a held net), so their new loads are buffered instead.
-set nets_file [open $out/eco_nets.txt]
-foreach line [split [string trim [read $nets_file]] \n] {
-  set net [$block findNet [lindex $line 0]]
-  if {$net eq "NULL" || [llength [$net getITerms]] > 32} continue
-  set pins [lmap iterm [$net getITerms] {[$iterm getMTerm] getName}]
-  if {[lsearch -regexp $pins {^(CLK|GCLK|SE)$}] >= 0} continue
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![$master isBlock]} {
-      dict set free [[$iterm getInst] getName] 1
-    }
-  }
-}
-close $nets_file
 set frozen {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller] || [$master isBlock] || [string match {TAPCELL*} [$master getName]]} continue
   if {![dict exists $free [$inst getName]]} {
     lappend frozen $inst
+  }
+}
+set frozen_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set untouched 1
+  foreach iterm [$net getITerms] {
+    if {[dict exists $free [[$iterm getInst] getName]]} {
+      set untouched 0
+      break
+    }
+  }
+  if {$untouched} {
+    lappend frozen_nets $net
   }
 }
 
@@ -150,9 +147,12 @@ proc repair_round {round frozen} {
   foreach inst $frozen {
     $inst setDoNotTouch 1
   }
-  if {$limits_failing} {
-    repair_design
+  foreach net $::frozen_nets {
+    $net setDoNotTouch 1
   }
+  # Slew and capacitance keep 10% in hand on the change's nets, because sign-off extracts the wires again
+  # and read 329 ps against the 320 ps limit where this session read none over
+  repair_design -slew_margin 10 -cap_margin 10
   if {$setup_failing} {
     repair_timing -setup -setup_margin 10
   }
@@ -167,6 +167,9 @@ proc repair_round {round frozen} {
   }
   foreach inst $frozen {
     $inst setDoNotTouch 0
+  }
+  foreach net $::frozen_nets {
+    $net setDoNotTouch 0
   }
 
   # The repair may shift cells aside to make room; every cell that was there goes back to its place

@@ -213,10 +213,10 @@ def main():
             resized[name] = (entry, other)
             if closing.get(name, (None, None))[1] != "resized":
                 fail(f"cell {name} resized from {entry[0]} to {other[0]}, but not listed")
-        elif other[1:] != entry[1:]:
+        if other[1:] != entry[1:]:
             moved[name] = (entry, other)
             if closing.get(name, (None, None))[1] != "moved":
-                fail(f"cell {name} moved from {entry[2:]} to {other[2:]}, but not listed")
+                fail(f"cell {name} moved from {entry[1:]} to {other[1:]}, but not listed")
         if other != entry:
             windows += [box(entry), box(other)]
     ties = 0

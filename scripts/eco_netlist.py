@@ -28,6 +28,7 @@ ECO_INV = "INVx1_ASAP7_75t_R"
 ECO_AND2 = "AND2x2_ASAP7_75t_R"
 ECO_OR2 = "OR2x2_ASAP7_75t_R"
 ECO_AO22 = "AO22x1_ASAP7_75t_R"
+ECO_BUF = "BUFx2_ASAP7_75t_R"
 ECO_ICG = "ICGx1_ASAP7_75t_L"
 
 
@@ -1352,6 +1353,7 @@ def run(args):
         records[name] = "changed: " + how
 
     removed = find_removed(base, eco)
+    isolate_loads(base, eco, args.isolate_loads)
     check_change(base, eco, removed)
     write_outputs(args, base, eco, removed, records, new_registers, changed, lost_registers, started)
 
@@ -1393,6 +1395,32 @@ def find_removed(base, eco):
                 loads[bits[0]] -= 1
                 pending.append((bits[0], (unit, register)))
     return removed
+
+
+# A net of release 1.1 that the change loads with several new inputs keeps its own timing only if those
+# inputs sit behind one buffer: the closing repair may not size release 1.1's cells, and a flop that gained
+# eleven loads on a path of release 1.1 missed setup by 53 ps
+def isolate_loads(base, eco, least):
+    new_cells = {cell["name"] for cell in eco.cells}
+    new_nets = {entry["name"] for entry in eco.nets}
+    loads = collections.defaultdict(list)
+    for connection in eco.connections:
+        net = connection["net"]
+        if connection["inst"] not in new_cells or net in new_nets or net in (CONST0, CONST1):
+            continue
+        cell = eco.library[eco.masters[connection["inst"]]]
+        if pin_direction(cell, connection["pin"]) == "input":
+            loads[net].append(connection)
+    for net in sorted(loads):
+        if len(loads[net]) < least or net not in base.driver:
+            continue
+        unit = unit_of(loads[net][0]["inst"])
+        buffer = eco.new_cell(unit, ECO_BUF, "keeps %d new loads off %s of release 1.1" % (len(loads[net]), net))
+        isolated = eco.new_net(buffer + "_y")
+        eco.connect(buffer, "A", net)
+        eco.connect(buffer, "Y", isolated)
+        for connection in loads[net]:
+            connection["net"] = isolated
 
 
 def check_change(base, eco, removed):
@@ -1547,6 +1575,8 @@ def main():
     parser.add_argument("--hold-limit", type=int, default=32,
                         help="flops of one new enable kept on the ungated clock with hold multiplexers")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--isolate-loads", type=int, default=4,
+                        help="new loads on a release 1.1 net from which they go behind a buffer of their own")
     args = parser.parse_args()
     try:
         run(args)
