@@ -275,9 +275,11 @@ eco-check-views-run:
 	$(call run_view_check,$(ECO_VIEWS))
 	$(call run_abstract_trial,$(ECO_VIEWS))
 
-# The pins and the abstract are release 1.1's: the abstract LEF of both layouts must be the same file
-eco-abstract: views eco-views
-	cmp $(VIEWS_DIR)/cortes_mc.lef $(ECO_VIEWS)/cortes_mc.lef && echo "abstract: release 1.2's LEF is release 1.1's"
+# The pins and the abstract are release 1.1's: the abstract LEF of both layouts, from make views and make
+# eco-views, must be the same file
+eco-abstract:
+	cmp $(VIEWS_DIR)/cortes_mc.lef $(ECO_VIEWS)/cortes_mc.lef
+	@echo "abstract: release 1.2's LEF is release 1.1's"
 
 eco-check-floorplan: $(ECO_LAYOUT)/final.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(ECO_LAYOUT)/final.def

@@ -117,6 +117,16 @@ Frames whose header arrives in the first 8 ring cycles after the release are los
 
 Each reset input is bounded by one core period (909 ps) from the pin to its synchronizer, and has no hold requirement.
 
+Window framing errors
+---------------------
+
+Release 1.2 adds the read-only register WINDOW_ERROR_COUNT at ring address 0x06 (*CORTES-MC interface*, section Registers).
+It counts, modulo 2^16, the reference windows whose beat count differs from their geometry, so a reference cache that frames a window wrongly shows up in firmware.
+The block stays as before on such a window: the predictions of that block are undefined, the block still sends its beat count with its tag and ``pred_tlast``, and the next window is framed normally.
+Firmware that sees the count rise should treat the predictions since its last read as suspect.
+The count is cleared by a core reset and kept through a ring reset, and it reaches the ring in the same status copy as the other counters.
+Release 1.1 reads 0 at this address, as at any unknown address.
+
 Power
 -----
 

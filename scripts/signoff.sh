@@ -31,6 +31,7 @@ step layout_changes make eco-compare
 # VIEWS
 step views make eco-views
 step view_models make eco-check-views
+step views_1_1 make views
 step abstract make eco-abstract
 
 # SIGN-OFF OF RELEASE 1.2
