@@ -191,26 +191,26 @@ Each placement of such a cell carries its instance name as GDS property 1 (``u_w
 Figures of the current layout
 -----------------------------
 
-The layout is that of release 1.1's recovery, attempt 2 in the run record *Power and area recovery* (commit ``83218fe``).
-"Sign-off" is the sign-off run in that record, "skew script" and "stitching" the project's skew script and the scan stitching report on the same build, and "views" ``make check-views`` on the same layout.
-The outline, the pins and the abstract LEF are those of release 1.0.
+The layout is release 1.2's, the ECO of attempt 3 in the run record *Functional ECO, release 1.2* (commit ``c82aec1``).
+"Sign-off" is that record's sign-off run, "skew script" and "chain report" the project's skew script and the ECO's rewritten chain report on the same build, and "views" ``make eco-check-views`` on the same layout.
+The outline, the pins and the abstract LEF are those of release 1.1, and so those of release 1.0.
 
 ==========================================================  ======================================  ============
 Figure                                                      Value                                   Run
 ==========================================================  ======================================  ============
-``core_clk`` insertion to the mean register, SS / TT / FF   267.9 / 204.8 / 169.8 ps                views
+``core_clk`` insertion to the mean register, SS / TT / FF   268.7 / 205.4 / 170.3 ps                views
 ``core_clk`` earliest and latest sink, SS                   260.1 (an SRAM) and 304.8 ps            skew script
-``core_clk`` earliest and latest sink, FF                   163.7 (an SRAM) and 190.1 ps            skew script
-``ring_clk`` insertion to the mean register, SS / TT / FF   62.1 / 46.8 / 38.4 ps                   views
+``core_clk`` earliest and latest sink, FF                   163.8 (an SRAM) and 190.1 ps            skew script
+``ring_clk`` insertion to the mean register, SS / TT / FF   62.8 / 47.4 / 39.1 ps                   views
 core-domain skew with the SRAM clock pins, SS / FF          44.7 / 26.4 ps (target 80 ps)           skew script
-port registers from the core mean, SS / FF                  7.8 / 10.3 ps (target 40 ps)            skew script
-setup slack, func, SS                                       +17.5 ps                                sign-off
-hold slack, func and shift, FF                              +8.8 ps                                 sign-off
-port slack and model accuracy by interface                  within 7.7 ps of the flat block         views
+port registers from the core mean, SS / FF                  7.3 / 9.9 ps (target 40 ps)             skew script
+setup slack, func, SS                                       +4.7 ps                                 sign-off
+hold slack, func and shift, FF                              +4.3 ps                                 sign-off
+port slack and model accuracy by interface                  within 7.8 ps of the flat block         views
 static IR drop per rail                                     1.40% (limit 3%)                        sign-off
-power on the bench workload                                 50.2 mW                                 sign-off
-chain lengths, ``scan_in[7:0]``                             1,564 or 1,565 flops                    stitching
-chain length, ``scan_in[8]``                                138 flops                               stitching
+power on the bench workload                                 50.3 mW                                 sign-off
+chain lengths, ``scan_in[7:0]``                             1,565 to 1,598 flops                    chain report
+chain length, ``scan_in[8]``                                154 flops                               chain report
 ==========================================================  ======================================  ============
 
-The insertion delays are taken from the clock pin with no driver in front of it. Sign-off's own figure of the core mean (284.5 ps at SS) also counts the ``BUFx4_ASAP7_75t_R`` that its constraints put in front of the clock pin, and is timed by another timer.
+Sign-off's own figure of the core mean (285.4 ps at SS) counts the ``BUFx4_ASAP7_75t_R`` that its constraints put in front of the clock pin, and is timed by another timer than the skew script.

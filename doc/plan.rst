@@ -384,6 +384,9 @@ Since the write address stops at 255 and a legal window has at most 69 beats, a 
 The count joins the status word in the core registers, which grows from 49 to 65 bits, and the ring side keeps a copy in the same status copy as the other counters, so it follows the same reset and latency rules.
 The ring reads it at address 0x06, which was an unknown address that read 0.
 
+The check holds 30 flops (geometry 18 with the latched ``bd10``, position 4, expected index 7, mismatch 1), the count 16, the status word 16 more and the ring copy 16, 78 scan flops in all.
+In the ECO of release 1.2 they take 307 logic cells besides, of which 200 cells with the flops are the check's, and each bit of the ring node's answer word takes the read of 0x06 through one or two gates (record *Functional ECO, release 1.2*).
+
 Issue loop
 ----------
 
@@ -717,6 +720,7 @@ Release 1.0 missed the requirement's figure of about 50,000 placed cells by 32% 
 In release 1.0, 8,508 of the synthesized cells were the hold multiplexers of registers with an enable, since the kit has no flip-flop with one.
 Release 1.1 gates those registers' clocks instead (section Scan and clock gates), so synthesis gives 47,543 cells and the routed layout of commit ``83218fe`` 52,439, 5% above the estimate.
 The record *Power and area recovery* gives the count by kind and unit of both releases.
+Release 1.2 adds the window framing check to that layout by an ECO, 385 cells and 14 repair buffers less 20 removed gates, so its layout at commit ``c82aec1`` has 52,818 placed cells.
 
 Timing targets
 --------------

@@ -227,3 +227,43 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 9,269
      - ``release_1_1.rst``: SIGNOFF PASS (29 passed, lock and record), 8 of 8 own steps, 35.7 minutes
+   * - 52c6e63
+     - full flow on the patched RTL (``build/cortes_mc_next``), 4 threads
+     - final layout
+     - +30.8
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0 router
+     - 9,460
+     - ``eco_1_2.rst``: 54,085 cells, 50.91% starting utilization; the next full-layout release can start from this RTL
+   * - 73e834d
+     - release 1.2 ECO, attempt 1
+     - sign-off
+     - +15.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,334
+     - ``eco_1_2.rst``: FAIL on frozen (no except list), clocks (80.6 ps clock slew, 16 new flops on one gate) and record
+   * - e2661c3
+     - release 1.2 ECO, attempt 2
+     - sign-off, stopped
+     - +10.7 (router)
+     - 0
+     - +9.3 (router)
+     - 0
+     - 0 router
+     - 9,333
+     - ``eco_1_2.rst``: frozen failed (a sized inverter of 1.1 moved a row), electrical 328.7 ps slew against 320
+   * - c82aec1
+     - release 1.2 ECO, attempt 3, ``--record``
+     - sign-off
+     - +4.7
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,327
+     - ``eco_1_2.rst``: SIGNOFF PASS (29 passed, frozen among them), 52,818 cells, 50.27 mW, no cell of 1.1 moved or resized
