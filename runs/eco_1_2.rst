@@ -22,6 +22,37 @@ The specification change was reviewed first by a reviewer who read only the requ
 specification. The seven findings (four medium, three low) were fixed in the specification before the RTL
 and are in *CORTES-MC design review* with the test that covers each.
 
+Bench
+-----
+
+The model gives each window a verdict by the rule of *CORTES-MC interface*, section Reference windows, and the
+bench counts the verdicts of the windows whose ``ref_tlast`` is taken, so every counter check of every run also
+reads 0x06. New parts, each checked on the ring:
+
+=============================  ===============================================================================
+Run, part                      Cases
+=============================  ===============================================================================
+directed, ``window_framing``   a 69-beat window sent with 68, 70, 66 (one row short), 1, 133, 197, 255, 256,
+                               257, 325 and 581 beats, each followed by an exact window; L0, L1 and both
+                               malformed; 24x24 bi-predicted blocks; exact and wrong windows across MODE
+                               changes (10 to 8 bits, 8 to 10, H.264 chroma to VP9 chroma); luma and chroma of
+                               every standard at both depths; one malformed window in random traffic with its
+                               neighbours bit-exact
+ring, ``window_wrap``          65,534 one-beat windows, then FFFE, FFFF, 0000 and 0001
+core_reset, ``window_count``   resets at five cut points, reads during the reset and in the first ring cycle
+                               after it, then exactly one count for one malformed window
+ring_reset, ``window_count``   the kept count through ring resets of 8, 11 and 14 cycles, a frame in the first
+                               cycle after the release lost
+directed, ``offset_switch``    weighted blocks back to back with offsets of +127 and -128 (survivor 106)
+=============================  ===============================================================================
+
+The parts were seen to fail on the release RTL (0 at 0x06), and on copies of the changed RTL that count only
+short windows, wrap the beat count at 256, stop the counter at FFFF, take the geometry from the current MODE,
+step the position after every window, use the luma taps for chroma, or keep the count through a core reset.
+All twelve runs take 8.6 s together in Verilator, and the workload's FIGURE lines and its 52 case lines are the
+same as those of release 1.1's bench on release 1.1's RTL. Sign-off's function checks on the patched sources:
+bench 16 of 16, coverage 99.9% of lines and 99.8% of branches, mutants 28 of 30 and 18 of 20.
+
 Base
 ----
 
