@@ -183,6 +183,7 @@ $(ECO_SYNTH)/cortes_mc.v: $(ECO_SYNTH)/inputs.sha256
 
 # The ECO starts only from a layout whose final DEF is release 1.1's
 $(ECO)/base.ok: $(LAYOUT_DIR)/final.def eco/release_1_1.txt
+	@mkdir -p $(@D)
 	scripts/base_digest.sh check $(LAYOUT_DIR)/final.def eco/release_1_1.txt
 	touch $@
 
