@@ -267,3 +267,13 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 9,327
      - ``eco_1_2.rst``: SIGNOFF PASS (29 passed, frozen among them), 52,818 cells, 50.27 mW, no cell of 1.1 moved or resized
+   * - da88030
+     - release 1.2, ``make signoff`` from a clean checkout
+     - sign-off
+     - +4.7
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,327
+     - ``release_1_2.rst``: SIGNOFF PASS (30 passed, lock, frozen and record), 14 of 14 own steps, 56.5 minutes, final DEF identical to ``c82aec1``'s
