@@ -28,6 +28,7 @@
     "rtl/cmc_vside.sv",
     "rtl/cmc_weight.sv",
     "rtl/cmc_window_buffer.sv",
+    "rtl/cmc_window_check.sv",
     "rtl/cortes_mc.sv"
   ],
   "inc": [],

@@ -12,10 +12,11 @@ module cmc_core_regs
   input  logic        stat_accept,
   input  logic        stat_error,
   input  logic        block_done,
+  input  logic        window_error,
   input  logic        busy,               // work held in the units
   input  logic        status_send_ready,
   output logic        status_send_start,
-  output logic [48:0] status_send_data    // busy, CMD_COUNT, ERROR_COUNT, BLOCK_COUNT
+  output logic [64:0] status_send_data    // WINDOW_ERROR_COUNT, busy, CMD_COUNT, ERROR_COUNT, BLOCK_COUNT
 );
 
   // MODE COPY
@@ -51,6 +52,7 @@ module cmc_core_regs
   logic [15:0] cmd_count;
   logic [15:0] error_count;
   logic [15:0] block_count;
+  logic [15:0] window_error_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,6 +60,7 @@ module cmc_core_regs
       cmd_count <= '0;
       error_count <= '0;
       block_count <= '0;
+      window_error_count <= '0;
     end else begin
       busy_held <= busy || (cmd_count != block_count);
       if (stat_accept) begin
@@ -69,11 +72,15 @@ module cmc_core_regs
       if (block_done) begin
         block_count <= block_count + 16'd1;
       end
+      if (window_error) begin
+        window_error_count <= window_error_count + 16'd1;
+      end
     end
   end
 
-  // The status word is sent again as soon as the previous one is acknowledged
+  // The status word is sent again as soon as the previous one is acknowledged.
+  // WINDOW_ERROR_COUNT takes the top bits so that the older fields keep their places in the ECO netlist.
   assign status_send_start = status_send_ready;
-  assign status_send_data = {busy_held, cmd_count, error_count, block_count};
+  assign status_send_data = {window_error_count, busy_held, cmd_count, error_count, block_count};
 
 endmodule

@@ -17,7 +17,7 @@ module cmc_ring_regs
   output mode_t       mode,
   input  logic        core_mode_request,  // from the core domain
   input  logic        status_valid,
-  input  logic [48:0] status_data         // busy, CMD_COUNT, ERROR_COUNT, BLOCK_COUNT
+  input  logic [64:0] status_data         // WINDOW_ERROR_COUNT, busy, CMD_COUNT, ERROR_COUNT, BLOCK_COUNT
 );
 
   // ADDRESSES
@@ -27,6 +27,7 @@ module cmc_ring_regs
   localparam logic [7:0] ADDRESS_ERROR_COUNT = 8'h03;
   localparam logic [7:0] ADDRESS_BLOCK_COUNT = 8'h04;
   localparam logic [7:0] ADDRESS_ID = 8'h05;
+  localparam logic [7:0] ADDRESS_WINDOW_ERROR_COUNT = 8'h06;
   localparam logic [15:0] ID_VALUE = 16'h4D43;
 
   // MODE
@@ -80,6 +81,7 @@ module cmc_ring_regs
   logic [15:0] cmd_count;
   logic [15:0] error_count;
   logic [15:0] block_count;
+  logic [15:0] window_error_count;
 
   always_ff @(posedge clk) begin
     if (rst || !core_awake) begin
@@ -87,11 +89,13 @@ module cmc_ring_regs
       cmd_count <= '0;
       error_count <= '0;
       block_count <= '0;
+      window_error_count <= '0;
     end else if (status_valid) begin
       core_busy <= status_data[48];
       cmd_count <= status_data[47:32];
       error_count <= status_data[31:16];
       block_count <= status_data[15:0];
+      window_error_count <= status_data[64:49];
     end
   end
 
@@ -108,6 +112,7 @@ module cmc_ring_regs
       ADDRESS_ERROR_COUNT: reg_read_data = error_count;
       ADDRESS_BLOCK_COUNT: reg_read_data = block_count;
       ADDRESS_ID: reg_read_data = ID_VALUE;
+      ADDRESS_WINDOW_ERROR_COUNT: reg_read_data = window_error_count;
       default: reg_read_data = '0;
     endcase
   end

@@ -26,7 +26,10 @@ module cmc_window_buffer
   input  logic [7:0]   win_rd_addr,
   output logic [127:0] win_rd_data,
   input  logic         win_release,
-  input  logic [1:0]   win_release_sel
+  input  logic [1:0]   win_release_sel,
+
+  // FRAMING CHECK
+  output logic         window_error
 );
 
   // Read timing: win_rd_data holds the word addressed by win_rd_en in cycle t during cycle t + 3
@@ -58,7 +61,7 @@ module cmc_window_buffer
   // Command fields the window sequence never reads.
   logic unused_fields;
 
-  assign unused_fields = ^{win_cmd.tag, win_cmd.standard, win_cmd.bd10, win_cmd.chroma, win_cmd.weighted,
+  assign unused_fields = ^{win_cmd.tag, win_cmd.weighted,
                            win_cmd.frac_x0, win_cmd.frac_y0, win_cmd.frac_x1, win_cmd.frac_y1,
                            win_cmd.filt_x, win_cmd.filt_y, win_cmd.denom, win_cmd.w0, win_cmd.w1,
                            win_cmd.o0, win_cmd.o1};
@@ -98,6 +101,23 @@ module cmc_window_buffer
       end
     end
   end
+
+  // FRAMING CHECK
+  cmc_window_check u_window_check (
+    .clk(clk),
+    .rst(rst),
+    .win_cmd_pop(win_cmd_pop),
+    .standard(win_cmd.standard),
+    .chroma(win_cmd.chroma),
+    .cmd_bd10(win_cmd.bd10),
+    .width(win_cmd.width),
+    .height(win_cmd.height),
+    .bipred(bipred),
+    .window_list(window_list),
+    .window_end(window_end),
+    .write_addr(write_addr),
+    .window_error(window_error)
+  );
 
   // SLOT OCCUPANCY
   always_ff @(posedge clk) begin

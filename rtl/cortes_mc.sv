@@ -87,7 +87,7 @@ module cortes_mc
   mode_t       ring_mode;
   logic        mode_request;
   logic        status_valid;
-  logic [48:0] status_data;
+  logic [64:0] status_data;
 
   cmc_ring_node u_ring_node (
     .clk(ring_clk),
@@ -124,7 +124,7 @@ module cortes_mc
   mode_t       mode_recv_data;
   logic        status_send_ready;
   logic        status_send_start;
-  logic [48:0] status_send_data;
+  logic [64:0] status_send_data;
 
   cmc_handshake #(.WIDTH($bits(mode_t))) u_mode_crossing (
     .send_clk(ring_clk),
@@ -142,7 +142,7 @@ module cortes_mc
 
   // The status is sent continuously, so its progress and the ring's state are not needed
   /* verilator lint_off PINCONNECTEMPTY */
-  cmc_handshake #(.WIDTH(49)) u_status_crossing (
+  cmc_handshake #(.WIDTH(65)) u_status_crossing (
     .send_clk(core_clk),
     .send_rst(core_rst),
     .send_start(status_send_start),
@@ -164,6 +164,7 @@ module cortes_mc
   logic  stat_error;
   logic  block_done;
   logic  busy;
+  logic  window_error;
 
   cmc_core_regs u_core_regs (
     .clk(core_clk),
@@ -176,6 +177,7 @@ module cortes_mc
     .stat_accept(stat_accept),
     .stat_error(stat_error),
     .block_done(block_done),
+    .window_error(window_error),
     .busy(busy),
     .status_send_ready(status_send_ready),
     .status_send_start(status_send_start),
@@ -295,7 +297,8 @@ module cortes_mc
     .win_rd_addr(win_rd_addr),
     .win_rd_data(win_rd_data),
     .win_release(win_release),
-    .win_release_sel(win_release_sel)
+    .win_release_sel(win_release_sel),
+    .window_error(window_error)
   );
 
   // HORIZONTAL SIDE

@@ -103,3 +103,13 @@ max = 190
 [[goal]]
 figure = "die_area_um2"                 # 397.008 x 88.560 um at 53% starting utilization, three lanes
 max = 35160
+
+[[goal]]
+figure = "die_width_um"                 # the slot between the reference cache and reconstruction
+min = 397.0
+max = 397.02
+
+[[goal]]
+figure = "die_height_um"
+min = 88.55
+max = 88.57

@@ -19,6 +19,7 @@ package cmc_model_pkg;
   localparam int REG_ERROR_COUNT = 'h03;
   localparam int REG_BLOCK_COUNT = 'h04;
   localparam int REG_ID = 'h05;
+  localparam int REG_WINDOW_ERROR_COUNT = 'h06;
   localparam int ID_VALUE = 'h4D43;
 
   // HEVC KERNELS
@@ -278,6 +279,26 @@ package cmc_model_pkg;
     t = taps(standard, chroma);
     per_row = (sw + t - 1 + samples_per_beat(bd) - 1) / samples_per_beat(bd);
     return per_row * (sh + t - 1);
+  endfunction
+
+  // A window of any other length than its geometry's is malformed, however long it is
+  function automatic bit window_malformed(int beats, int sw, int sh, int standard, int chroma, int bd);
+    return beats != window_beats(sw, sh, standard, chroma, bd);
+  endfunction
+
+  // Sub-block of pass n in stream order: sub-blocks in raster order, L0 then L1 when bi-predicted
+  function automatic void pass_sub_block(command_t c, int pass, output int sw, output int sh);
+    int sub;
+    sub = pass / (c.bi + 1);
+    sw = sub_size(c.width, sub % sub_count(c.width));
+    sh = sub_size(c.height, sub / sub_count(c.width));
+  endfunction
+
+  function automatic int pass_beats(command_t c, int pass);
+    int sw;
+    int sh;
+    pass_sub_block(c, pass, sw, sh);
+    return window_beats(sw, sh, c.standard, c.chroma, c.bd);
   endfunction
 
   function automatic int block_beats(int width, int height);
@@ -557,6 +578,8 @@ package cmc_model_pkg;
     pred_beat_t pred_beats[$];
     int last_pred0[];       // V results of the last sub-block, for directed checks
     int last_pred1[];
+    int pass_width[$];
+    int pass_height[$];
 
     function cmc_window cut_window(cmc_picture picture, int x, int y, int rows, int cols);
       cmc_window window;
@@ -584,6 +607,8 @@ package cmc_model_pkg;
       windows.delete();
       ref_beats.delete();
       pred_beats.delete();
+      pass_width.delete();
+      pass_height.delete();
       if (!legal(c)) return;
       t = taps(c.standard, c.chroma);
       margin = t / 2 - 1;
@@ -593,12 +618,16 @@ package cmc_model_pkg;
           sh = sub_size(c.height, sy);
           window = cut_window(picture0, x0 + 16 * sx - margin, y0 + 16 * sy - margin, sh + t - 1, sw + t - 1);
           windows.push_back(window);
+          pass_width.push_back(sw);
+          pass_height.push_back(sh);
           pack_window(window, c.bd, ref_beats);
           horizontal_pass(c, 0, sw, window, plane0, plane1);
           vertical_pass(c, 0, sw, sh, plane0, plane1, last_pred0);
           if (c.bi != 0) begin
             window = cut_window(picture1, x1 + 16 * sx - margin, y1 + 16 * sy - margin, sh + t - 1, sw + t - 1);
             windows.push_back(window);
+            pass_width.push_back(sw);
+            pass_height.push_back(sh);
             pack_window(window, c.bd, ref_beats);
             horizontal_pass(c, 1, sw, window, plane0, plane1);
             vertical_pass(c, 1, sw, sh, plane0, plane1, last_pred1);
@@ -611,6 +640,51 @@ package cmc_model_pkg;
         end
       end
       pred_beats[pred_beats.size() - 1].last = 1'b1;
+    endfunction
+
+    // Cuts the window of one pass short, or pads it with random beats, to the given length
+    function void resize_window(int pass, int beats);
+      ref_beat_t kept[$];
+      ref_beat_t beat;
+      int window;
+      int count;
+      window = 0;
+      count = 0;
+      foreach (ref_beats[i]) begin
+        if (window != pass) begin
+          kept.push_back(ref_beats[i]);
+        end else begin
+          count++;
+          beat = ref_beats[i];
+          beat.last = (count == beats);
+          if (count <= beats) kept.push_back(beat);
+          while (ref_beats[i].last && count < beats) begin
+            count++;
+            beat.data = {$urandom, $urandom, $urandom, $urandom};
+            beat.last = (count == beats);
+            kept.push_back(beat);
+          end
+        end
+        if (ref_beats[i].last) window++;
+      end
+      ref_beats = kept;
+    endfunction
+
+    // One verdict a window, in stream order: the lengths come from the ref_tlast framing of the beats
+    function void window_verdicts(ref bit verdicts[$]);
+      int window;
+      int count;
+      window = 0;
+      count = 0;
+      foreach (ref_beats[i]) begin
+        count++;
+        if (ref_beats[i].last) begin
+          verdicts.push_back(window_malformed(count, pass_width[window], pass_height[window], cmd.standard,
+                                              cmd.chroma, cmd.bd));
+          window++;
+          count = 0;
+        end
+      end
     endfunction
 
     // Strips of four columns, two rows a beat
