@@ -33,14 +33,6 @@ FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(SYNTH_DIR)/cortes_mc.v FLOW_SDC=$(FUNC_SD
 ! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(LAYOUT_DIR)/$(1).log
 endef
 
-# run_eco_stage NAME: runs flow/NAME.tcl on release 1.1's layout in $(ECO_BASE) and the change file
-# $(ECO_CHANGES), writing into $(ECO_LAYOUT), and fails on a missing constraint object as run_layout_stage does
-define run_eco_stage
-FLOW_THREADS=$(THREADS) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(ECO_LAYOUT) ECO_BASE=$(ECO_BASE) ECO_CHANGES=$(ECO_CHANGES) \
-  laypnr -threads $(THREADS) -no_splash -exit -log $(ECO_LAYOUT)/$(1).log flow/$(1).tcl > /dev/null
-! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(ECO_LAYOUT)/$(1).log
-endef
-
 # CLOCK SKEW
 # run_clock_skew DATABASE SPEF: the skew script in the router, on a saved database with its parasitics
 define run_clock_skew
@@ -80,21 +72,6 @@ cp $(LAYOUT_DIR)/placed.v $(EQUIVALENCE_PLACED_DIR)/in/net.v
 cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_PLACED_DIR)/in/stages
 sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(EQUIVALENCE_PLACED_DIR)/job.yaml
 cd $(EQUIVALENCE_PLACED_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
-endef
-
-# EQUIVALENCE, ECO NETLIST AGAINST THE PATCHED RTL
-# As for the placed netlist. The ECO's new flops have SE on scan_en and SI on their own QN in this netlist, so
-# with scan_en and scan_mode at 0 the scan outputs are 0 as in the RTL. The gating hints are the patched RTL's
-# synthesis's.
-define run_equivalence_eco
-rm -rf $(EQUIVALENCE_ECO_DIR) && mkdir -p $(EQUIVALENCE_ECO_DIR)/in
-gatesyn ref --top cortes_mc --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
-  -o $(EQUIVALENCE_ECO_DIR)/in/ref.v --findings $(EQUIVALENCE_ECO_DIR)/in/findings.txt $(ECO_RTL_FILES) \
-  > $(EQUIVALENCE_ECO_DIR)/ref.log 2>&1
-cp $(ECO_NETLIST) $(EQUIVALENCE_ECO_DIR)/in/net.v
-cp -r $(ECO_SYNTH)/stages $(EQUIVALENCE_ECO_DIR)/in/stages
-sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(EQUIVALENCE_ECO_DIR)/job.yaml
-cd $(EQUIVALENCE_ECO_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1
 endef
 
 # KIT CELL MODELS FOR SIMULATION
