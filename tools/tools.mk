@@ -40,6 +40,13 @@ CLOCK_SKEW_LAYOUT=$(1) CLOCK_SKEW_SPEF=$(2) FLOW_THREADS=$(THREADS) \
   laypnr -threads $(THREADS) -no_splash -exit scripts/clock_skew.tcl
 endef
 
+# ROUTE GUIDES
+# run_route_guides DATABASE GUIDES LOG: the global route of a saved database, its guides and its congestion report
+define run_route_guides
+GUIDES_LAYOUT=$(1) GUIDES_FILE=$(2) FLOW_THREADS=$(THREADS) \
+  laypnr -threads $(THREADS) -no_splash -exit -log $(3) scripts/route_guides.tcl > /dev/null
+endef
+
 # CELL CENSUS
 # run_census DATABASE FOLDER: cells by kind and unit in the router, on a saved database
 define run_census
@@ -110,7 +117,7 @@ endef
 
 # HAND-OFF VIEWS
 # run_views FOLDER: timing models of each mode at each corner, one session each, then the abstract, the
-# netlist and the integrator's constraints
+# netlist and the integrator's constraints, of func mode at each grade and of shift mode
 define run_views
 rm -rf $(1) && mkdir -p $(1)/work
 for mode in func shift; do \
@@ -123,25 +130,34 @@ for mode in func shift; do \
 done
 endef
 
-# run_view_check FOLDER: each timing model in a wrapper against the flat block at the same corner. The flat
+# run_view_check FOLDER GRADES: each timing model in a wrapper against the flat block at the same corner, in
+# func mode at each grade and in shift mode, each compared in a report of its own (comparison_1g1.txt for func
+# at 1.1 GHz, comparison_shift.txt). Both sides of a func case read the constraints of its grade. The flat
 # block is timed in OpenROAD, which reads the DEF, and the wrapper in OpenSTA alone, as an integrator's timer
 define run_view_check
 mkdir -p $(1)/check
 python3 scripts/compare_views.py wrapper $(1)/cortes_mc.v $(1)/check/cortes_mc_wrapper.v
-for mode in func shift; do \
+for case in $(foreach grade,$(2),func_$(subst .,g,$(grade)):$(grade)) shift:$(CORE_GRADE); do \
+  label=$${case%:*}; mode=$${label%%_*}; grade=$${case#*:}; \
   for process in SS TT FF; do \
     for side in flat model; do \
-      timer=openroad; [ $$side = flat ] || timer="sta -no_init"; \
-      VIEW_CHECK_WORK=$(1)/check VIEW_CHECK_SIDE=$$side VIEW_CHECK_MODE=$$mode VIEW_CHECK_PROCESS=$$process \
-        VIEW_CHECK_DEF=$(LAYOUT_DIR)/final.def VIEW_CHECK_SPEF=$(1)/cortes_mc.spef \
-        VIEW_CHECK_SDC=$$([ $$side = flat ] && echo constraints || echo $(1))/cortes_mc_$$mode.sdc \
-        VIEW_CHECK_MODEL=$(1)/cortes_mc_$${mode}_$$process.lib VIEW_CHECK_TABLE=$(1)/check/$${side}_$${mode}_$$process.txt \
-        $$timer -threads $(THREADS) -no_splash -exit scripts/view_ports.tcl > $(1)/check/$${side}_$${mode}_$$process.log 2>&1 \
-        || { tail -5 $(1)/check/$${side}_$${mode}_$$process.log; exit 1; }; \
+      timer=openroad; sdc=constraints/cortes_mc_$$mode.sdc; \
+      [ $$side = flat ] || { timer="sta -no_init"; sdc=$(1)/cortes_mc_$$label.sdc; }; \
+      CORE_GRADE=$$grade VIEW_CHECK_WORK=$(1)/check VIEW_CHECK_SIDE=$$side VIEW_CHECK_MODE=$$mode \
+        VIEW_CHECK_PROCESS=$$process VIEW_CHECK_DEF=$(LAYOUT_DIR)/final.def VIEW_CHECK_SPEF=$(1)/cortes_mc.spef \
+        VIEW_CHECK_SDC=$$sdc VIEW_CHECK_MODEL=$(1)/cortes_mc_$${mode}_$$process.lib \
+        VIEW_CHECK_TABLE=$(1)/check/$${side}_$${label}_$$process.txt \
+        $$timer -threads $(THREADS) -no_splash -exit scripts/view_ports.tcl > $(1)/check/$${side}_$${label}_$$process.log 2>&1 \
+        || { tail -5 $(1)/check/$${side}_$${label}_$$process.log; exit 1; }; \
     done; \
   done; \
 done
-python3 scripts/compare_views.py compare --views $(1) --report $(1)/check/comparison.txt
+status=0; \
+for label in $(foreach grade,$(2),func_$(subst .,g,$(grade))) shift; do \
+  python3 scripts/compare_views.py compare --views $(1) --case $$label \
+    --report $(1)/check/comparison_$${label#func_}.txt || status=1; \
+done; \
+exit $$status
 endef
 
 # run_abstract_trial FOLDER: the abstract in a small top, with a grid onto its supply pins and a net across it,
