@@ -5,6 +5,11 @@ EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalenc
 EQUIVALENCE_PLACED_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence_placed
 FUNC_SDC := constraints/cortes_mc_func.sdc
 RTL_DIR := rtl
+
+# SPEED GRADE
+# The layout is built for the faster grade and signed off at both; the constraints read CORE_GRADE
+CORE_GRADE ?= 1.2
+export CORE_GRADE
 RTL_FILES := $(RTL_DIR)/cmc_pkg.sv $(sort $(filter-out $(RTL_DIR)/cmc_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
 include tools/tools.mk
@@ -28,10 +33,16 @@ define digest
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+# The grade is an input of every stage that reads the functional constraints
+$(BUILD)/core_grade.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(CORE_GRADE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(FUNC_SDC) $(BUILD)/core_grade.txt tools/synth.tcl tools/tools.mk FORCE
 	$(digest)
 
-$(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/cortes_mc.v $(FUNC_SDC) flow/libraries.tcl flow/floorplan.tcl FORCE
+$(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/cortes_mc.v $(FUNC_SDC) $(BUILD)/core_grade.txt flow/libraries.tcl flow/floorplan.tcl FORCE
 	$(digest)
 
 $(LAYOUT_DIR)/scan_swap.sha256: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl FORCE
@@ -40,7 +51,7 @@ $(LAYOUT_DIR)/scan_swap.sha256: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl F
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/scan_swap.odb flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl FORCE
 	$(digest)
 
-$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/placed.def $(FUNC_SDC) flow/corners.tcl flow/timing_report.tcl flow/cts.tcl FORCE
+$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/placed.def $(FUNC_SDC) $(BUILD)/core_grade.txt flow/corners.tcl flow/timing_report.tcl flow/cts.tcl FORCE
 	$(digest)
 
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.def flow/corners.tcl flow/timing_report.tcl flow/route.tcl FORCE
@@ -101,7 +112,8 @@ census: $(LAYOUT_DIR)/final.def
 	python3 scripts/power_census.py $(SIGNOFF_OUT) $(BUILD)/census/cells.tsv
 
 early: $(LAYOUT_DIR)/placed.def
-	signoff run signoff/cortes_mc.toml --early $(LAYOUT_DIR)/placed.def
+	signoff run signoff/cortes_mc.toml --early $(LAYOUT_DIR)/placed.def -D build=$(BUILD) --out build/signoff/early_1g1
+	signoff run signoff/cortes_mc_1g2.toml --early $(LAYOUT_DIR)/placed.def -D build=$(BUILD) --out build/signoff/early_1g2
 
 equivalence: $(SYNTH_DIR)/cortes_mc.v
 	$(run_equivalence)
@@ -119,9 +131,17 @@ picture: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def
 	convert $(LAYOUT_DIR)/placed_full.png -resize 900x runs/placed.png
 	convert $(LAYOUT_DIR)/final_full.png -resize 900x runs/routed.png
 
+# The global route's demand against track capacity at the start of the routing stage, beside the picture
+.PHONY: congestion
+congestion: $(LAYOUT_DIR)/cts.def
+	$(call run_route_guides,$(LAYOUT_DIR)/cts.odb,$(LAYOUT_DIR)/route_guides.txt,$(LAYOUT_DIR)/route_guides.log)
+	python3 scripts/congestion_map.py $(LAYOUT_DIR)/route_guides.txt $(LAYOUT_DIR)/route_guides.log $(LAYOUT_DIR)/cts.def \
+	  runs/congestion.png --platform $(FLOW_HOME)/platforms/asap7
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF and the integrator's constraints
-# of both modes, listed with their sizes in views.txt. VIEWS_DIR on the command line moves them.
+# of func mode at each grade (cortes_mc_func_1g1.sdc, cortes_mc_func_1g2.sdc) and of shift mode, listed with
+# their sizes in views.txt. VIEWS_DIR on the command line moves them.
 VIEWS_DIR := $(BUILD)/views
 views: $(LAYOUT_DIR)/final.gds
 	$(call run_views,$(VIEWS_DIR))
@@ -131,12 +151,21 @@ views: $(LAYOUT_DIR)/final.gds
 	  | awk '{printf "%-26s %12d bytes\n", $$NF, $$5}' > views.txt
 	cat $(VIEWS_DIR)/views.txt
 
-# Each timing model read back in a wrapper under the integrator's constraints, against the flat block, and
-# the abstract routed in a small top
-.PHONY: check-views
+# Each timing model read back in a wrapper under the integrator's constraints, against the flat block, in
+# func mode at every grade and in shift mode, and the abstract routed in a small top
+CORE_GRADES := 1.1 1.2
+.PHONY: check-views abstract-release
 check-views: views
-	$(call run_view_check,$(VIEWS_DIR))
+	$(call run_view_check,$(VIEWS_DIR),$(CORE_GRADES))
 	$(call run_abstract_trial,$(VIEWS_DIR))
+
+# The abstract must stay release 1.2's. Its LEF is not kept in the repository, so the new LEF is checked
+# against the recorded digest, and compared section by section with the released file where that is at hand.
+RELEASE_ABSTRACT := runs/release_1_2_abstract.sha256
+RELEASE_LEF := build/cortes_mc_eco/views/cortes_mc.lef
+abstract-release:
+	python3 scripts/compare_views.py abstract --record $(RELEASE_ABSTRACT) --release $(RELEASE_LEF) \
+	  --diff $(VIEWS_DIR)/abstract_release.diff $(VIEWS_DIR)/cortes_mc.lef
 
 # SIGN-OFF
 # Every level from the committed files to GDS and views, the sign-off command, then the project's own checks
@@ -146,155 +175,6 @@ signoff:
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
-
-# RELEASE 1.2, ECO ON RELEASE 1.1
-# The frozen RTL and bench stay as release 1.1 has them, so that the stages above rebuild its layout. The
-# window framing check is a patch of each, applied to a copy, and goes into 1.1's routed layout as an ECO.
-ECO := build/cortes_mc_eco
-ECO_SRC := $(ECO)/src
-ECO_SYNTH := $(ECO)/synth
-ECO_LAYOUT := $(ECO)/layout
-ECO_RTL_FILES = $(ECO_SRC)/rtl/cmc_pkg.sv $(sort $(filter-out $(ECO_SRC)/rtl/cmc_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)))
-
-.PHONY: eco-source eco-synth eco-base
-eco-source: $(ECO_SRC)/patched
-eco-synth: $(ECO_SYNTH)/cortes_mc.v
-eco-base: $(ECO)/base.ok
-
-$(ECO_SRC)/inputs.sha256: $(wildcard rtl/*.sv tb/*.sv) eco/rtl.patch eco/tb.patch FORCE
-	$(digest)
-
-$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb $(ECO_SRC)/
-	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
-	touch $@
-
-$(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/patched $(FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_SYNTH)/cortes_mc.v: SYNTH_DIR := $(ECO_SYNTH)
-$(ECO_SYNTH)/cortes_mc.v: RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_SYNTH)/cortes_mc.v: $(ECO_SYNTH)/inputs.sha256
-	rm -rf $(ECO_SYNTH)/stages
-	$(run_synthesis)
-
-# The ECO starts only from a layout whose final DEF is release 1.1's
-$(ECO)/base.ok: $(LAYOUT_DIR)/final.def eco/release_1_1.txt
-	@mkdir -p $(@D)
-	scripts/base_digest.sh check $(LAYOUT_DIR)/final.def eco/release_1_1.txt
-	touch $@
-
-# ECO NETLIST
-# The smallest change that brings release 1.1's routed netlist to the patched RTL, from a comparison with
-# the patched RTL's synthesis, listed cell by cell and proved equivalent to the patched RTL
-ECO_NETLIST_DIR := $(ECO)/netlist
-ECO_NETLIST := $(ECO_NETLIST_DIR)/eco_netlist.v
-EQUIVALENCE_ECO_DIR = $(shell mkdir -p $(ECO) && cd $(ECO) && pwd -P)/equivalence
-
-.PHONY: eco-netlist eco-equivalence
-eco-netlist: $(ECO_NETLIST_DIR)/changes.json
-
-$(ECO_NETLIST_DIR)/inputs.sha256: $(ECO)/base.ok $(LAYOUT_DIR)/final.v $(ECO_SYNTH)/cortes_mc.v scripts/eco_netlist.py FORCE
-	$(digest)
-
-$(ECO_NETLIST_DIR)/changes.json: $(ECO_NETLIST_DIR)/inputs.sha256
-	python3 scripts/eco_netlist.py --base $(LAYOUT_DIR)/final.v --revised $(ECO_SYNTH)/cortes_mc.v \
-	  --liberty $(SLOW_LIBS) --out $@ --listing $(ECO_NETLIST_DIR)/eco_cells.txt --eco-netlist $(ECO_NETLIST) \
-	  > $(ECO_NETLIST_DIR)/eco_netlist.log 2>&1 || { tail -20 $(ECO_NETLIST_DIR)/eco_netlist.log; exit 1; }
-
-eco-equivalence: $(ECO_NETLIST_DIR)/changes.json
-	$(run_equivalence_eco)
-
-# LAYOUT ECO
-# Release 1.1's final layout takes the change file in three stages, each saving a database: the cells go in
-# beside the logic they serve with every other cell locked, the touched nets are routed with every other wire
-# held, and the closing repair acts only where something fails, before the final views
-ECO_BASE := $(LAYOUT_DIR)
-ECO_CHANGES := $(ECO_NETLIST_DIR)/changes.json
-
-.PHONY: eco-insert eco-route eco-layout eco-gds eco-compare
-eco-insert: $(ECO_LAYOUT)/eco_insert.odb
-eco-route: $(ECO_LAYOUT)/eco_route.odb
-eco-layout: $(ECO_LAYOUT)/final.def
-eco-gds: $(ECO_LAYOUT)/final.gds
-
-$(ECO_LAYOUT)/eco_insert.sha256: $(ECO)/base.ok $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.rpt $(ECO_CHANGES) \
-  $(FUNC_SDC) flow/corners.tcl flow/eco_common.tcl flow/eco_insert.tcl FORCE
-	$(digest)
-
-$(ECO_LAYOUT)/eco_route.sha256: $(ECO_LAYOUT)/eco_insert.odb flow/eco_common.tcl flow/eco_route.tcl FORCE
-	$(digest)
-
-$(ECO_LAYOUT)/eco_close.sha256: $(ECO_LAYOUT)/eco_route.odb constraints/cortes_mc_shift.sdc flow/corners.tcl \
-  flow/timing_report.tcl flow/eco_common.tcl flow/eco_close.tcl FORCE
-	$(digest)
-
-$(ECO_LAYOUT)/eco_insert.odb: $(ECO_LAYOUT)/eco_insert.sha256
-	$(call run_eco_stage,eco_insert)
-
-$(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/eco_route.sha256
-	$(call run_eco_stage,eco_route)
-
-$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/eco_close.sha256
-	$(call run_eco_stage,eco_close)
-
-$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py $(ECO_LAYOUT)/final.def $@ > $(ECO_LAYOUT)/gds.log 2>&1
-
-# Every change against release 1.1's final layout must be listed by the change file or the closing repair
-eco-compare: $(ECO_LAYOUT)/final.def
-	python3 scripts/compare_layouts.py $(ECO_BASE)/final.def $(ECO_LAYOUT)/final.def --changes $(ECO_CHANGES) \
-	  --closing $(ECO_LAYOUT)/eco_close_cells.txt --report $(ECO_LAYOUT)/compare.txt
-
-# RELEASE 1.2 VIEWS AND OWN CHECKS
-# The recipes of the flat flow, on the ECO's layout. Each runs in a make call of its own, without
-# prerequisites, so that the layout folder it names reaches only its own recipe.
-ECO_VIEWS := $(ECO)/views
-
-.PHONY: eco-views eco-check-views eco-abstract eco-check-floorplan eco-clock-skew eco-scan-shift eco-xprop
-eco-views: $(ECO_LAYOUT)/final.gds
-	$(MAKE) --no-print-directory eco-views-write
-
-.PHONY: eco-views-write eco-check-views-run
-eco-views-write: LAYOUT_DIR := $(ECO_LAYOUT)
-eco-views-write:
-	$(call run_views,$(ECO_VIEWS))
-	cp $(ECO_LAYOUT)/final.gds $(ECO_VIEWS)/cortes_mc.gds
-	cp $(ECO_LAYOUT)/final.spef $(ECO_VIEWS)/cortes_mc.spef
-	cd $(ECO_VIEWS) && ls -l --time-style=+ cortes_mc.* cortes_mc_*.lib cortes_mc_*.sdc \
-	  | awk '{printf "%-26s %12d bytes\n", $$NF, $$5}' > views.txt
-	cat $(ECO_VIEWS)/views.txt
-
-eco-check-views: eco-views
-	$(MAKE) --no-print-directory eco-check-views-run
-
-eco-check-views-run: LAYOUT_DIR := $(ECO_LAYOUT)
-eco-check-views-run:
-	$(call run_view_check,$(ECO_VIEWS))
-	$(call run_abstract_trial,$(ECO_VIEWS))
-
-# The pins and the abstract are release 1.1's: the abstract LEF of both layouts, from make views and make
-# eco-views, must be the same file
-eco-abstract:
-	cmp $(VIEWS_DIR)/cortes_mc.lef $(ECO_VIEWS)/cortes_mc.lef
-	@echo "abstract: release 1.2's LEF is release 1.1's"
-
-eco-check-floorplan: $(ECO_LAYOUT)/final.def
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(ECO_LAYOUT)/final.def
-
-eco-clock-skew: $(ECO_LAYOUT)/final.def
-	$(call run_clock_skew,$(ECO_LAYOUT)/final.odb,$(ECO_LAYOUT)/final.spef)
-
-eco-scan-shift: $(ECO_LAYOUT)/final.def
-	$(call run_scan_shift,$(ECO_LAYOUT)/final.v,$(ECO_LAYOUT)/scan_chains.rpt,$(ECO)/scan_shift)
-
-eco-xprop: $(ECO_LAYOUT)/final.def
-	$(call run_xprop,$(wildcard models/*.v) $(ECO_RTL_FILES),$(ECO)/xprop)
-	$(call make_cell_models,$(ECO)/xprop_final)
-	$(call run_xprop,$(call cell_models,$(ECO)/xprop_final) $(wildcard models/fakeram*.v) $(ECO_LAYOUT)/final.v,$(ECO)/xprop_final)
 
 FORCE:
 
@@ -317,3 +197,12 @@ xprop: $(RTL_FILES) tests/xprop/xprop_tb.sv
 xprop-placed: $(LAYOUT_DIR)/placed.def
 	$(call make_cell_models,$(BUILD)/xprop_placed)
 	$(call run_xprop,$(call cell_models,$(BUILD)/xprop_placed) $(wildcard models/fakeram*.v) $(LAYOUT_DIR)/placed.v,$(BUILD)/xprop_placed)
+
+# The same on the final netlist, with its repair and hold cells
+.PHONY: scan-shift-final xprop-final
+scan-shift-final: $(LAYOUT_DIR)/final.def
+	$(call run_scan_shift,$(LAYOUT_DIR)/final.v,$(LAYOUT_DIR)/scan_chains.rpt,$(BUILD)/scan_shift_final)
+
+xprop-final: $(LAYOUT_DIR)/final.def
+	$(call make_cell_models,$(BUILD)/xprop_final)
+	$(call run_xprop,$(call cell_models,$(BUILD)/xprop_final) $(wildcard models/fakeram*.v) $(LAYOUT_DIR)/final.v,$(BUILD)/xprop_final)

@@ -1,6 +1,9 @@
 # CLOCKS
-create_clock -name core_clk -period 909 [get_ports core_clk]
-set_clock_uncertainty -setup 27.3 [get_clocks core_clk]
+# CORE_GRADE picks the speed grade, 1.1 or 1.2 GHz, with 3% of its period as setup uncertainty
+set core_period [dict get {1.1 909 1.2 833.3} $::env(CORE_GRADE)]
+set core_setup_uncertainty [dict get {1.1 27.3 1.2 25.0} $::env(CORE_GRADE)]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
@@ -59,14 +62,14 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
 # RESETS
 # Both resets assert asynchronously and release through their own synchronizers, so one core period bounds them
-set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n ring_rst_n}]
 # The synchronizers take the release, so the asynchronous inputs have no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
 # Mode and status words cross by handshake through two-flop synchronizers; one core period bounds the skew between bits
-set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The two clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

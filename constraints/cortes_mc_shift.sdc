@@ -40,15 +40,16 @@ set_output_delay {*}$ring_outside -max 3000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # RESETS
-# Both resets assert asynchronously and release through their own synchronizers, so one core period bounds them
-set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n ring_rst_n}]
+# Both resets assert asynchronously and release through their own synchronizers, so one core period of the
+# faster grade bounds them, since shift mode is the same at both grades
+set_max_delay -ignore_clock_latency 833.3 -from [get_ports {core_rst_n ring_rst_n}]
 # The synchronizers take the release, so the asynchronous inputs have no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
-# The clocks stay asynchronous during shift, and the core and ring chains are separate; one core period bounds the synchronized bits
-set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay -ignore_clock_latency 909 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The clocks stay asynchronous during shift, and the core and ring chains are separate; the faster grade's core period bounds the synchronized bits
+set_max_delay -ignore_clock_latency 833.3 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 833.3 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The two clocks are asynchronous, so a hold check between them has no meaning
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -43,9 +43,11 @@ estimate_parasitics -global_routing
 write_timing_report $out/global_route_timing.rpt $out/global_route.rpt
 write_db $out/global_route.odb
 
-# A layout that misses setup by over 2% of the period at global route is not worth a detailed route
+# A layout that misses setup by over 2% of the period at global route is not worth a detailed route.
+# ROUTE_ANY_SLACK routes it all the same, for a baseline that records where the time goes.
 set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
-if {$wns < -18.0} {
+set period [expr {[[sta::find_clock core_clk] period] * 1e12}]
+if {$wns < -0.02 * $period && ![info exists ::env(ROUTE_ANY_SLACK)]} {
   puts [format "setup misses by %.1f ps at global route; detailed routing is left out" $wns]
   exit 1
 }

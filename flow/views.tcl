@@ -37,7 +37,8 @@ foreach line $mode_lines {
 close $bare_sdc
 
 # The SDC picks the port budgets' reference register by timing, so the parasitics are read before it and
-# again after its loads
+# again after its loads. The models are written at the grade that make exports, and serve every grade,
+# since no arc of a model depends on the clock period.
 read_spef $out/final.spef
 set ::clock_tree_built 1
 read_sdc $bare_sdc_file
@@ -67,15 +68,11 @@ close $arrival
 # count from the clock pin, so each budget takes the arrival of the reference register at the corner, late
 # for a maximum delay and early for a minimum, as the timer reads a reference pin. The clock crossings lie
 # inside the block, so their exceptions stay out.
-set corners {SS TT FF}
-set complete 1
-foreach corner $corners {
-  if {![file exists $views/work/arrival_${mode}_$corner.txt]} {
-    set complete 0
-  }
-}
-if {$complete} {
-  set sdc [open $views/cortes_mc_$mode.sdc w]
+# A variable that the mode's constraints take from a table of CORE_GRADE gives one file for each grade of
+# the table (cortes_mc_func_1g1.sdc for 1.1 GHz), with that grade's value written in, so that the integrator
+# needs no environment.
+proc write_integrator_sdc {path grade grade_tables arrival_lines mode_lines} {
+  set sdc [open $path w]
   puts $sdc "# CORNER"
   puts $sdc "# Clock arrival at the block's reference port register, early and late, in ps after the clock pin."
   puts $sdc "# Set cortes_mc_corner to SS, TT or FF before reading this file; the default is SS."
@@ -83,15 +80,8 @@ if {$complete} {
   puts $sdc "  set cortes_mc_corner SS"
   puts $sdc "}"
   puts $sdc "set cortes_mc_arrival {"
-  foreach corner $corners {
-    set figures [open $views/work/arrival_${mode}_$corner.txt]
-    set entries {}
-    foreach line [split [string trim [read $figures]] "\n"] {
-      lassign $line clock reference mean early late
-      lappend entries "$clock {$early $late}"
-    }
-    close $figures
-    puts $sdc "  $corner {[join $entries { }]}"
+  foreach line $arrival_lines {
+    puts $sdc $line
   }
   puts $sdc "}"
   puts $sdc "proc cortes_mc_arrival {clock side} {"
@@ -103,6 +93,17 @@ if {$complete} {
   set section ""
   foreach line $mode_lines {
     set trimmed [string trim $line]
+    if {[regexp {^set (\w+) \[dict get } $trimmed -> name] && [dict exists $grade_tables $name]} {
+      continue
+    }
+    if {[string match {#*CORE_GRADE*} $trimmed]} {
+      set line "# Speed grade $grade GHz"
+    }
+    dict for {name table} $grade_tables {
+      regsub -all "\\\$$name\\M" $line [dict get $table $grade] line
+    }
+    set trimmed [string trim $line]
+
     if {[regexp {^# ([A-Z ]+)$} $trimmed -> section]} {
       if {$section eq "CLOCK CROSSINGS"} {
         continue
@@ -159,13 +160,49 @@ if {$complete} {
       continue
     }
 
-    if {[string match {*\$*_outside*} $trimmed]} {
-      puts "no rule for the budget line: $trimmed"
+    if {[string match {*\$*_outside*} $trimmed] || [string match {*::env(*} $trimmed]} {
+      puts "no rule for the constraint line: $trimmed"
       exit 1
     }
     puts $sdc $line
   }
   close $sdc
+}
+
+set corners {SS TT FF}
+set complete 1
+foreach corner $corners {
+  if {![file exists $views/work/arrival_${mode}_$corner.txt]} {
+    set complete 0
+  }
+}
+if {$complete} {
+  set arrival_lines {}
+  foreach corner $corners {
+    set figures [open $views/work/arrival_${mode}_$corner.txt]
+    set entries {}
+    foreach line [split [string trim [read $figures]] "\n"] {
+      lassign $line clock reference mean early late
+      lappend entries "$clock {$early $late}"
+    }
+    close $figures
+    lappend arrival_lines "  $corner {[join $entries { }]}"
+  }
+
+  set grade_tables {}
+  foreach line $mode_lines {
+    if {[regexp {^set (\w+) \[dict get \{([^\}]*)\} \$::env\(CORE_GRADE\)\]$} [string trim $line] -> name table]} {
+      dict set grade_tables $name $table
+    }
+  }
+  if {[dict size $grade_tables]} {
+    foreach grade [dict keys [lindex [dict values $grade_tables] 0]] {
+      set path $views/cortes_mc_${mode}_[string map {. g} $grade].sdc
+      write_integrator_sdc $path $grade $grade_tables $arrival_lines $mode_lines
+    }
+  } else {
+    write_integrator_sdc $views/cortes_mc_$mode.sdc "" {} $arrival_lines $mode_lines
+  }
 }
 
 # ABSTRACT AND NETLIST

@@ -20,20 +20,20 @@ step() {
   fi
 }
 
-# FUNCTION OF RELEASE 1.2
-# The patched copy of the RTL and bench is the current design; the frozen RTL only rebuilds release 1.1
-step source make eco-source
-step function signoff run signoff/cortes_mc_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
+# FUNCTION
+# Mutants and coverage once; the bench again with the faster grade's core period
+step function signoff run signoff/cortes_mc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
+step bench_1g2 signoff run signoff/cortes_mc_1g2.toml --only lock,design,bench --out build/signoff/ci_bench_1g2 -j 8
 
-# FLOW THROUGH PLACEMENT ON THE PATCHED RTL
-next="BUILD=build/cortes_mc_next RTL_DIR=build/cortes_mc_eco/src/rtl"
-step placement make place $next
-step early signoff run signoff/cortes_mc_eco.toml --early build/cortes_mc_next/layout/placed.def --out build/signoff/ci_early -j 8
-step equivalence make equivalence-placed $next
-step floorplan make check-floorplan $next
-step scan_chains make scan-shift $next
-step reset_unknowns make xprop xprop-placed $next
-step slvt python3 scripts/check_slvt.py build/cortes_mc_next/layout/placed.def
+# FLOW THROUGH PLACEMENT
+step placement make place
+step early_1g1 signoff run signoff/cortes_mc.toml --early build/cortes_mc/layout/placed.def --out build/signoff/ci_early_1g1 -j 8
+step early_1g2 signoff run signoff/cortes_mc_1g2.toml --early build/cortes_mc/layout/placed.def --out build/signoff/ci_early_1g2 -j 8
+step equivalence make equivalence-placed
+step floorplan make check-floorplan
+step scan_chains make scan-shift
+step reset_unknowns make xprop xprop-placed
+step slvt python3 scripts/check_slvt.py build/cortes_mc/layout/placed.def
 
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"

@@ -20,29 +20,26 @@ step() {
   fi
 }
 
-# RELEASE 1.1 REBUILT AS THE BASE
-step base make eco-base
-
-# ECO NETLIST AND LAYOUT
-step eco_netlist make eco-equivalence
-step eco_layout make eco-layout eco-gds
-step layout_changes make eco-compare
+# LAYOUT TO GDS
+# The full flow from the RTL, built for the faster grade, ending with the repair on extracted wires
+step layout make gds
 
 # VIEWS
-step views make eco-views
-step view_models make eco-check-views
-step views_1_1 make views
-step abstract make eco-abstract
+step views make views
+step view_models make check-views
+step abstract make abstract-release
 
-# SIGN-OFF OF RELEASE 1.2
-step signoff signoff run signoff/cortes_mc_eco.toml -j 8
+# SIGN-OFF AT BOTH GRADES
+step signoff_1g1 signoff run signoff/cortes_mc.toml -j 8
+step signoff_1g2 signoff run signoff/cortes_mc_1g2.toml -j 8
 
 # OWN CHECKS
-step floorplan make eco-check-floorplan
-step clock_skew make eco-clock-skew
-step scan_chains make eco-scan-shift
-step reset_unknowns make eco-xprop
-step slvt python3 scripts/check_slvt.py build/cortes_mc_eco/layout/final.def
+step floorplan make check-floorplan
+step clock_skew_1g1 make clock-skew CLOCK_SKEW_LIMIT_PS=80
+step clock_skew_1g2 make clock-skew CLOCK_SKEW_LIMIT_PS=73
+step scan_chains make scan-shift-final
+step reset_unknowns make xprop xprop-final
+step slvt python3 scripts/check_slvt.py build/cortes_mc/layout/final.def
 
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"

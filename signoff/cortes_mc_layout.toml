@@ -1,44 +1,10 @@
-include = "signoff/cortes_mc.limits.toml"
-name = "cortes_mc"
-design = "eco/design.json"
+[vars]
+build = "build/cortes_mc"               # -D build=FOLDER judges another build of the same design
 
 [files]
-synth = "build/cortes_mc_eco/synth/cortes_mc.v"
-def = "build/cortes_mc_eco/layout/final.def"
-gds = "build/cortes_mc_eco/layout/final.gds"
-
-# ECO ON RELEASE 1.1
-# Release 1.2 is release 1.1's routed layout with the window framing check added by an ECO, so every cell,
-# pin and clock branch of 1.1 stays where it was
-[frozen]
-start = "build/cortes_mc/layout/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the window framing check goes into the placed and routed block of release 1.1, whose pins and supply straps the integrator has connected"
-# The change's new flops join clock leaves of release 1.1's tree, and the gates of the ring node's old read path
-# that lost their loads are removed (runs/eco_1_2_cells.txt)
-except = [
-  "u_core_regs.window_error_count*", "u_ring_regs.window_error_count*", "u_window_buffer.u_window_check.*",
-  "u_status_crossing.held_data[49]$_DFFE_PP_", "u_status_crossing.held_data[50]$_DFFE_PP_",
-  "u_status_crossing.held_data[51]$_DFFE_PP_", "u_status_crossing.held_data[52]$_DFFE_PP_",
-  "u_status_crossing.held_data[53]$_DFFE_PP_", "u_status_crossing.held_data[54]$_DFFE_PP_",
-  "u_status_crossing.held_data[55]$_DFFE_PP_", "u_status_crossing.held_data[56]$_DFFE_PP_",
-  "u_status_crossing.held_data[57]$_DFFE_PP_", "u_status_crossing.held_data[58]$_DFFE_PP_",
-  "u_status_crossing.held_data[59]$_DFFE_PP_", "u_status_crossing.held_data[60]$_DFFE_PP_",
-  "u_status_crossing.held_data[61]$_DFFE_PP_", "u_status_crossing.held_data[62]$_DFFE_PP_",
-  "u_status_crossing.held_data[63]$_DFFE_PP_", "u_status_crossing.held_data[64]$_DFFE_PP_", "_085673_",
-  "_085674_", "_085676_", "_085677_", "_085679_", "_085680_", "_085684_", "_085686_", "_085687_", "_085690_",
-  "_085691_", "_085692_", "_085693_", "_085696_", "_085699_", "_085701_", "_085704_", "_085708_", "_085709_",
-  "_085710_"
-]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/cortes_mc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cortes_mc_shift.sdc"]
+synth = "$build/synth/cortes_mc.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 # MACROS
 [[macro]]
@@ -128,13 +94,3 @@ reason = "the status word is held stable by the core side while the request is u
 [power]
 sources.VDD = [["M7", 4.168, 22.32], ["M7", 4.168, 67.04], ["M7", 25.768, 22.32], ["M7", 25.768, 67.04], ["M7", 47.368, 22.32], ["M7", 47.368, 67.04], ["M7", 68.968, 22.32], ["M7", 68.968, 67.04], ["M7", 90.568, 22.32], ["M7", 90.568, 67.04], ["M7", 112.168, 22.32], ["M7", 112.168, 67.04], ["M7", 133.768, 22.32], ["M7", 133.768, 67.04], ["M7", 155.368, 22.32], ["M7", 155.368, 67.04], ["M7", 176.968, 22.32], ["M7", 176.968, 67.04], ["M7", 198.568, 22.32], ["M7", 198.568, 67.04], ["M7", 220.168, 22.32], ["M7", 220.168, 67.04], ["M7", 241.768, 22.32], ["M7", 241.768, 67.04], ["M7", 263.368, 22.32], ["M7", 263.368, 67.04], ["M7", 284.968, 22.32], ["M7", 284.968, 67.04], ["M7", 306.568, 22.32], ["M7", 306.568, 67.04], ["M7", 328.168, 22.32], ["M7", 328.168, 67.04], ["M7", 349.768, 22.32], ["M7", 349.768, 67.04], ["M7", 371.368, 22.32], ["M7", 371.368, 67.04], ["M7", 392.968, 22.32], ["M7", 392.968, 67.04]]
 sources.VSS = [["M7", 3.08, 22.32], ["M7", 3.08, 67.04], ["M7", 24.68, 22.32], ["M7", 24.68, 67.04], ["M7", 46.28, 22.32], ["M7", 46.28, 67.04], ["M7", 67.88, 22.32], ["M7", 67.88, 67.04], ["M7", 89.48, 22.32], ["M7", 89.48, 67.04], ["M7", 111.08, 22.32], ["M7", 111.08, 67.04], ["M7", 132.68, 22.32], ["M7", 132.68, 67.04], ["M7", 154.28, 22.32], ["M7", 154.28, 67.04], ["M7", 175.88, 22.32], ["M7", 175.88, 67.04], ["M7", 197.48, 22.32], ["M7", 197.48, 67.04], ["M7", 219.08, 22.32], ["M7", 219.08, 67.04], ["M7", 240.68, 22.32], ["M7", 240.68, 67.04], ["M7", 262.28, 22.32], ["M7", 262.28, 67.04], ["M7", 283.88, 22.32], ["M7", 283.88, 67.04], ["M7", 305.48, 22.32], ["M7", 305.48, 67.04], ["M7", 327.08, 22.32], ["M7", 327.08, 67.04], ["M7", 348.68, 22.32], ["M7", 348.68, 67.04], ["M7", 370.28, 22.32], ["M7", 370.28, 67.04], ["M7", 391.88, 22.32], ["M7", 391.88, 67.04]]
-
-# RELEASE 1.2 TARGETS
-# Release 1.1's power and cell goals hold for the ECO
-[[goal]]
-figure = "power_mw"                     # sustained workload, same window
-max = 65.0
-
-[[goal]]
-figure = "placed_cells"
-max = 60000
