@@ -41,7 +41,8 @@ CLOCK_SKEW_LAYOUT=$(1) CLOCK_SKEW_SPEF=$(2) FLOW_THREADS=$(THREADS) \
 endef
 
 # ROUTE GUIDES
-# run_route_guides DATABASE GUIDES LOG: the global route of a saved database, its guides and its congestion report
+# run_route_guides LAYOUT GUIDES LOG: the global route of the clock tree stage in the folder LAYOUT, its guides
+# and its congestion report
 define run_route_guides
 GUIDES_LAYOUT=$(1) GUIDES_FILE=$(2) FLOW_THREADS=$(THREADS) \
   laypnr -threads $(THREADS) -no_splash -exit -log $(3) scripts/route_guides.tcl > /dev/null
