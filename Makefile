@@ -134,7 +134,7 @@ picture: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def
 # The global route's demand against track capacity at the start of the routing stage, beside the picture
 .PHONY: congestion
 congestion: $(LAYOUT_DIR)/cts.def
-	$(call run_route_guides,$(LAYOUT_DIR)/cts.odb,$(LAYOUT_DIR)/route_guides.txt,$(LAYOUT_DIR)/route_guides.log)
+	$(call run_route_guides,$(LAYOUT_DIR),$(LAYOUT_DIR)/route_guides.txt,$(LAYOUT_DIR)/route_guides.log)
 	python3 scripts/congestion_map.py $(LAYOUT_DIR)/route_guides.txt $(LAYOUT_DIR)/route_guides.log $(LAYOUT_DIR)/cts.def \
 	  runs/congestion.png --platform $(FLOW_HOME)/platforms/asap7
 
