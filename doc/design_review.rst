@@ -1,7 +1,8 @@
 CORTES-MC design review
 =======================
 
-The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven, and a review of the window framing check of release 1.2, which read only the requirements and the changed specification, added seven.
+The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven, a review of the window framing check of release 1.2, which read only the requirements and the changed specification, added seven, and a review of the 1.2 GHz grade's limits, made before they were fixed, added four.
+The speed grade changed no part of the architecture (pipeline depth, issue loop, floorplan and clock structure are release 1.2's), so its plan had no review beyond that of its limits.
 Each row gives the failing case, its severity, the fix, and the testbench run or flow check that covers it.
 The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
 
@@ -199,6 +200,26 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
      - Low
      - The core registers hold the count on ``core_clk``, and the check gives a pulse to them.
      - sign-off crossings (the status copy's entry names the ring-side copy)
+   * - Grade, case 1
+     - Port budgets scaled with the period (40%, 50% and 45% of 833.3 ps, so 334, 417 and 376 ps) let the block keep a 380 ps internal input path, which misses in the SoC by 27 ps on ``cmd_*``, 30 ps on ``ref_*`` and 34 ps on ``pred_*``, because the slot's wires and the neighbours' delays stay.
+     - High
+     - The 1.2 GHz limits keep 364, 455 and 410 ps, which also cover the 1.1 GHz budgets.
+     - 1.2 GHz sign-off, setup at SS with the port budgets (configuration ``cortes_mc_1g2``)
+   * - Grade, case 2
+     - The area goal alone did not hold the slot: a die one row taller and 1.224 um narrower has 35,157 um2 at 4.46:1 and passes the area, aspect and pin-side checks.
+     - High
+     - Both limit sets hold the die width to 397.0 to 397.02 um and the height to 88.55 to 88.57 um.
+     - sign-off goals ``die_width_um`` and ``die_height_um`` at both grades, and the floorplan check (rows, sites and pin places)
+   * - Grade, case 3
+     - The ceiling ``cells`` = 100,000 reads as a planned size, and synthesis may then reach 1.5 times the planned 50,000.
+     - Medium
+     - Not changed, since synthesis settings alone move the count by half. The bound is the placed-cell goal of 60,000 at both grades, and the count is stated against the planned 50,000.
+     - sign-off goal ``placed_cells`` at both grades
+   * - Grade, case 4
+     - The draft labelled 334, 417 and 376 ps as 40%, 50% and 45% of the period, and constraints written from the shares would fail the limits.
+     - Low
+     - Removed with case 1. The constraints give the core clock 0.8333 ns, the longest period the limits allow.
+     - 1.2 GHz sign-off, constraints check (period and port budgets as read)
 
 Tests of the second review
 --------------------------

@@ -5,6 +5,7 @@ CORTES-MC is a flat ASAP7 hard macro with seven SRAM macros inside.
 The SoC places one copy in each of its two decoder cores, between the reference cache to the north and reconstruction to the south, with the motion-vector unit to the west and the register ring and clock entry to the east.
 Its ports and their behaviour are specified in *CORTES-MC interface*, and its floorplan and clocking in *CORTES-MC specification*.
 These notes give what the integrator needs to place and time the block from its views.
+One layout serves both speed grades, with ``core_clk`` at 1.1 GHz or 1.2 GHz, so the same views fit the same slot, and only the func constraints differ by grade.
 
 Figures that follow from the layout are collected in the section Figures of the current layout, each with the run that measured it.
 They will move when the layout changes (lane count, clock structure), so the other sections give rules and budgets and refer to that table.
@@ -37,7 +38,7 @@ Clocks
 ============  ==========  ===========  ==========================================================
 Clock         func        shift        Reaches
 ============  ==========  ===========  ==========================================================
-``core_clk``  0.909 ns    10 ns        datapath, control, the seven SRAMs and the eight core chains
+``core_clk``  0.909 ns    10 ns        datapath, control, the seven SRAMs and the eight core chains; 0.8333 ns at 1.2 GHz
 ``ring_clk``  5.0 ns      10 ns        ring node, ring registers, ring side of the crossings, the ring chain
 ============  ==========  ===========  ==========================================================
 
@@ -46,7 +47,7 @@ They are asynchronous to each other. Every crossing between them lies inside the
 At the top the two clocks can be declared asynchronous, and no path between them at the block's ports needs timing.
 
 Each clock drives its own tree inside the block.
-The core tree holds core-domain skew within 80 ps, SRAM clock pins included, and every port register within 40 ps of the mean arrival of the core registers, at SS and at FF.
+The core tree holds core-domain skew within 80 ps (73 ps for the 1.2 GHz grade), SRAM clock pins included, and every port register within 40 ps of the mean arrival of the core registers, at SS and at FF.
 The insertion delay from each clock pin to the mean register is in the figures table.
 The port budgets count from that mean arrival, so the integrator's tree must clock each neighbour's port registers at the block's clock pin arrival plus that insertion delay, as the budgets below assume.
 
@@ -72,7 +73,8 @@ Test, ring chain    ``scan_in[8]``, ``scan_out[8]``      ring   455 ps    3.0 ns
 
 The block was closed with every input driven by ``BUFx4_ASAP7_75t_R`` and the output loads above.
 
-The constraints for each mode (``cortes_mc_func.sdc``, ``cortes_mc_shift.sdc`` in the views) state these budgets around the timing model.
+The budgets are the same picoseconds at both speed grades, because the neighbours and their wires stay.
+The constraints for each mode (``cortes_mc_func_1g1.sdc`` and ``cortes_mc_func_1g2.sdc`` for func at 1.1 and 1.2 GHz, ``cortes_mc_shift.sdc`` in the views) state these budgets around the timing model.
 They count from the clock pin instead of the mean register, by adding the arrival of the block's reference port register at the corner, which the file holds for SS, TT and FF.
 The variable ``cortes_mc_corner`` selects the corner before the file is read (SS by default).
 They drive the data inputs by ``BUFx4_ASAP7_75t_R`` but not the clock pins, which the integrator's tree drives, and they keep the block's 5% early and late derates, because the models are written without derates.
@@ -115,7 +117,7 @@ A ring reset alone returns the ring registers to their defaults (MODE to HEVC, 8
 ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls until the node forwards its first frame after the reset.
 Frames whose header arrives in the first 8 ring cycles after the release are lost too.
 
-Each reset input is bounded by one core period (909 ps) from the pin to its synchronizer, and has no hold requirement.
+Each reset input is bounded by one core period (909 ps, or 833.3 ps at 1.2 GHz and in shift mode) from the pin to its synchronizer, and has no hold requirement.
 
 Window framing errors
 ---------------------
@@ -136,7 +138,7 @@ The SoC grid connects to every strap from M8 by via arrays.
 
 The block's static drop was measured with the SoC grid reaching each strap at two points, 22.32 um and 67.04 um above the bottom edge, which is where two horizontal SoC straps would cross the block.
 The SoC grid must reach every strap at least at those two heights, and more via points only lower the drop.
-The limit is 3% per rail, counting 3 mW for each active SRAM.
+The limit is 3% per rail, counting 3 mW for each active SRAM at 1.1 GHz and 3.3 mW at 1.2 GHz.
 The drop of the SoC grid above the straps adds to the block's and is the integrator's to budget.
 The measured drop and the workload power are in the figures table.
 
@@ -166,7 +168,7 @@ Estimates
 ---------
 
 The SRAM timing views are typical only, and the block's analysis derates them by 10%.
-Every figure that rests on them is an estimate: the block's internal setup and hold around the SRAMs, the minimum period in the core models, the SRAMs' 3 mW each in the drop analysis, and the macro share of the workload power (27.8 mW of 50.2 mW, of which 21 mW are the 3 mW counted for each SRAM).
+Every figure that rests on them is an estimate: the block's internal setup and hold around the SRAMs, the minimum period in the core models, the SRAMs' 3 mW each (3.3 mW at 1.2 GHz) in the drop analysis, and the macro share of the workload power (30.5 mW of 56.4 mW at 1.2 GHz, of which 23.1 mW are the 3.3 mW counted for each SRAM).
 No port path passes through an SRAM, because every SRAM input comes from a register and every output is registered next to the macro, so the port timing of the models does not rest on those views.
 
 Views
@@ -179,10 +181,11 @@ File                        Contents
 ==========================  ====================================================================
 ``cortes_mc.gds``           the whole block with fill; the seven SRAM cells are empty
 ``cortes_mc.lef``           abstract: size, signal pins, M7 supply pins, obstructions by layer
-``cortes_mc_MODE_C.lib``    timing model of mode func or shift at corner SS, TT or FF
+``cortes_mc_MODE_C.lib``    timing model of mode func or shift at corner SS, TT or FF, for both grades
 ``cortes_mc.v``             gate-level netlist with the scan chains stitched, without fill and tap cells
 ``cortes_mc.spef``          parasitics of the routed layout, for every corner
-``cortes_mc_MODE.sdc``      constraints around the block for mode func or shift
+``cortes_mc_func_1gN.sdc``  constraints around the block in func mode at 1.1 GHz (1g1) or 1.2 GHz (1g2)
+``cortes_mc_shift.sdc``     constraints around the block in shift mode, the same at both grades
 ==========================  ====================================================================
 
 The GDS leaves each SRAM as an empty cell named after its macro (``fakeram_256x128``, ``fakeram7_64x256``, ``fakeram_256x64``), because the kit's memories ship no layout.
@@ -191,26 +194,26 @@ Each placement of such a cell carries its instance name as GDS property 1 (``u_w
 Figures of the current layout
 -----------------------------
 
-The layout is release 1.2's, the ECO of attempt 3 in the run record *Functional ECO, release 1.2* (commit ``c82aec1``).
-"Sign-off" is that record's sign-off run, "skew script" and "chain report" the project's skew script and the ECO's rewritten chain report on the same build, and "views" ``make eco-check-views`` on the same layout.
-The outline, the pins and the abstract LEF are those of release 1.1, and so those of release 1.0.
+The layout is release 2.0's, attempt 0 of the run record *Speed grade at 1.2 GHz* (commit ``862e45f``).
+"Sign-off" is the whole sign-off run of each grade on it, "skew script" and "chain report" the project's skew script and the stitching report of the same build, and "views" ``make check-views`` on the same layout.
+The outline, the pins and the abstract LEF are those of release 1.2, and so those of releases 1.1 and 1.0.
 
-==========================================================  ======================================  ============
-Figure                                                      Value                                   Run
-==========================================================  ======================================  ============
-``core_clk`` insertion to the mean register, SS / TT / FF   268.7 / 205.4 / 170.3 ps                views
-``core_clk`` earliest and latest sink, SS                   260.1 (an SRAM) and 304.8 ps            skew script
-``core_clk`` earliest and latest sink, FF                   163.8 (an SRAM) and 190.1 ps            skew script
-``ring_clk`` insertion to the mean register, SS / TT / FF   62.8 / 47.4 / 39.1 ps                   views
-core-domain skew with the SRAM clock pins, SS / FF          44.7 / 26.4 ps (target 80 ps)           skew script
-port registers from the core mean, SS / FF                  7.3 / 9.9 ps (target 40 ps)             skew script
-setup slack, func, SS                                       +4.7 ps                                 sign-off
-hold slack, func and shift, FF                              +4.3 ps                                 sign-off
-port slack and model accuracy by interface                  within 7.8 ps of the flat block         views
-static IR drop per rail                                     1.40% (limit 3%)                        sign-off
-power on the bench workload                                 50.3 mW                                 sign-off
-chain lengths, ``scan_in[7:0]``                             1,565 to 1,598 flops                    chain report
-chain length, ``scan_in[8]``                                154 flops                               chain report
-==========================================================  ======================================  ============
+==========================================================  ==========================================  ============
+Figure                                                      Value                                       Run
+==========================================================  ==========================================  ============
+``core_clk`` insertion to the mean register, SS / TT / FF   278.2 / 211.1 / 173.3 ps                    views
+``core_clk`` earliest and latest sink, SS                   295.4 and 324.9 ps                          skew script
+``core_clk`` earliest and latest sink, FF                   177.6 and 195.2 ps                          skew script
+``ring_clk`` insertion to the mean register, SS / TT / FF   118.7 / 90.2 / 74.3 ps                      views
+core-domain skew with the SRAM clock pins, SS / FF          29.5 / 17.6 ps (target 80 ps, 73 at 1.2)    skew script
+port registers from the core mean, SS / FF                  7.0 / 5.9 ps (target 40 ps)                 skew script
+setup slack, func, SS, at 1.1 and 1.2 GHz                   +94.6 and +21.2 ps                          sign-off
+hold slack, func and shift, FF                              +3.2 ps                                     sign-off
+port slack and model accuracy by interface                  within 7.2 ps of the flat block             views
+static IR drop per rail, 1.1 and 1.2 GHz                    1.69% and 1.84% (limit 3%)                  sign-off
+power on the bench workload, 1.1 and 1.2 GHz                51.6 and 56.4 mW                            sign-off
+chain lengths, ``scan_in[7:0]``                             1,572 and 1,573 flops                       chain report
+chain length, ``scan_in[8]``                                154 flops                                   chain report
+==========================================================  ==========================================  ============
 
-Sign-off's own figure of the core mean (285.4 ps at SS) counts the ``BUFx4_ASAP7_75t_R`` that its constraints put in front of the clock pin, and is timed by another timer than the skew script.
+Sign-off's own figure of the core mean (311.5 ps at SS) counts the ``BUFx4_ASAP7_75t_R`` that its constraints put in front of the clock pin, and is timed by another timer than the skew script.

@@ -731,6 +731,98 @@ LVT is the base flavour, SLVT is used only on critical paths and stays at or bel
 The SRAM timing views are typical only, so each SRAM input comes straight from a register, each output is registered next to the macro, and SRAM arcs take a 10% derate.
 Figures that rest on these views are estimates.
 
+Speed grade at 1.2 GHz
+----------------------
+
+The SoC's faster bin runs ``core_clk`` at 1.2 GHz (833.3 ps).
+It is the same block in the same slot, with the same outline, pins, abstract, ring and scan, so the integrator can place either part.
+One layout serves both grades and is signed off against the 1.1 GHz limits (configuration ``cortes_mc``) and the 1.2 GHz limits (``cortes_mc_1g2``).
+
+==============================================  ===================  ===================
+Item                                            1.1 GHz              1.2 GHz
+==============================================  ===================  ===================
+core period, setup uncertainty (3%)             909 ps, 27.3 ps      833.3 ps, 25.0 ps
+crossing and reset bound in func                909 ps               833.3 ps
+port budgets (``ref_*``, ``cmd_*``, ``pred_*``)  364, 455, 410 ps     the same
+power of each active SRAM in the IR drop        3.0 mW               3.3 mW
+core-domain skew, own script                    80 ps                73 ps
+power goal on the sustained workload            65.0 mW              71.0 mW
+==============================================  ===================  ===================
+
+The die, the ring clock, scan shift, hold uncertainty, the placed-cell goal of 60,000 and the throughput targets in core cycles are the same at both grades.
+The neighbours and their wires stay, so the outside share of each port path stays in picoseconds and the block's own share shrinks by the 76 ps the period loses.
+A command input keeps 833.3 - 455 - 25 = 353 ps inside the block, a reference input 444 ps and a prediction output 398 ps.
+Shift mode is the same at both grades, so its crossing and reset bounds are the faster grade's 833.3 ps.
+
+The functional constraints take the grade from ``CORE_GRADE`` (1.1 or 1.2), which sets the period, the setup uncertainty and the bounds.
+The flow builds the layout at 1.2 GHz, so synthesis and every repair work against 833.3 ps, and sign-off reads the same layout at each grade.
+
+Where the 833 ps go
+~~~~~~~~~~~~~~~~~~~
+
+Before any change we built the RTL of release 1.2 with the flow as it stands and the 1.2 GHz constraints (attempt 0, *Speed grade* in runs).
+Setup at the slow corner, from the flow's own timer except the last row:
+
+==========================================  ========  ==========  ===============================================
+Stage                                       WNS (ps)  TNS (ps)    Endpoints below 0 and 25 ps
+==========================================  ========  ==========  ===============================================
+placement, ideal clocks                     +26.7     0           0 and 0
+clock tree, repaired, placement wires       +9.9      0           0 and 82, V lanes, weighting, H lanes
+global route, before its repair             -102.8    -128.6      7 and 200
+global route, repaired                      +10.5     0           0
+routed, extracted, after the ECO stage      +16.5     0           0 and 37, H and V lanes, H side, packer
+sign-off at SS, func                        +21.2     0           hold at FF +3.2 ps
+==========================================  ========  ==========  ===============================================
+
+The paths fall into these groups:
+
+* Lane arithmetic.
+  Of the endpoints within 50 ps after routing, 372 of 409 are product or sum registers of the H and V lanes or weighting registers, and the H side's horizon and staging registers take most of the rest.
+  The routed worst path runs from an aligner lane register through the 8-tap multiply-add of an H lane, about 20 cells deep and mostly full adders and majority gates, and has 16.5 ps.
+  The V lane's worst starts at a coefficient register, whose value is decoded and fanned out to the partial products of every lane before the adders.
+* Port paths and hold buffers.
+  The one deep failure before the global route's repair is ``cmd_data[19]``: after the tree stage's hold repair its port buffer is a delay cell (``HB1xp67``), which drives the 100 um wire to the command intake alone (-102.8 ps).
+  Repair on the global routes buffers that wire.
+  After routing the worst port path, and at sign-off the worst path of the block (+21.2 ps), runs from ``pred_tready`` through the packer's beat count, a four-bit carry chain, and a hold cell into ``u_packer.count[4]``.
+  The input's minimum delay of 0 ps asks for that hold cell, which costs 34 ps of the 398 ps the port leaves inside.
+* The H side's aligner.
+  Six aligner row registers fail by up to 7.1 ps on global-route wires before repair, through a read-select register with a fan-out of 23 behind a rebuffer.
+  They have more than 50 ps after routing.
+* SRAM access and setup, clock gating checks, crossings and the issue loop have 43 ps or more at every stage.
+  The scheduler's worst endpoint has 49.5 ps after routing, so the issue loop keeps its one cycle with room.
+
+Congestion is local.
+The global route fills 13% of the tracks, and 3.9% of the die is above what the detailed router can fill.
+The tightest areas lie along macro edges: the channel between the second and third window SRAMs, the strip east of the window SRAMs and the channel between the two transpose SRAMs (the map in *Speed grade*).
+The detailed route ends with no violation.
+
+Plan
+~~~~
+
+The baseline closes setup at both grades with no change to the RTL, the floorplan or the clock tree, so none was made.
+The candidates that the paths point to are listed with their cost in cycles, should a later layout need them.
+The costs are estimates from the throughput model (section Lanes and throughput), not measured.
+
+==========================================  ==================================================================
+Candidate                                   Cycle cost in the eight luma cases
+==========================================  ==================================================================
+register copies of the V coefficients       none, since the copies load in the same cycle as the originals
+a product stage in the H or V lanes         HEVC, VP9 and AV1 16x16: none (the H lanes bind, and a stage only
+                                            adds latency). H.264 16x16: about +1 a pass switch, 247 to 249 at
+                                            10 bits (bank loop). 4x8 and 8x4: about +1 a pass switch in every
+                                            case, 68.83 to about 70.8 at H.264 10 bits, against 72
+a shallower adder tree in the lanes         none
+a split of the issue decision               none if the issue loop stays one cycle, which it must
+``pred_tready`` applied after the packer's  none, since the count and the select take the same cycle
+count adder instead of inside it
+==========================================  ==================================================================
+
+Floorplan, placement, clock and repair stay as in release 1.1.
+SLVT is left to the repair, which chooses it on critical paths only, 10.1% of the cells at attempt 0 against the 32% allowed.
+The routed layout has 2,732 hold cells, 1,496 of them in front of a scan input.
+Of the 37 paths within 25 ps of setup after routing, one passes a hold cell, the ``pred_tready`` path above (19.0 ps in the flow's timer), and that cell serves a functional input, not a chain.
+The chains therefore keep their order by location rather than by clock branch.
+
 Clocks, resets and modes
 ------------------------
 
@@ -740,7 +832,7 @@ Clocks and modes
 ============  ==========  ============  ============================================
 Clock         func        shift         Reaches
 ============  ==========  ============  ============================================
-``core_clk``  0.909 ns    10 ns         datapath, control and all SRAMs
+``core_clk``  0.909 ns    10 ns         datapath, control and all SRAMs; 0.8333 ns at 1.2 GHz
 ``ring_clk``  5.0 ns      10 ns         ring node, ring registers, ring side of handshakes
 ============  ==========  ============  ============================================
 

@@ -277,3 +277,43 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 9,327
      - ``release_1_2.rst``: SIGNOFF PASS (30 passed, lock, frozen and record), 14 of 14 own steps, 56.5 minutes, final DEF identical to ``c82aec1``'s
+   * - 862e45f
+     - attempt 0, 1.2 GHz constraints, no other change
+     - placement
+     - +26.7
+     - 0
+     - ideal clocks
+     - not run
+     - not run
+     - 9,185 (with taps)
+     - ``speed_grade.rst``: 0 endpoints below 25 ps, 182 below 50 ps
+   * - 862e45f
+     - attempt 0
+     - global route
+     - +10.5 (-102.8 before its repair)
+     - 0 (-128.6 before)
+     - +10.1 (FF)
+     - 0
+     - not run
+     - 9,457
+     - ``speed_grade.rst``: the ``cmd_data[19]`` port wire and six aligner rows failed before repair
+   * - 862e45f
+     - attempt 0
+     - routed, ECO stage
+     - +16.5
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 router
+     - 9,457
+     - ``speed_grade.rst``: 54,048 cells, 10.1% SLVT; the same final DEF at 8 threads from the working tree and from the commit
+   * - 862e45f
+     - sign-off at 1.2 GHz (``cortes_mc_1g2``, ``--record``)
+     - sign-off
+     - +21.2
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,457
+     - ``speed_grade.rst``: 27 passed, crossings failed: the configuration, before the commit, lacked the ring copy of WINDOW_ERROR_COUNT; with the commit's entry crossings passed, 8 of 8; 56.4 mW, IR 1.84%
