@@ -738,16 +738,16 @@ The SoC's faster bin runs ``core_clk`` at 1.2 GHz (833.3 ps).
 It is the same block in the same slot, with the same outline, pins, abstract, ring and scan, so the integrator can place either part.
 One layout serves both grades and is signed off against the 1.1 GHz limits (configuration ``cortes_mc``) and the 1.2 GHz limits (``cortes_mc_1g2``).
 
-==============================================  ===================  ===================
-Item                                            1.1 GHz              1.2 GHz
-==============================================  ===================  ===================
-core period, setup uncertainty (3%)             909 ps, 27.3 ps      833.3 ps, 25.0 ps
-crossing and reset bound in func                909 ps               833.3 ps
-port budgets (``ref_*``, ``cmd_*``, ``pred_*``)  364, 455, 410 ps     the same
-power of each active SRAM in the IR drop        3.0 mW               3.3 mW
-core-domain skew, own script                    80 ps                73 ps
-power goal on the sustained workload            65.0 mW              71.0 mW
-==============================================  ===================  ===================
+==================================================  ===================  ===================
+Item                                                1.1 GHz              1.2 GHz
+==================================================  ===================  ===================
+core period, setup uncertainty (3%)                 909 ps, 27.3 ps      833.3 ps, 25.0 ps
+crossing and reset bound in func                    909 ps               833.3 ps
+port budgets of ``ref_*``, ``cmd_*``, ``pred_*``    364, 455, 410 ps     the same
+power of each active SRAM in the IR drop            3.0 mW               3.3 mW
+core-domain skew, own script                        80 ps                73 ps
+power goal on the sustained workload                65.0 mW              71.0 mW
+==================================================  ===================  ===================
 
 The die, the ring clock, scan shift, hold uncertainty, the placed-cell goal of 60,000 and the throughput targets in core cycles are the same at both grades.
 The neighbours and their wires stay, so the outside share of each port path stays in picoseconds and the block's own share shrinks by the 76 ps the period loses.
@@ -813,8 +813,7 @@ a product stage in the H or V lanes         HEVC, VP9 and AV1 16x16: none (the H
                                             case, 68.83 to about 70.8 at H.264 10 bits, against 72
 a shallower adder tree in the lanes         none
 a split of the issue decision               none if the issue loop stays one cycle, which it must
-``pred_tready`` applied after the packer's  none, since the count and the select take the same cycle
-count adder instead of inside it
+``pred_tready`` after the count's adder     none, since the sum and the select take the same cycle
 ==========================================  ==================================================================
 
 Floorplan, placement, clock and repair stay as in release 1.1.
