@@ -317,3 +317,23 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 9,457
      - ``speed_grade.rst``: 27 passed, crossings failed: the configuration, before the commit, lacked the ring copy of WINDOW_ERROR_COUNT; with the commit's entry crossings passed, 8 of 8; 56.4 mW, IR 1.84%
+   * - 3795cad
+     - sign-off at 1.1 GHz (``cortes_mc``, ``--record``) on the layout of ``862e45f``
+     - sign-off
+     - +94.6
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,457
+     - ``speed_grade.rst``: SIGNOFF PASS (28 passed), 51.6 mW, IR 1.69%
+   * - 181d496
+     - release 2.0, ``make signoff`` from a clean checkout
+     - sign-off at both grades
+     - +94.6 and +21.2
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,457
+     - ``release_2_0.rst``: SIGNOFF PASS for both configurations (29 passed each, lock, goals and record), 12 of 12 own steps, 76 minutes, final DEF identical to ``862e45f``'s
