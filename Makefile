@@ -48,7 +48,8 @@ $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/cortes_mc.v $(FUNC_SDC) $(BUILD)/co
 $(LAYOUT_DIR)/scan_swap.sha256: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl FORCE
 	$(digest)
 
-$(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/scan_swap.odb flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl FORCE
+$(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_DIR)/spare_sites.txt flow/place.tcl flow/spares.tcl \
+  flow/spare_mix.txt flow/scan_stitch.tcl flow/place_checks.tcl FORCE
 	$(digest)
 
 $(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/placed.def $(FUNC_SDC) $(BUILD)/core_grade.txt flow/corners.tcl flow/timing_report.tcl flow/cts.tcl FORCE
@@ -75,6 +76,10 @@ $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sha256
 $(LAYOUT_DIR)/scan_swap.odb: $(LAYOUT_DIR)/scan_swap.sha256
 	$(call run_layout_stage,scan_swap)
 
+# Spare cluster sites that reach every row of the floorplan
+$(LAYOUT_DIR)/spare_sites.txt: $(LAYOUT_DIR)/floorplan.odb flow/spare_sites.py
+	python3 flow/spare_sites.py $(LAYOUT_DIR)/floorplan.def $@
+
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/place.sha256
 	$(call run_layout_stage,place)
 
@@ -94,8 +99,20 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
 	$(PYTHON_EXE) flow/merge_gds.py $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/gds.log 2>&1
 
 # CHECKS
+# Shift-mode hold cells in front of scan inputs, by cause, on the final layout at FF
+.PHONY: scan-hold
+scan-hold: $(LAYOUT_DIR)/final.def
+	SCAN_HOLD_LAYOUT=$(LAYOUT_DIR) SCAN_HOLD_OUT=$(BUILD)/scan_hold \
+	  openroad -threads 4 -no_splash -exit -log $(BUILD)/scan_hold.log scripts/scan_hold_report.tcl > /dev/null
+	cat $(BUILD)/scan_hold/scan_hold_summary.txt
+
 check-floorplan: $(LAYOUT_DIR)/placed.def
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def --spares $(LAYOUT_DIR)/spares.txt
+
+# The same on the final layout, where the spare flops hang on leaves of the clock tree
+.PHONY: check-floorplan-final
+check-floorplan-final: $(LAYOUT_DIR)/final.def
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/final.def --spares $(LAYOUT_DIR)/spares.txt
 
 # Core skew and port register offsets on the routed, extracted layout; CLOCK_SKEW_LIMIT_PS and
 # CLOCK_PORT_OFFSET_LIMIT_PS on the command line tighten the targets

@@ -204,6 +204,9 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $out/cts_skew.rpt
 
 # REPAIR
+# The spare flops are sinks of the tree now and stay as placed. They are released for hold repair alone, which
+# buffers in front of scan inputs and resizes nothing.
+set_dont_touch [get_cells spare_*_flop_*]
 set start [clock milliseconds]
 repair_design
 repair_timing -setup
@@ -211,8 +214,10 @@ set cells_before_hold [llength [$block getInsts]]
 # Hold keeps 10 ps in hand, because sign-off reads each corner alone and its fast-corner hold can differ by a
 # few ps. It may use the kit's delay cells, one of which replaces two or three buffers.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
+unset_dont_touch [get_cells spare_*_flop_*]
 repair_timing -hold -hold_margin 10
 set_dont_use {HB*xp67_ASAP7_75t_*}
+set_dont_touch [get_cells spare_*_flop_*]
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 detailed_placement
 check_placement

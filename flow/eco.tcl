@@ -112,8 +112,10 @@ if {$setup_failing || $hold_failing || $limits_failing} {
     # because sign-off reads each corner alone and its fast-corner hold can differ by a few ps.
     if {$hold_failing || [worst_slack -min] < 0} {
       unset_dont_use {HB*xp67_ASAP7_75t_*}
+      unset_dont_touch [get_cells spare_*_flop_*]
       repair_timing -hold -hold_margin 5
       set_dont_use {HB*xp67_ASAP7_75t_*}
+      set_dont_touch [get_cells spare_*_flop_*]
     }
 
     # Legalise new and resized cells

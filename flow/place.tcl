@@ -21,10 +21,20 @@ step_time first_placement {
   global_placement -density 0.6
 }
 
+# SPARE CELLS
+step_time spares {
+  source [file dirname [info script]]/spares.tcl
+}
+
 # SCAN CHAINS
 step_time scan_stitch {
   source [file dirname [info script]]/scan_stitch.tcl
 }
+
+# Repair leaves the spares as placed. The spare flops are released again before the clock tree stage, because
+# the tree builder cannot connect a dont_touch sink.
+set_dont_touch [get_cells spare_*]
+set_dont_touch [get_nets spare_*_net]
 
 # TIMING-DRIVEN PLACEMENT
 step_time global_placement {
@@ -73,6 +83,7 @@ close $summary
 # STAGE CHECKS
 source [file dirname [info script]]/place_checks.tcl
 
+unset_dont_touch [get_cells spare_*_flop_*]
 write_db $out/placed.odb
 write_def $out/placed.def
 write_verilog $out/placed.v

@@ -34,8 +34,10 @@ step_time global_route_repair {
   repair_design
   repair_timing -setup
   unset_dont_use {HB*xp67_ASAP7_75t_*}
+  unset_dont_touch [get_cells spare_*_flop_*]
   repair_timing -hold -hold_margin 10
   set_dont_use {HB*xp67_ASAP7_75t_*}
+  set_dont_touch [get_cells spare_*_flop_*]
   detailed_placement
   global_route -end_incremental
 }

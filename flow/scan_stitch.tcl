@@ -1,26 +1,27 @@
 set block [ord::get_db_block]
 
 # CLOCK DOMAINS
-# Registers are found from each clock port through clock gates and buffers
+# Registers are found from each clock port through clock gates and buffers, each with the gate it sits behind
 proc domain_registers {port} {
   set block [ord::get_db_block]
   set found {}
-  set nets [list [[$block findBTerm $port] getNet]]
+  set nets [list [list [[$block findBTerm $port] getNet] $port]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net gate
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
       if {[string match {SDFH*} $master] && $pin eq "CLK"} {
-        lappend found $inst
+        lappend found $inst $gate
       } elseif {[string match {DFF*} $master] && $pin eq "CLK"} {
-        lappend found $inst
+        lappend found $inst $gate
       } elseif {[string match {ICG*} $master] && $pin eq "CLK"} {
-        lappend nets [[$inst findITerm GCLK] getNet]
+        lappend nets [list [[$inst findITerm GCLK] getNet] [$inst getName]]
       } elseif {[string match {BUF*} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        lappend nets [list [[$inst findITerm Y] getNet] $gate]
       }
     }
   }
@@ -28,9 +29,11 @@ proc domain_registers {port} {
 }
 
 set domain_of {}
+set gate_of {}
 foreach clock {core_clk ring_clk} {
-  foreach inst [domain_registers $clock] {
+  foreach {inst gate} [domain_registers $clock] {
     dict set domain_of [$inst getName] $clock
+    dict set gate_of [$inst getName] $gate
   }
 }
 
@@ -66,19 +69,16 @@ proc crosses_domains {inst clock depth} {
 }
 
 # CHAIN ORDER
-# Each chain starts and ends at the east edge, where the scan ports are: west along the lower half of its
-# band, then back east along the upper half
-proc placed {flops} {
-  lmap flop $flops {concat [list $flop] [$flop getLocation]}
-}
-
-proc snake {flops} {
-  set by_y [lsort -integer -index 2 [placed $flops]]
-  set half [expr {[llength $by_y] / 2}]
-  set lower [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -index 1 [lrange $by_y $half end]]
-  lmap entry [concat $lower $upper] {lindex $entry 0}
-}
+# A hop between flops behind different clock gates, or between gated and ungated flops, spans two clock
+# branches and takes hold cells in shift mode. So the flops behind one gate follow each other, and the gate
+# groups follow placement order along four stripes of the core, taken east to west and back from the scan ports
+# at the east edge. Ungated flops share no gate and are taken in tiles of the stripe.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set stripes 4
+set stripe_height [expr {double([$core dy]) / $stripes}]
+set tile_width [expr {25.0 * $dbu}]
+set sub_stripe_height [expr {6.0 * $dbu}]
 
 proc scan_flops_of {clock} {
   global domain_of
@@ -93,16 +93,95 @@ proc scan_flops_of {clock} {
   return $flops
 }
 
+proc stripe_of {y} {
+  global core stripe_height stripes
+  expr {min($stripes - 1, int(($y - [$core yMin]) / $stripe_height))}
+}
+
+proc group_order {flops clock} {
+  global gate_of tile_width sub_stripe_height
+  set members {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set group [dict get $gate_of [$flop getName]]
+    if {$group eq $clock} {
+      set group "$clock [stripe_of $y] [expr {int($x / $tile_width)}]"
+    }
+    dict lappend members $group [list $flop $x $y]
+  }
+
+  set groups {}
+  dict for {group entries} $members {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set x [expr {$sum_x / [llength $entries]}]
+    set stripe [stripe_of [expr {$sum_y / [llength $entries]}]]
+    set direction [expr {$stripe % 2 ? 1 : -1}]
+    lappend groups [list $group $stripe [expr {$direction * $x}] $direction]
+  }
+  set groups [lsort -real -index 2 $groups]
+  set groups [lsort -integer -index 1 $groups]
+
+  set order {}
+  foreach group $groups {
+    lassign $group name stripe position direction
+    set entries [dict get $members $name]
+    set bottom [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]]
+    set keyed {}
+    foreach entry $entries {
+      lassign $entry flop x y
+      set row [expr {int(($y - $bottom) / $sub_stripe_height)}]
+      set sign [expr {$row % 2 ? -$direction : $direction}]
+      lappend keyed [list $flop $row [expr {$sign * $x}]]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    lappend order {*}[lmap entry $keyed {lindex $entry 0}]
+  }
+  return $order
+}
+
 set core_chains 8
-set core_flops [lsort -integer -index 2 [placed [scan_flops_of core_clk]]]
+set core_order [group_order [scan_flops_of core_clk] core_clk]
 set chains {}
-set count [llength $core_flops]
+set count [llength $core_order]
 for {set band 0} {$band < $core_chains} {incr band} {
   set first [expr {$band * $count / $core_chains}]
   set last [expr {($band + 1) * $count / $core_chains - 1}]
-  lappend chains [snake [lmap entry [lrange $core_flops $first $last] {lindex $entry 0}]]
+  lappend chains [lrange $core_order $first $last]
 }
-lappend chains [snake [scan_flops_of ring_clk]]
+lappend chains [group_order [scan_flops_of ring_clk] ring_clk]
+
+# CHAIN ENDS
+# A chain that would end on a synchronizer's first stage runs the other way. If both ends are such stages, the
+# stages at the end go ahead of the gate run before them, which keeps every gate run whole.
+proc chain_end {chain clock} {
+  global gate_of
+  if {![crosses_domains [lindex $chain end] $clock 3]} {
+    return $chain
+  }
+  set chain [lreverse $chain]
+  if {![crosses_domains [lindex $chain end] $clock 3]} {
+    return $chain
+  }
+  set last [expr {[llength $chain] - 1}]
+  while {$last >= 0 && [crosses_domains [lindex $chain $last] $clock 3]} {
+    incr last -1
+  }
+  if {$last < 0} {
+    error "every register of a $clock chain is a synchronizer's first stage"
+  }
+  set gate [dict get $gate_of [[lindex $chain $last] getName]]
+  set start $last
+  while {$start > 0 && [dict get $gate_of [[lindex $chain [expr {$start - 1}]] getName]] eq $gate} {
+    incr start -1
+  }
+  concat [lrange $chain 0 [expr {$start - 1}]] [lrange $chain [expr {$last + 1}] end] [lrange $chain $start $last]
+}
 
 # STITCHING
 proc net_of {iterm} {
@@ -124,9 +203,7 @@ set report [open $::env(FLOW_OUT)/scan_chains.rpt w]
 set index 0
 foreach chain $chains {
   set clock [expr {$index < $core_chains ? "core_clk" : "ring_clk"}]
-  while {[crosses_domains [lindex $chain end] $clock 3]} {
-    set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
-  }
+  set chain [chain_end $chain $clock]
 
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach flop $chain {

@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+import argparse
+import collections
+import math
 import os
 import re
 import sys
@@ -22,29 +25,51 @@ SCAN_CHAINS = 9
 FLUSH_UM = 0.048
 PORT_SIDES = [("cmd_", "west"), ("ref_", "north"), ("pred_", "south")]
 SRAM_MASTERS = ("fakeram_256x128", "fakeram7_64x256", "fakeram_256x64")
+CELL_FLAVORS = ("L", "R", "SL")
+
+# SPARE CELLS
+SPARE_MIX = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "spare_mix.txt")
+SPARE_REACH_UM = 25.0
+CORE_CHAINS = 8
+RING_CHAIN = 8
+CLOCK_PORTS = ("core_clk", "ring_clk")
+NOT_LOGIC = ("CORE WELLTAP", "CORE SPACER")
+
+
+def cell_lef_names():
+    return [f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in CELL_FLAVORS]
 
 
 def lef_files():
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-    names = [f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "R", "SL")]
-    names += [f"{master}.lef" for master in SRAM_MASTERS]
+    names = cell_lef_names() + [f"{master}.lef" for master in SRAM_MASTERS]
     return [os.path.join(platform, name) for name in names]
 
 
 def read_masters(paths):
-    """Size and class of every LEF macro."""
+    """Size, class, signal pin directions and library of every LEF macro."""
     masters = {}
     for path in paths:
         with open(path) as handle:
             text = handle.read()
+        library = os.path.basename(path)
         for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
             body = match.group(2)
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             kind = re.search(r"CLASS ([A-Z ]+?) ;", body)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.M | re.S):
+                use = re.search(r"USE (\S+) ;", pin.group(2))
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                direction = re.search(r"DIRECTION (\S+) ;", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else ""
             masters[match.group(1)] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
                 "class": kind.group(1).strip() if kind else "",
+                "pins": pins,
+                "library": library,
             }
     return masters
 
@@ -90,7 +115,9 @@ def read_def(path):
         layers = re.findall(r"LAYER (\S+)", item)
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
         shape = re.search(r"LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        direction = re.search(r"\+ DIRECTION (\S+)", item)
         pins[name] = {
+            "direction": direction.group(1) if direction else "",
             "layers": layers,
             "x": int(placed.group(1)) / scale if placed else None,
             "y": int(placed.group(2)) / scale if placed else None,
@@ -284,30 +311,40 @@ def check_keep_outs(check, layout, masters, placed):
     check.rule(not intruders, f"no placed cell inside a macro keep-out ({len(intruders)} found)")
 
 
-def check_chains(check, placed, masters):
-    components = placed["components"]
-    pin_nets = {}
-    for net, ends in placed["nets"].items():
-        for owner, pin in ends:
-            pin_nets[(owner, pin)] = net
+def pin_nets_of(layout):
+    if "pin_nets" not in layout:
+        layout["pin_nets"] = {end: net for net, ends in layout["nets"].items() for end in ends}
+    return layout["pin_nets"]
 
-    def from_port(net, port):
-        """Whether a net is the port's own or reaches back to it through buffers, as at a port buffer."""
-        for _ in range(8):
-            if net == pin_nets.get(("PIN", port)):
-                return True
-            drivers = [owner for owner, pin in placed["nets"].get(net, []) if pin == "Y"]
-            if len(drivers) != 1 or not components[drivers[0]]["master"].startswith(("BUF", "HB")):
-                return False
-            net = pin_nets.get((drivers[0], "A"))
-        return False
+
+def from_port(layout, net, port):
+    """Whether a net is the port's own or reaches back to it through buffers and inverter pairs, as at a port
+    buffer or in the buffer tree of scan_en."""
+    pin_nets = pin_nets_of(layout)
+    components = layout["components"]
+    inverted = False
+    for _ in range(64):
+        if net is not None and net == pin_nets.get(("PIN", port)):
+            return not inverted
+        drivers = [owner for owner, pin in layout["nets"].get(net, []) if pin == "Y"]
+        if len(drivers) != 1 or not components[drivers[0]]["master"].startswith(("BUF", "HB", "INV")):
+            return False
+        inverted ^= components[drivers[0]]["master"].startswith("INV")
+        net = pin_nets.get((drivers[0], "A"))
+    return False
+
+
+def check_chains(check, placed, masters):
+    """Walks every chain from its scan input and returns the registers of each in shift order."""
+    components = placed["components"]
+    pin_nets = pin_nets_of(placed)
 
     def passes_scan(owner):
         """Buffers and inverters pass a chain on, and so does the AND that gates a scan output with scan_mode."""
         master = components.get(owner, {}).get("master", "")
         if master.startswith(("BUF", "INV", "CKINV", "HB")):
             return True
-        return master.startswith("AND2") and from_port(pin_nets.get((owner, "B")), "scan_mode")
+        return master.startswith("AND2") and from_port(placed, pin_nets.get((owner, "B")), "scan_mode")
 
     def next_inputs(net, seen):
         """Scan inputs that a net reaches, through buffers and the inverter pairs of timing repair."""
@@ -326,12 +363,12 @@ def check_chains(check, placed, masters):
 
     scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDFH")}
     stitched = set()
-    complete = 0
+    chains = []
     for index in range(SCAN_CHAINS):
         net = pin_nets.get(("PIN", f"scan_in[{index}]"))
-        length = 0
+        order = []
         ended = False
-        while net and length <= len(scan_flops):
+        while net and len(order) <= len(scan_flops):
             targets = next_inputs(net, set())
             flops = [owner for owner, pin in targets if pin == "SI"]
             if f"scan_out[{index}]" in [pin for owner, pin in targets if owner == "PIN"] and not flops:
@@ -340,34 +377,419 @@ def check_chains(check, placed, masters):
             if len(flops) != 1:
                 break
             stitched.add(flops[0])
-            length += 1
+            order.append(flops[0])
             net = pin_nets.get((flops[0], "QN"))
-        print(f"     chain {index}: {length} registers, {'ends at' if ended else 'does not reach'} scan_out[{index}]")
-        if ended and length > 0:
-            complete += 1
+        reach = "ends at" if ended else "does not reach"
+        print(f"     chain {index}: {len(order)} registers, {reach} scan_out[{index}]")
+        chains.append((order, ended and len(order) > 0))
+    complete = sum(1 for order, ended in chains if ended)
     check.rule(complete == SCAN_CHAINS, f"{complete} complete scan chains, planned {SCAN_CHAINS}")
     loose = scan_flops - stitched
     check.rule(not loose, f"every scan register on a chain ({len(loose)} left out)")
+    return chains
+
+
+# SPARE RECORD
+def read_mix(path):
+    """Kind, cell and count of the spares of each cluster type."""
+    mix = collections.defaultdict(list)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 4 or not fields[3].isdigit():
+                raise ValueError(f"{os.path.basename(path)} line {number} unread: {line.strip()}")
+            mix[fields[0]].append((fields[1], fields[2], int(fields[3])))
+    if not mix:
+        raise ValueError(f"no cluster types in {path}")
+    return mix
+
+
+def read_record(path):
+    """Clusters and spare cells as the flow placed them at insertion."""
+    clusters = {}
+    spares = {}
+    number = r"(-?\d+(?:\.\d+)?)"
+    cluster_line = re.compile(rf"^cluster (\S+) {number} {number} (\S+) (\S+) (\S+)$")
+    spare_line = re.compile(rf"^spare (spare_([^_\s]+)_(\S+)_\d+) (\S+) {number} {number} (\S+) (\S+)"
+                            r"(?: (N|S|E|W|FN|FS|FE|FW))?$")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for index, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        cluster = cluster_line.match(line.strip())
+        spare = spare_line.match(line.strip())
+        if cluster:
+            name, x, y, kind, channel, unit = cluster.groups()
+            if name in clusters:
+                raise ValueError(f"line {index} repeats cluster {name}")
+            clusters[name] = {"x": float(x), "y": float(y), "type": kind, "channel": channel, "unit": unit}
+        elif spare:
+            name, name_cluster, name_kind, cell, x, y, owner, kind, orient = spare.groups()
+            if name in spares:
+                raise ValueError(f"line {index} repeats spare {name}")
+            if owner not in clusters or (name_cluster, name_kind) != (owner, kind):
+                raise ValueError(f"line {index} names a spare of no cluster above it: {line.strip()}")
+            spares[name] = {"cell": cell, "x": float(x), "y": float(y), "cluster": owner, "kind": kind,
+                            "orient": orient}
+        else:
+            raise ValueError(f"line {index} unread: {line.strip()}")
+    if not clusters:
+        raise ValueError(f"no clusters in {path}")
+    empty = sorted(set(clusters) - {spare["cluster"] for spare in spares.values()})
+    if empty:
+        raise ValueError(f"clusters without spares: {' '.join(empty)}")
+    return clusters, spares
+
+
+# SPARE RULES
+def spare_parts(name, clusters):
+    """Cluster and kind of a layout cell named as a spare, or None."""
+    match = re.match(r"^spare_([^_]+)_(.+)_\d+$", name)
+    if match and match.group(1) in clusters:
+        return match.group(1), match.group(2)
+    return None
+
+
+def driver_of(layout, masters, net):
+    drivers = []
+    for owner, pin in layout["nets"].get(net, []):
+        if owner == "PIN":
+            if layout["pins"].get(pin, {}).get("direction") == "INPUT":
+                drivers.append((owner, pin))
+        elif masters.get(layout["components"][owner]["master"], {}).get("pins", {}).get(pin) == "OUTPUT":
+            drivers.append((owner, pin))
+    return drivers[0] if len(drivers) == 1 else None
+
+
+def clock_source(layout, masters, net, cache):
+    """Clock port and nearest clock gate of a clock net, walked up through buffers, clock inverters and gates.
+    The port is None where the walk meets anything else."""
+    if net in cache:
+        return cache[net]
+    start = net
+    pin_nets = pin_nets_of(layout)
+    gate = None
+    result = (None, None)
+    for _ in range(64):
+        driver = driver_of(layout, masters, net)
+        if driver is None:
+            break
+        owner, pin = driver
+        if owner == "PIN":
+            result = (pin if pin in CLOCK_PORTS else None, gate)
+            break
+        master = layout["components"][owner]["master"]
+        if master.startswith("ICG") and pin == "GCLK":
+            gate = gate or owner
+            net = pin_nets.get((owner, "CLK"))
+        elif master.startswith(("BUF", "INV", "CKINV")) and pin == "Y":
+            net = pin_nets.get((owner, "A"))
+        else:
+            break
+    cache[start] = result
+    return result
+
+
+def layout_spares(layout, clusters):
+    found = {}
+    for name, entry in layout["components"].items():
+        parts = spare_parts(name, clusters)
+        if parts:
+            found[name] = {"master": entry["master"], "cluster": parts[0], "kind": parts[1]}
+    return found
+
+
+def offenders(items, count=4):
+    return " ".join(items[:count]) + (" ..." if len(items) > count else "")
+
+
+def check_clusters(check, layout, masters, clusters, mix):
+    spares = layout_spares(layout, clusters)
+    ring_kinds = {kind for kind, cell, count in mix.get("ring", [])}
+    contents = {name: collections.Counter() for name in clusters}
+    for name, spare in spares.items():
+        contents[spare["cluster"]][(spare["kind"], spare["master"])] += 1
+    ring = [name for name, content in contents.items() if any(kind in ring_kinds for kind, cell in content)]
+    check.rule(len(ring) == 1 and clusters[ring[0]]["channel"] == "open",
+               f"ring spares in one open cluster ({' '.join(ring) or 'none'})")
+
+    wrong = []
+    for name, cluster in clusters.items():
+        wanted = collections.Counter()
+        for kind, cell, count in mix.get(cluster["type"], []) + (mix.get("ring", []) if name in ring else []):
+            wanted[(kind, cell)] += count
+        if not contents[name]:
+            wrong.append(f"{name} has no cells")
+        elif not wanted:
+            wrong.append(f"{name} of unknown type {cluster['type']}")
+        elif contents[name] != wanted:
+            missing = [f"{kind} {cell}" for kind, cell in (wanted - contents[name]).elements()]
+            extra = [f"{kind} {cell}" for kind, cell in (contents[name] - wanted).elements()]
+            wrong.append(f"{name} ({cluster['type']})" + (f" lacks {', '.join(missing[:2])}" if missing else "")
+                         + (f" has {', '.join(extra[:2])} too" if extra else ""))
+    types = collections.Counter(cluster["type"] for cluster in clusters.values())
+    check.rule(not wrong, f"{len(clusters)} spare clusters with the cells of their type "
+               f"({', '.join(f'{count} {kind}' for kind, count in sorted(types.items()))})"
+               + (f", wrong: {offenders(wrong)}" if wrong else ""))
+
+    foreign = sorted(f"{name} ({spare['master']})" for name, spare in spares.items()
+                     if masters.get(spare["master"], {}).get("library") not in cell_lef_names()
+                     or masters[spare["master"]]["class"] in NOT_LOGIC)
+    check.rule(spares and not foreign, f"{len(spares)} spare cells from the standard-cell library"
+               + (f", not: {offenders(foreign)}" if foreign else ""))
+
+
+def check_ties(check, layout, masters, clusters):
+    spares = layout_spares(layout, clusters)
+    wrong = []
+    for name in clusters:
+        members = {cell: spare for cell, spare in spares.items() if spare["cluster"] == name}
+        for tie, kind, output in (("tielo", "CORE TIELOW", "L"), ("tiehi", "CORE TIEHIGH", "H")):
+            ties = [cell for cell, spare in members.items() if masters.get(spare["master"], {}).get("class") == kind]
+            net = f"spare_{name}_{tie}_net"
+            if len(ties) != 1:
+                wrong.append(f"{name} has {len(ties)} {tie} cells")
+                continue
+            ends = layout["nets"].get(net)
+            if not ends or (ties[0], output) not in ends:
+                wrong.append(f"{net} not driven by {ties[0]}")
+                continue
+            for owner, pin in ends:
+                if (owner, pin) == (ties[0], output):
+                    continue
+                direction = masters.get(layout["components"].get(owner, {}).get("master"), {}).get("pins", {}).get(pin)
+                if owner not in members or direction != "INPUT":
+                    wrong.append(f"{net} reaches {owner}/{pin}")
+    check.rule(spares and not wrong,
+               f"{2 * len(clusters)} tie nets, each with its own tie cell and the spare inputs of its cluster"
+               + (f", wrong: {offenders(wrong)}" if wrong else ""))
+
+
+def check_logic_spares(check, layout, masters, clusters):
+    spares = layout_spares(layout, clusters)
+    pin_nets = pin_nets_of(layout)
+    wrong = []
+    count = 0
+    for name, spare in sorted(spares.items()):
+        if spare["kind"].startswith(("tie", "flop_")):
+            continue
+        count += 1
+        ties = {f"spare_{spare['cluster']}_tielo_net", f"spare_{spare['cluster']}_tiehi_net"}
+        for pin, direction in masters.get(spare["master"], {}).get("pins", {}).items():
+            net = pin_nets.get((name, pin))
+            if direction == "INPUT" and net not in ties:
+                wrong.append(f"{name}/{pin} on {net or 'no net'}")
+            elif direction == "OUTPUT" and net is not None and layout["nets"][net] != [(name, pin)]:
+                wrong.append(f"{name}/{pin} drives {net}")
+    check.rule(count and not wrong, f"{count} logic spares with inputs tied in their cluster and outputs open"
+               + (f", wrong: {offenders(wrong)}" if wrong else ""))
+
+
+def check_spare_flops(check, layout, masters, clusters, chains):
+    spares = layout_spares(layout, clusters)
+    pin_nets = pin_nets_of(layout)
+    components = layout["components"]
+    chain_of = {flop: index for index, (order, ended) in enumerate(chains) if ended for flop in order}
+    core_loads = layout["nets"].get(pin_nets.get(("PIN", "core_clk")), [])
+    tree = any(components[owner]["master"].startswith("BUF") for owner, pin in core_loads if owner != "PIN")
+    cache = {}
+    wrong = []
+    flops = sorted(name for name, spare in spares.items() if spare["kind"].startswith("flop_"))
+    alone = []
+    for name in flops:
+        spare = spares[name]
+        kind = spare["kind"]
+        if not spare["master"].startswith("SDFH"):
+            wrong.append(f"{name} is a {spare['master']}")
+            continue
+        if pin_nets.get((name, "D")) != f"spare_{spare['cluster']}_tielo_net":
+            wrong.append(f"{name}/D on {pin_nets.get((name, 'D')) or 'no net'}")
+        if not from_port(layout, pin_nets.get((name, "SE")), "scan_en"):
+            wrong.append(f"{name}/SE on {pin_nets.get((name, 'SE')) or 'no net'}")
+        chain = chain_of.get(name)
+        if chain is None or (chain == RING_CHAIN) != (kind == "flop_ring"):
+            wrong.append(f"{name} on chain {chain}")
+
+        net = pin_nets.get((name, "CLK"))
+        port, gate = clock_source(layout, masters, net, cache)
+        driver = driver_of(layout, masters, net)
+        owner = driver[0] if driver else ""
+        master = components.get(owner, {}).get("master", "")
+        # The tree builder leaves many gates unbuffered below, so a leaf can also be a gate's own output
+        if tree:
+            fitting = master.startswith(("BUF", "ICG"))
+        else:
+            fitting = owner == "PIN" or master.startswith("ICG")
+        neighbours = [end for end in layout["nets"].get(net, []) if end[1] == "CLK" and end[0] != name
+                      and components[end[0]]["master"].startswith(("SDFH", "DFF"))]
+        if kind == "flop_gated":
+            gating = gate is not None
+        elif kind in ("flop_core", "flop_ring"):
+            gating = gate is None
+        else:
+            gating = True
+        wanted = "ring_clk" if kind == "flop_ring" else "core_clk"
+        if not fitting:
+            wrong.append(f"{name}/CLK on {net or 'no net'} driven by {owner or 'nothing'}")
+        elif not neighbours and not tree:
+            wrong.append(f"{name}/CLK alone on {net}")
+        elif port != wanted:
+            wrong.append(f"{name}/CLK on {net} from {port or 'no clock port'}")
+        elif not gating:
+            wrong.append(f"{name}/CLK on {net} behind {gate or 'no gate'}")
+        # The tree builder may give a spare far from other sinks a leaf buffer of its own, which is counted
+        if tree and fitting and not neighbours:
+            alone.append(name)
+    stage = "clock tree leaves" if tree else "clock nets"
+    check.rule(flops and not wrong, f"{len(flops)} spare flops tied, on scan enable, on a chain and on {stage}"
+               + (f", wrong: {len(wrong)} ({offenders(wrong)})" if wrong else ""))
+    if tree:
+        print(f"     spare flops alone on a leaf: {len(alone)}" + (f" ({offenders(alone)})" if alone else ""))
+
+
+def check_kept(check, layout, clusters, record):
+    spares = layout_spares(layout, clusters)
+    components = layout["components"]
+    wrong = []
+    for name, spare in record.items():
+        entry = components.get(name)
+        if entry is None:
+            wrong.append(f"{name} missing")
+        elif entry["master"] != spare["cell"]:
+            wrong.append(f"{name} is {entry['master']}")
+        elif not entry["placed"] or max(abs(entry["x"] - spare["x"]), abs(entry["y"] - spare["y"])) > 0.0005:
+            wrong.append(f"{name} at ({entry.get('x')}, {entry.get('y')})")
+        elif spare["orient"] and entry["orient"] != spare["orient"]:
+            wrong.append(f"{name} turned {entry['orient']}")
+    unrecorded = sorted(name for name in components if name.startswith("spare_") and name not in record)
+    wrong += [f"{name} not recorded" for name in unrecorded]
+    check.rule(record and not wrong,
+               f"{len(record)} recorded spares kept in cell and place ({len(spares)} in the layout)"
+               + (f", changed: {offenders(wrong)}" if wrong else ""))
+
+
+def centre(entry, masters):
+    box = macro_box(entry, masters)
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_reach(check, layout, masters, clusters):
+    spares = layout_spares(layout, clusters)
+    points = collections.defaultdict(list)
+    spare_area = 0.0
+    for name, spare in spares.items():
+        entry = layout["components"][name]
+        master = masters.get(entry["master"])
+        if entry["placed"] and master:
+            points[spare["cluster"]].append(centre(entry, masters))
+            spare_area += master["width"] * master["height"]
+    centres = {name: (sum(x for x, y in found) / len(found), sum(y for x, y in found) / len(found))
+               for name, found in points.items()}
+
+    cell_area = 0.0
+    count = 0
+    far = []
+    farthest = (0.0, "none", "none")
+    for name, entry in layout["components"].items():
+        master = masters.get(entry["master"])
+        if name in spares or not entry["placed"] or master is None:
+            continue
+        if master["class"].startswith("BLOCK") or master["class"] in NOT_LOGIC:
+            continue
+        count += 1
+        cell_area += master["width"] * master["height"]
+        x, y = centre(entry, masters)
+        distance, nearest = min(((math.hypot(x - cx, y - cy), cluster) for cluster, (cx, cy) in centres.items()),
+                                default=(math.inf, "none"))
+        if distance > farthest[0]:
+            farthest = (distance, name, nearest)
+        if distance > SPARE_REACH_UM:
+            far.append(name)
+    check.rule(centres and count and not far,
+               f"{count} placed cells within {SPARE_REACH_UM:.0f} um of a spare cluster, farthest {farthest[1]} "
+               f"{farthest[0]:.2f} um from {farthest[2]}" + (f", beyond: {len(far)} ({offenders(far)})" if far else ""))
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    print(f"     spares: {len(centres)} clusters, {len(spares)} cells, {spare_area:.1f} um2, {share:.2f}% of the "
+          f"{cell_area:.1f} um2 of placed cells")
+
+
+def check_chain_order(check, layout, masters, chains):
+    cache = {}
+    pin_nets = pin_nets_of(layout)
+    repeats = []
+    unknown = []
+    totals = [0, 0, 0]
+    for index, (order, ended) in enumerate(chains):
+        gates = []
+        for flop in order:
+            port, gate = clock_source(layout, masters, pin_nets.get((flop, "CLK")), cache)
+            if port is None:
+                unknown.append(flop)
+            gates.append(gate or "ungated")
+        runs = [(gate, position) for position, gate in enumerate(gates) if position == 0 or gates[position - 1] != gate]
+        closed = {}
+        for gate, position in runs:
+            if gate != "ungated" and gate in closed:
+                repeats.append(f"chain {index} {gate} at {closed[gate]} and {position}")
+            closed.setdefault(gate, position)
+        print(f"     chain {index}: {len(order)} registers in {len(runs)} runs, {max(len(runs) - 1, 0)} gate changes")
+        totals[0] += len(order)
+        totals[1] += len(runs)
+        totals[2] += max(len(runs) - 1, 0)
+    print(f"     total: {totals[0]} registers in {totals[1]} runs, {totals[2]} gate changes")
+    check.rule(totals[0] and not unknown, f"every chained register traced to a clock port ({len(unknown)} not"
+               + (f": {offenders(unknown)})" if unknown else ")"))
+    check.rule(totals[0] and not repeats,
+               f"the registers of each clock gate in one run of their chain ({len(repeats)} repeated"
+               + (f": {offenders(repeats, 3)})" if repeats else ")"))
+
+    lengths = [len(order) for order, ended in chains[:CORE_CHAINS]]
+    check.rule(len(lengths) == CORE_CHAINS and max(lengths) - min(lengths) <= 1,
+               f"core chains within one register of each other ({min(lengths)} to {max(lengths)})")
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF")
-        return 2
+    parser = argparse.ArgumentParser(usage="check_floorplan.py FLOORPLAN_DEF LAYOUT_DEF [--spares RECORD]")
+    parser.add_argument("floorplan")
+    parser.add_argument("layout")
+    parser.add_argument("--spares")
+    args = parser.parse_args()
     try:
         masters = read_masters(lef_files())
-        floorplan = read_def(sys.argv[1])
-        placed = read_def(sys.argv[2])
+        floorplan = read_def(args.floorplan)
+        layout = read_def(args.layout)
     except (OSError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL cannot read the layout: {error}")
         return 1
+    if args.spares:
+        try:
+            mix = read_mix(SPARE_MIX)
+            clusters, record = read_record(args.spares)
+        except (OSError, ValueError) as error:
+            print(f"FAIL cannot read the spare record: {error}")
+            return 1
 
     check = Checker()
-    check_start(check, floorplan, masters)
-    check_pins(check, floorplan)
-    check_macros(check, floorplan, masters)
-    check_keep_outs(check, floorplan, masters, placed)
-    check_chains(check, placed, masters)
+    try:
+        check_start(check, floorplan, masters)
+        check_pins(check, floorplan)
+        check_macros(check, floorplan, masters)
+        check_keep_outs(check, floorplan, masters, layout)
+        chains = check_chains(check, layout, masters)
+        if args.spares:
+            check_clusters(check, layout, masters, clusters, mix)
+            check_ties(check, layout, masters, clusters)
+            check_logic_spares(check, layout, masters, clusters)
+            check_spare_flops(check, layout, masters, clusters, chains)
+            check_kept(check, layout, clusters, record)
+            check_reach(check, layout, masters, clusters)
+            check_chain_order(check, layout, masters, chains)
+    except (OSError, KeyError, ValueError) as error:
+        print(f"FAIL the checks stopped: {error!r}")
+        return 1
     print(f"{check.failures} rules failed")
     return 1 if check.failures else 0
 
