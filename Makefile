@@ -99,6 +99,15 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
 	$(PYTHON_EXE) flow/merge_gds.py $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/gds.log 2>&1
 
 # CHECKS
+# Worst setup slack into each unit's cells at SS and each grade, the room that a metal-only change works with
+.PHONY: unit-slack
+unit-slack: $(LAYOUT_DIR)/final.def
+	for grade in $(CORE_GRADES); do \
+	  CORE_GRADE=$$grade UNIT_SLACK_LAYOUT=$(LAYOUT_DIR) UNIT_SLACK_OUT=$(BUILD)/unit_slack_$$grade.txt \
+	    openroad -threads 4 -no_splash -exit -log $(BUILD)/unit_slack_$$grade.log scripts/unit_slack.tcl > /dev/null || exit 1; \
+	  cat $(BUILD)/unit_slack_$$grade.txt; \
+	done
+
 # Shift-mode hold cells in front of scan inputs, by cause, on the final layout at FF
 .PHONY: scan-hold
 scan-hold: $(LAYOUT_DIR)/final.def
@@ -150,23 +159,30 @@ picture: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def
 
 # The global route's demand against track capacity at the start of the routing stage, beside the picture
 .PHONY: congestion
+CHANNELS := --region window:50.9:58.9 --region window_east:92.4:100.4 --region transpose:228.5:238.5
 congestion: $(LAYOUT_DIR)/cts.def
 	$(call run_route_guides,$(LAYOUT_DIR),$(LAYOUT_DIR)/route_guides.txt,$(LAYOUT_DIR)/route_guides.log)
 	python3 scripts/congestion_map.py $(LAYOUT_DIR)/route_guides.txt $(LAYOUT_DIR)/route_guides.log $(LAYOUT_DIR)/cts.def \
-	  runs/congestion.png --platform $(FLOW_HOME)/platforms/asap7
+	  runs/congestion.png --platform $(FLOW_HOME)/platforms/asap7 $(CHANNELS)
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF and the integrator's constraints
 # of func mode at each grade (cortes_mc_func_1g1.sdc, cortes_mc_func_1g2.sdc) and of shift mode, listed with
-# their sizes in views.txt. VIEWS_DIR on the command line moves them.
+# the spare listing, with their sizes in views.txt. VIEWS_DIR on the command line moves them.
 VIEWS_DIR := $(BUILD)/views
 views: $(LAYOUT_DIR)/final.gds
 	$(call run_views,$(VIEWS_DIR))
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/cortes_mc.gds
 	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/cortes_mc.spef
-	cd $(VIEWS_DIR) && ls -l --time-style=+ cortes_mc.* cortes_mc_*.lib cortes_mc_*.sdc \
+	python3 scripts/spare_listing.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/spares.txt $(VIEWS_DIR)/cortes_mc_spares.txt
+	cd $(VIEWS_DIR) && ls -l --time-style=+ cortes_mc.* cortes_mc_*.lib cortes_mc_*.sdc cortes_mc_spares.txt \
 	  | awk '{printf "%-26s %12d bytes\n", $$NF, $$5}' > views.txt
 	cat $(VIEWS_DIR)/views.txt
+
+# The listing of every spare that goes with the views, kept in the repository for the released layout
+.PHONY: spare-listing
+spare-listing: $(LAYOUT_DIR)/final.def
+	python3 scripts/spare_listing.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/spares.txt runs/spares_listing.txt
 
 # Each timing model read back in a wrapper under the integrator's constraints, against the flat block, in
 # func mode at every grade and in shift mode, and the abstract routed in a small top

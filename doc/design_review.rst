@@ -1,7 +1,7 @@
 CORTES-MC design review
 =======================
 
-The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven, a review of the window framing check of release 1.2, which read only the requirements and the changed specification, added seven, and a review of the 1.2 GHz grade's limits, made before they were fixed, added four.
+The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven, a review of the window framing check of release 1.2, which read only the requirements and the changed specification, added seven, a review of the 1.2 GHz grade's limits, made before they were fixed, added four, and release 2.1's spare cells and scan order had a review of the plan (five cases) and one by a reviewer who read only the requirements and the changed plan (eleven cases).
 The speed grade changed no part of the architecture (pipeline depth, issue loop, floorplan and clock structure are release 1.2's), so its plan had no review beyond that of its limits.
 Each row gives the failing case, its severity, the fix, and the testbench run or flow check that covers it.
 The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
@@ -220,6 +220,86 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
      - Low
      - Removed with case 1. The constraints give the core clock 0.8333 ns, the longest period the limits allow.
      - 1.2 GHz sign-off, constraints check (period and port budgets as read)
+   * - Spares, case 1
+     - A register in the 8 um channel between the second and third window SRAMs lies 34 to 43 um from any place a cluster could stand if the channel were left out, so the 25 um reach fails on the first build.
+     - Medium
+     - Small clusters (delay cell, buffer, inverters, NAND2, NOR2, one flop) stand in the congested channels, which are named as on the routing map.
+     - floorplan check, reach rule on the placed and final layouts (farthest cell 22.92 um); congestion map of the tree stage per channel (runs/spares.rst)
+   * - Spares, case 2
+     - A spare NAND2 25 um away costs 75 to 80 ps at SS, and the lanes and the weighting end within about 25 ps at 1.2 GHz. A metal-only change cannot resize or swap a threshold, so a fix there would pass at 1.1 GHz and miss at 1.2 GHz.
+     - Medium
+     - Clusters in the H side, the V side and the weighting hold the larger drives in SLVT. The integration notes give each unit's slack at both grades and the grade at which a change there would be signed off.
+     - integration notes, table from the 2.1 layout (``scripts/unit_slack.tcl``)
+   * - Spares, case 3
+     - A spare scan flop stitched into a chain has SI, SE and QN connected, so a rule of tied inputs and open outputs fails on every one; left out of the chains, a change that uses one breaks full scan.
+     - Low
+     - Spare flops have a rule of their own: D tied, CLK on a leaf, SI, SE and QN on the chain, counted in chain lengths.
+     - floorplan check, spare flop rule (seen to fail on a flop whose D was taken off its tie); scan shift simulation of the final netlist
+   * - Spares, case 4
+     - The router does not wire signal pins to supply nets, so spare inputs netlisted to VDD or VSS would be open at LVS.
+     - Low
+     - Inputs are tied through one TIEHI and one TIELO per cluster.
+     - sign-off LVS; floorplan check, tie rule
+   * - Spares, case 5
+     - The kit has no multiplexer and one full adder size, so a mix that asks for both in two drives cannot be built.
+     - Low
+     - The kinds are named by the kit's cells (AO22 with an inverter for a multiplexer, FAx1 or a MAJ with an XOR2 for an adder bit).
+     - floorplan check, kinds against the kit's cell list and ``flow/spare_mix.txt``
+   * - Spares review, case 1
+     - The order is one serpentine over four stripes cut into eight chains, so several chains end at the west edge or mid-die, about 395 um from the scan ports, which adds east-west scan wire across the SRAM walls and through the channels.
+     - Medium
+     - Kept. Shift runs at 100 MHz, and the routed layout has 601 ps of shift setup slack at SS and no router violation. The added wire shows in the congestion map of the tree stage.
+     - sign-off slack in shift mode; congestion map per channel (runs/spares.rst, the channel east of the window SRAMs is 2.2 points fuller)
+   * - Spares review, case 2
+     - A gate whose flops lie on both sides of a macro hops across it on every sub-stripe, and long hops load lane outputs with little setup slack and add power.
+     - Medium
+     - Kept; no hop length bound. Setup at SS and power are read on the routed layout at both grades.
+     - sign-off slack and power at both grades (runs/spares.rst)
+   * - Spares review, case 3
+     - The netlist drives ``scan_out`` through an AND with ``scan_mode`` and holds 778 spares that the RTL lacks, so equivalence and functional timing need ``scan_en`` and ``scan_mode`` at 0.
+     - Medium
+     - Already so: the equivalence checks hold both at 0 and leave the scan outputs out, and the functional constraints hold them by case analysis.
+     - equivalence of the placed netlist (equivalent, 0 differences); sign-off equivalence and constraints checks
+   * - Spares review, case 4
+     - The reach is planned on row samples and measured nowhere after legalization, and it is a straight line that ignores macros, so a fix may need more wire than 25 um.
+     - Medium
+     - The reach is measured on the placed and the final layouts from each cluster's legalized cells. The straight-line measure stays, and the integration notes say that a spare across an SRAM wall needs an M6 route.
+     - floorplan check, reach rule (farthest cell 22.92 um from its cluster)
+   * - Spares review, case 5
+     - Flops under one gate can still hang on different leaves, and release 2.0's hop counts left hops unclassified.
+     - Low
+     - The hold report classes every hop, ports included, and gives the count by the tree buffer above the gate.
+     - ``make scan-hold`` on both layouts (runs/spares.rst)
+   * - Spares review, case 6
+     - Small clusters in the channels have no multiplexer, XOR or adder cell and one flop.
+     - Low
+     - Kept, because the channels have no room; a fix there uses the next full or strong cluster, within the reach of a few more um.
+     - floorplan check, kinds rule
+   * - Spares review, case 7
+     - A gated spare flop uses the enable of the gate it hangs on, and the ring domain has one spare flop.
+     - Low
+     - Stated in the spare listing and the plan. A change that needs another enable uses an ungated spare with a spare gate in front of D.
+     - spare listing (runs/spares_listing.txt)
+   * - Spares review, case 8
+     - A fix in the lanes or the weighting may not be signable at 1.2 GHz, so one layout would no longer serve both grades.
+     - Low
+     - Stated in the integration notes, which give the grade per unit.
+     - integration notes, unit slack table
+   * - Spares review, case 9
+     - The speed grade section still said that the chains follow location.
+     - Low
+     - Corrected.
+     - plan text
+   * - Spares review, case 10
+     - The strong cluster's area read 3.02 um2 where its cells give 3.16 um2.
+     - Low
+     - Corrected.
+     - floorplan check, spare area (108.8 um2)
+   * - Spares review, case 11
+     - A flop whose clock passes anything but a buffer or a gate would be left out of every chain without notice.
+     - Low
+     - Already covered: the floorplan check fails on any scan flop that is not on a chain.
+     - floorplan check, rule every scan register on a chain (0 left out)
 
 Tests of the second review
 --------------------------

@@ -164,6 +164,41 @@ shift      1            1              both clocks at 100 MHz; ``scan_en`` also 
 Each chain's last flop reaches its ``scan_out`` through an AND with ``scan_mode``.
 The core chains and the ring chain are separate, so each shifts on its own clock.
 
+Metal-only changes
+------------------
+
+The layout holds 778 spare cells in 41 clusters for changes in the metal and via layers alone, and every standard cell lies within 25 um of a cluster.
+``cortes_mc_spares.txt`` among the views lists every spare with its kind, cell, place, cluster and tie nets (section *Spare cells* of the specification gives the mix).
+A change can neither resize a cell nor swap its threshold, and a spare gate 25 um from its cone costs 75 to 80 ps at SS, more where its wire has to cross an SRAM wall on M6.
+The table gives the worst setup slack at SS into the cells of each unit on the 2.1 layout, and the grade at which a change with one spare gate in such a cone would be signed off.
+A path away from the worst one has more room, and its own slack decides.
+
+==============  ==============  ==============  =================================
+Unit            Slack, 1.1 GHz  Slack, 1.2 GHz  A one-gate change signs off at
+==============  ==============  ==============  =================================
+Command         +133.4 ps       +60.0 ps        1.1 GHz
+Window buffer   +143.8 ps       +70.4 ps        1.1 GHz
+H side          +94.9 ps        +21.5 ps        1.1 GHz
+Scheduler       +202.7 ps       +129.3 ps       both grades
+Transpose       +164.7 ps       +91.3 ps        both grades
+V side          +101.7 ps       +28.3 ps        1.1 GHz
+Weighting       +100.8 ps       +27.4 ps        1.1 GHz
+Output packer   +113.0 ps       +39.6 ps        1.1 GHz
+Core registers  +216.1 ps       +142.7 ps       both grades
+Ring registers  +677.3 ps       +601.6 ps       both grades
+==============  ==============  ==============  =================================
+
+The figures come from ``make unit-slack`` on the layout of commit ``b943c2d``.
+A change in the lanes, the weighting, the packer, the command intake or the window buffer is therefore signed off for the 1.1 GHz part, and for the 1.2 GHz part only if its own paths keep their slack.
+
+A metal-only change is made on the final database of the release:
+
+* read the final database and its SPEF, connect the chosen spares and lift their inputs off the tie nets, and leave every other cell, the fill and the tie cells where they are;
+* destroy the wires of the nets whose pins changed, route them with the global and detailed router in incremental mode, and hold every other wire by making it special in a scratch session, so that only the changed nets get new shapes;
+* write the DEF and GDS, and run sign-off at the grade the change is for, with a ``[frozen]`` table whose ``keep`` holds ``base_layers`` against the released layout, together with the equivalence check against the changed RTL, the scan shift simulation and the floorplan check.
+
+This procedure has not been run on the 2.1 layout.
+
 Estimates
 ---------
 
@@ -186,6 +221,7 @@ File                        Contents
 ``cortes_mc.spef``          parasitics of the routed layout, for every corner
 ``cortes_mc_func_1gN.sdc``  constraints around the block in func mode at 1.1 GHz (1g1) or 1.2 GHz (1g2)
 ``cortes_mc_shift.sdc``     constraints around the block in shift mode, the same at both grades
+``cortes_mc_spares.txt``    every spare cell with its kind, cell, place, cluster and tie nets
 ==========================  ====================================================================
 
 The GDS leaves each SRAM as an empty cell named after its macro (``fakeram_256x128``, ``fakeram7_64x256``, ``fakeram_256x64``), because the kit's memories ship no layout.

@@ -820,7 +820,7 @@ Floorplan, placement, clock and repair stay as in release 1.1.
 SLVT is left to the repair, which chooses it on critical paths only, 10.1% of the cells at attempt 0 against the 32% allowed.
 The routed layout has 2,732 hold cells, 1,496 of them in front of a scan input.
 Of the 37 paths within 25 ps of setup after routing, one passes a hold cell, the ``pred_tready`` path above (19.0 ps in the flow's timer), and that cell serves a functional input, not a chain.
-The chains therefore keep their order by location rather than by clock branch.
+Release 2.0 therefore kept the chains in order by location, and release 2.1 orders them by clock gate (section Scan order) to remove most of the scan-input hold cells.
 
 Clocks, resets and modes
 ------------------------
@@ -894,7 +894,7 @@ Scan and clock gates
 All flops are scan flops except the asynchronous flops of the two reset synchronizers.
 There are nine chains: eight on ``core_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``), balanced in length, and one on ``ring_clk`` (``scan_in[8]``, ``scan_out[8]``).
 The RTL ties ``scan_out`` to 0.
-The flops are swapped for scan flops after the floorplan and stitched by location after the first global placement.
+The flops are swapped for scan flops after the floorplan and stitched after the first global placement, in the order given below under Scan order.
 Each chain's end reaches its ``scan_out`` through an AND with ``scan_mode``, so the scan outputs stay 0 in functional mode, as in the RTL, although the last register of a chain may hold data that no reset clears.
 ``scan_en`` is also the test enable of the clock gates, and ``scan_mode`` is held at 0 in functional mode.
 
@@ -915,6 +915,103 @@ The scan swap connects the test enable of each inferred gate to ``scan_en``.
 An inferred gate's enable is timed as a clock-gating check against the gate's clock pin, which arrives earlier than the registers behind it, so the enables from the issue loop and from ``cmd_valid`` and ``ref_tvalid`` lose that lead against the flip-flops' data pins they fed before.
 The tree builder buffers each gated net, and the gated branches are balanced with the rest of the tree.
 The equivalence check reads synthesis's hints for the gates and takes each as a load enable.
+
+Scan order
+~~~~~~~~~~
+
+In shift mode each chain hop is a hold path from one flop's QN to the next flop's SI.
+Where the two flops hang on different branches of the tree, the timer's 0.95 and 1.05 derates on the unshared part of the two clock paths give about 16 ps of skew at FF, which is more than the clock-to-QN leaves over the SI hold time and the 10 ps hold margin of the flow.
+In release 2.0 the chains ran through the flops in placement order, and 6,244 of the 12,734 hops crossed from one clock gate to another or between gated and ungated flops.
+Such hops carried 1,405 of the 1,496 hold cells in front of scan inputs, against 27 on the 6,222 hops that stayed under one gate (``make scan-hold`` on release 2.0's layout).
+
+So the flops behind one clock gate follow each other in their chain.
+The gate groups are taken in placement order along four stripes of the core, the lowest run east to west from the scan ports at the east edge and the next back again.
+Inside a group the flops follow 6 um sub-stripes in alternate directions.
+Ungated flops share no gate and are taken as tiles 25 um wide in their stripe.
+The order is cut into eight chains of equal length, within one flop.
+A chain that would end on a synchronizer's first stage runs the other way, and if both ends are such stages, the stages at the end go ahead of the gate run before them, which keeps every gate run whole.
+
+Spare cells
+-----------
+
+A metal-only change keeps every cell, fill and tie cell where it is and changes only wires and vias.
+It cannot add, remove, resize, move or change the threshold of a cell, so everything such a change may use must already be placed.
+The layout therefore holds clusters of spare cells of the kinds that small fixes use, in sizes that the kit has.
+
+Kinds
+~~~~~
+
+The kit has no multiplexer cell and one full adder size.
+A multiplexer is therefore an AO22 with an inverter, and an adder bit a FAx1, or a MAJ with an XOR2.
+Buffers and delay cells serve the change's own slew and hold repair.
+
+=============  ==========================================  ==========================================  ======================
+Kind           Full cluster                                Strong cluster (lanes, weighting)           Small cluster (channels)
+=============  ==========================================  ==========================================  ======================
+tie            TIEHIx1, TIELOx1                            TIEHIx1, TIELOx1                            TIEHIx1, TIELOx1
+delay          HB1xp67, HB2xp67                            HB1xp67, HB2xp67                            HB1xp67
+buffer         BUFx2, BUFx4                                BUFx4, BUFx6f (SLVT)                        BUFx2
+inverter       2 INVx2, INVx4                              2 INVx4, INVx6 (SLVT)                       2 INVx2
+NAND2, NOR2    2 NAND2x1, 2 NOR2x1                         2 NAND2x2, 2 NOR2x2 (SLVT)                  NAND2x1, NOR2x1
+complex        NAND3x1, AOI22x1, OAI22x1, AO22x1           NAND3x2, AOI22x1, OAI22x1, AO22x2 (SLVT)    none
+arithmetic     XOR2x1, FAx1                                XOR2x2, FAx1 (SLVT)                         none
+flip-flop      SDFHx1 ungated, SDFHx1 gated                SDFHx1 ungated, SDFHx1 gated                one SDFHx1
+cells, area    21, 2.64 um2                                21, 3.16 um2                                9, 0.88 um2
+=============  ==========================================  ==========================================  ======================
+
+The cells are LVT unless marked.
+The open cluster nearest the ring registers also holds an SDFHx1 on ``ring_clk``.
+The cells of each cluster and kind are listed in ``flow/spare_mix.txt``, which both the flow and the floorplan check read.
+
+The lanes and the weighting end within about 25 ps of the period at 1.2 GHz, and a spare NAND2 25 um from its cone costs 75 to 80 ps at SS, so a rounding fix there would miss setup at the faster grade with any cell.
+Their clusters still hold the larger drives in SLVT, because no later change can resize a spare or swap its threshold, and the integration notes give per unit the slack that such a change works with and the grade at which it would be signed off.
+
+Ties and flip-flops
+~~~~~~~~~~~~~~~~~~~
+
+Every spare logic input is tied through the cluster's own TIEHI or TIELO, half to each, because the router wires no signal pin to a supply net and an input netlisted to a rail would be open at LVS.
+The outputs float.
+A change that uses a spare lifts its inputs off the tie nets.
+
+Spare flip-flops are scan flops with D on the cluster's TIELO and SE on ``scan_en``.
+SI and QN are stitched into the chains like every other flop, so chain lengths and the shift simulation count them, and a change that uses one keeps full scan and adds no chain hop.
+CLK is connected before the tree is built, so each spare flop is a sink of the tree and sits on a leaf, balanced with the registers around it.
+The ungated flop hangs on ``core_clk``, the gated one on the gate of the nearest gated register, and the flop of a small cluster on the clock of the nearest register.
+Using one adds no clock wiring and moves no skew.
+
+Sites and reach
+~~~~~~~~~~~~~~~
+
+Every standard cell must lie within 25 um of a cluster.
+``flow/spare_sites.py`` samples the rows of the floorplan every 2 um along each fourth row and covers every sample within 22 um of a site by a greedy cover, after which two sites are merged wherever one site reaches all that only those two reach.
+The 3 um left over covers the spread of a cluster around its site and the distance from a sample to a cell.
+The rows give 41 sites.
+Seven lie in the congested channels of release 2.0's routing map, between the second and third window SRAMs, east of the window SRAMs and between the transpose SRAMs, or in the thin band of rows above the window SRAMs.
+These get small clusters, because the reach needs them there but the channels have little room for cells or wires.
+
+A cluster takes the unit of most registers within 22 um of its site after the first placement.
+Sites in the H side, the V side and the weighting get strong clusters, and the rest full ones.
+The spares are created after the first global placement, legalized around their sites and then fixed, and the chains are stitched with them.
+They are dont_touch through every repair step, found by their names (``spare_*``), and the fill goes around them.
+The spare flip-flops are released during the tree stage, because the tree builder cannot connect a dont_touch sink, and during hold repair, which buffers in front of their scan inputs and resizes nothing.
+
+========================  ==================  ================  ==============  =======
+Unit of the cluster       Clusters            Logic cells       Flip-flops      Ties
+========================  ==================  ================  ==============  =======
+H side                    13 strong, 2 small  233               28              30
+V side                    9 strong            153               18              18
+Weighting                 2 strong            34                4               4
+Window buffer             4 full, 5 small     98                13              18
+Output packer             2 full              34                4               4
+Scheduler                 1 full              17                2               2
+Ring and status           2 full              34                5               4
+East edge (no unit)       1 full              17                2               2
+Total                     41                  620               76              82
+========================  ==================  ================  ==============  =======
+
+The 778 spares take 108.8 um2, 1.2% of the placed standard-cell area.
+Release 1.2's window check, as a metal-only change, would have needed 78 flip-flops and about 300 logic cells, a large change in one unit, which these spares do not cover.
+They cover several small fixes per unit, such as a missed term of an enable, a wrong constant or a saturating bit, in the order of ten gates and two flip-flops at any one place.
 
 Floorplan
 ---------

@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--gcell", type=int, default=570)
     parser.add_argument("--scale", type=int, default=2)
+    parser.add_argument("--region", action="append", default=[], help="NAME:X0:X1 in um, over the core's height")
     arguments = parser.parse_args()
 
     def_text = Path(arguments.def_file).read_text()
@@ -103,6 +104,13 @@ def main():
     print(f"grid {columns} x {rows} gcells of {arguments.gcell / units:.2f} um; mean usage {usage.mean():.1%}, "
           f"highest gcell {usage.max():.1%} of all layers, {worst:.0%} on one layer; "
           f"{(usage > 0.8).mean():.2%} of gcells above 80%")
+
+    for region in arguments.region:
+        name, x0, x1 = region.split(":")
+        first, last = int(float(x0) * units) // arguments.gcell, int(float(x1) * units) // arguments.gcell
+        part = usage[:, first:last + 1]
+        print(f"{name} channel, x {float(x0):.1f} to {float(x1):.1f} um: mean usage {part.mean():.1%}, "
+              f"highest gcell {part.max():.1%}, {(part > 0.8).mean():.2%} of gcells above 80%")
 
     image = colour(usage)[::-1]
     for x, y, width, height in macro_boxes(def_text, arguments.platform):

@@ -34,7 +34,8 @@ step signoff_1g1 signoff run signoff/cortes_mc.toml -j 8
 step signoff_1g2 signoff run signoff/cortes_mc_1g2.toml -j 8
 
 # OWN CHECKS
-step floorplan make check-floorplan
+step floorplan make check-floorplan-final
+step scan_hold make scan-hold
 step clock_skew_1g1 make clock-skew CLOCK_SKEW_LIMIT_PS=80
 step clock_skew_1g2 make clock-skew CLOCK_SKEW_LIMIT_PS=73
 step scan_chains make scan-shift-final
