@@ -156,6 +156,7 @@ picture: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def
 	done
 	convert $(LAYOUT_DIR)/placed_full.png -resize 900x runs/placed.png
 	convert $(LAYOUT_DIR)/final_full.png -resize 900x runs/routed.png
+	python3 scripts/mark_spares.py $(LAYOUT_DIR)/spares.txt $(LAYOUT_DIR)/final_full.png runs/spares.png
 
 # The global route's demand against track capacity at the start of the routing stage, beside the picture
 .PHONY: congestion
