@@ -337,3 +337,53 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 9,457
      - ``release_2_0.rst``: SIGNOFF PASS for both configurations (29 passed each, lock, goals and record), 12 of 12 own steps, 76 minutes, final DEF identical to ``862e45f``'s
+   * - b943c2d
+     - spares and scan order by gate
+     - placement
+     - +26.0
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 9,066 placed, 108.8 of it spares
+     - ``spares.rst``: 41 clusters, 778 spares, 1,266 gate changes in the chains, 0 repeated gate runs
+   * - b943c2d
+     - spares and scan order by gate
+     - clock tree and repair
+     - +14.6
+     - 0
+     - +10.0 (flow margin)
+     - not run
+     - not run
+     - —
+     - ``spares.rst``: 778 hold cells at this stage against 1,490 in 2.0
+   * - b943c2d
+     - spares and scan order by gate
+     - global route, repaired
+     - +19.6
+     - 0
+     - +10.0 (flow margin)
+     - 7 edges before detailed routing
+     - not run
+     - —
+     - ``spares.rst``: channel east of the window SRAMs 38.1% against 35.9% in 2.0
+   * - b943c2d
+     - spares and scan order by gate
+     - routed, ECO stage
+     - +20.8
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 router
+     - 9,510
+     - ``spares.rst``: 53,624 cells (52,846 without spares), 1,186 hold cells, 302 in front of scan inputs, 10.8% SLVT
+   * - b943c2d
+     - sign-off at 1.2 GHz (``cortes_mc_1g2``) on the synthesized netlist
+     - sign-off
+     - +26.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,510
+     - ``spares.rst``: 28 passed, equiv failed: 20 spare flops behind clock gates undecided against the synthesized netlist; 56.3 mW, IR 1.48%
