@@ -203,7 +203,7 @@ Estimates
 ---------
 
 The SRAM timing views are typical only, and the block's analysis derates them by 10%.
-Every figure that rests on them is an estimate: the block's internal setup and hold around the SRAMs, the minimum period in the core models, the SRAMs' 3 mW each (3.3 mW at 1.2 GHz) in the drop analysis, and the macro share of the workload power (30.5 mW of 56.4 mW at 1.2 GHz, of which 23.1 mW are the 3.3 mW counted for each SRAM).
+Every figure that rests on them is an estimate: the block's internal setup and hold around the SRAMs, the minimum period in the core models, the SRAMs' 3 mW each (3.3 mW at 1.2 GHz) in the drop analysis, and the macro share of the workload power (30.5 mW of 56.3 mW at 1.2 GHz on the 2.1 layout, of which 23.1 mW are the 3.3 mW counted for each SRAM).
 No port path passes through an SRAM, because every SRAM input comes from a register and every output is registered next to the macro, so the port timing of the models does not rest on those views.
 
 Views
@@ -230,26 +230,29 @@ Each placement of such a cell carries its instance name as GDS property 1 (``u_w
 Figures of the current layout
 -----------------------------
 
-The layout is release 2.0's, attempt 0 of the run record *Speed grade at 1.2 GHz* (commit ``862e45f``).
-"Sign-off" is the whole sign-off run of each grade on it, "skew script" and "chain report" the project's skew script and the stitching report of the same build, and "views" ``make check-views`` on the same layout.
-The outline, the pins and the abstract LEF are those of release 1.2, and so those of releases 1.1 and 1.0.
+The layout is release 2.1's, the full flow's build of commit ``b943c2d`` (record *Spare cells and scan order*).
+"Sign-off" is the whole sign-off run of each grade on it, "skew script" and "chain report" the project's skew
+script and the stitching report of the same build, and "views" ``make check-views`` on the same layout.
+The outline, the pins and the abstract LEF are those of release 1.2, and so those of releases 2.0, 1.1 and 1.0.
 
 ==========================================================  ==========================================  ============
 Figure                                                      Value                                       Run
 ==========================================================  ==========================================  ============
-``core_clk`` insertion to the mean register, SS / TT / FF   278.2 / 211.1 / 173.3 ps                    views
-``core_clk`` earliest and latest sink, SS                   295.4 and 324.9 ps                          skew script
-``core_clk`` earliest and latest sink, FF                   177.6 and 195.2 ps                          skew script
-``ring_clk`` insertion to the mean register, SS / TT / FF   118.7 / 90.2 / 74.3 ps                      views
-core-domain skew with the SRAM clock pins, SS / FF          29.5 / 17.6 ps (target 80 ps, 73 at 1.2)    skew script
-port registers from the core mean, SS / FF                  7.0 / 5.9 ps (target 40 ps)                 skew script
-setup slack, func, SS, at 1.1 and 1.2 GHz                   +94.6 and +21.2 ps                          sign-off
-hold slack, func and shift, FF                              +3.2 ps                                     sign-off
-port slack and model accuracy by interface                  within 7.2 ps of the flat block             views
-static IR drop per rail, 1.1 and 1.2 GHz                    1.69% and 1.84% (limit 3%)                  sign-off
-power on the bench workload, 1.1 and 1.2 GHz                51.6 and 56.4 mW                            sign-off
-chain lengths, ``scan_in[7:0]``                             1,572 and 1,573 flops                       chain report
-chain length, ``scan_in[8]``                                154 flops                                   chain report
+``core_clk`` insertion to the mean register, SS / FF        287.2 / 176.4 ps                            skew script
+``core_clk`` earliest and latest sink, SS                   257.9 and 305.6 ps                          skew script
+``core_clk`` earliest and latest sink, FF                   156.3 and 189.2 ps                          skew script
+``ring_clk`` arrival at the registers, SS / TT / FF         112.5 / 82.1 / 65.8 ps                      sign-off
+core-domain skew with the SRAM clock pins, SS / FF          47.7 / 32.9 ps (target 80 ps, 73 at 1.2)    skew script
+port registers from the core mean, SS / FF                  8.8 / 10.3 ps (target 40 ps)                skew script
+setup slack, func, SS, at 1.1 and 1.2 GHz                   S11 and +26.2 ps                          sign-off
+hold slack, func and shift, FF                              +3.8 ps                                     sign-off
+port slack and model accuracy by interface                  within 13.5 ps of the flat block            views
+static IR drop per rail, 1.1 and 1.2 GHz                    I11% and 1.48% (limit 3%)                  sign-off
+power on the bench workload, 1.1 and 1.2 GHz                P11 and 56.3 mW                           sign-off
+chain lengths, ``scan_in[7:0]``                             1,581 and 1,582 flops, spares included      chain report
+chain length, ``scan_in[8]``                                155 flops, one spare included               chain report
 ==========================================================  ==========================================  ============
 
-Sign-off's own figure of the core mean (311.5 ps at SS) counts the ``BUFx4_ASAP7_75t_R`` that its constraints put in front of the clock pin, and is timed by another timer than the skew script.
+The earliest sink is an SRAM clock pin, whose gate stands at the macro. Sign-off's ``ring_clk`` arrival and its
+own figure of the core mean (292.6 ps at SS) count the ``BUFx4_ASAP7_75t_R`` that its constraints put in front
+of the clock pin, and are timed by another timer than the skew script.

@@ -818,7 +818,7 @@ a split of the issue decision               none if the issue loop stays one cyc
 
 Floorplan, placement, clock and repair stay as in release 1.1.
 SLVT is left to the repair, which chooses it on critical paths only, 10.1% of the cells at attempt 0 against the 32% allowed.
-The routed layout has 2,732 hold cells, 1,496 of them in front of a scan input.
+Release 2.0's routed layout has 2,732 hold cells, 1,496 of them in front of a scan input.
 Of the 37 paths within 25 ps of setup after routing, one passes a hold cell, the ``pred_tready`` path above (19.0 ps in the flow's timer), and that cell serves a functional input, not a chain.
 Release 2.0 therefore kept the chains in order by location, and release 2.1 orders them by clock gate (section Scan order) to remove most of the scan-input hold cells.
 

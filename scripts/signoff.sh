@@ -30,8 +30,9 @@ step view_models make check-views
 step abstract make abstract-release
 
 # SIGN-OFF AT BOTH GRADES
-step signoff_1g1 signoff run signoff/cortes_mc.toml -j 8
-step signoff_1g2 signoff run signoff/cortes_mc_1g2.toml -j 8
+# Each run records its figures in runs/signoff.csv, to be committed with the release
+step signoff_1g1 signoff run signoff/cortes_mc.toml -j 8 --record
+step signoff_1g2 signoff run signoff/cortes_mc_1g2.toml -j 8 --record
 
 # OWN CHECKS
 step floorplan make check-floorplan-final
