@@ -244,11 +244,11 @@ Figure                                                      Value               
 ``ring_clk`` arrival at the registers, SS / TT / FF         112.5 / 82.1 / 65.8 ps                      sign-off
 core-domain skew with the SRAM clock pins, SS / FF          47.7 / 32.9 ps (target 80 ps, 73 at 1.2)    skew script
 port registers from the core mean, SS / FF                  8.8 / 10.3 ps (target 40 ps)                skew script
-setup slack, func, SS, at 1.1 and 1.2 GHz                   S11 and +26.2 ps                          sign-off
+setup slack, func, SS, at 1.1 and 1.2 GHz                   +99.6 and +26.2 ps                          sign-off
 hold slack, func and shift, FF                              +3.8 ps                                     sign-off
 port slack and model accuracy by interface                  within 13.5 ps of the flat block            views
-static IR drop per rail, 1.1 and 1.2 GHz                    I11% and 1.48% (limit 3%)                  sign-off
-power on the bench workload, 1.1 and 1.2 GHz                P11 and 56.3 mW                           sign-off
+static IR drop per rail, 1.1 and 1.2 GHz                    1.36% and 1.48% (limit 3%)                  sign-off
+power on the bench workload, 1.1 and 1.2 GHz                51.5 and 56.3 mW                            sign-off
 chain lengths, ``scan_in[7:0]``                             1,581 and 1,582 flops, spares included      chain report
 chain length, ``scan_in[8]``                                155 flops, one spare included               chain report
 ==========================================================  ==========================================  ============
