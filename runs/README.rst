@@ -387,3 +387,13 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 9,510
      - ``spares.rst``: 28 passed, equiv failed: 20 spare flops behind clock gates undecided against the synthesized netlist; 56.3 mW, IR 1.48%
+   * - 211bc59
+     - release 2.1, ``make signoff`` from a clean checkout
+     - sign-off at both grades
+     - +99.6 and +26.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,510
+     - ``release_2_1.rst``: SIGNOFF PASS for both configurations (28 passed each, lock and goals, ``--record``), 13 of 13 own steps, 105 minutes, final DEF identical to ``b943c2d``'s; 51.5 and 56.3 mW, IR 1.36% and 1.48%
