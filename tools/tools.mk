@@ -117,13 +117,14 @@ grep -q 'XPROP PASS' $(2)/xprop.log
 endef
 
 # HAND-OFF VIEWS
-# run_views FOLDER: timing models of each mode at each corner, one session each, then the abstract, the
-# netlist and the integrator's constraints, of func mode at each grade and of shift mode
+# run_views FOLDER [LAYOUT]: timing models of each mode at each corner, one session each, then the abstract, the
+# netlist and the integrator's constraints, of func mode at each grade and of shift mode, from the final
+# layout in LAYOUT (default $(LAYOUT_DIR))
 define run_views
 rm -rf $(1) && mkdir -p $(1)/work
 for mode in func shift; do \
   for process in SS TT FF; do \
-    FLOW_THREADS=$(THREADS) FLOW_OUT=$(LAYOUT_DIR) FLOW_VIEWS=$(1) VIEW_PROCESS=$$process VIEW_MODE=$$mode \
+    FLOW_THREADS=$(THREADS) FLOW_OUT=$(or $(2),$(LAYOUT_DIR)) FLOW_VIEWS=$(1) VIEW_PROCESS=$$process VIEW_MODE=$$mode \
       VIEW_SDC=constraints/cortes_mc_$$mode.sdc \
       laypnr -threads $(THREADS) -no_splash -exit -log $(1)/work/views_$${mode}_$$process.log flow/views.tcl > /dev/null \
       || exit 1; \
@@ -131,7 +132,7 @@ for mode in func shift; do \
 done
 endef
 
-# run_view_check FOLDER GRADES: each timing model in a wrapper against the flat block at the same corner, in
+# run_view_check FOLDER GRADES [LAYOUT]: each timing model in a wrapper against the flat block at the same corner, in
 # func mode at each grade and in shift mode, each compared in a report of its own (comparison_1g1.txt for func
 # at 1.1 GHz, comparison_shift.txt). Both sides of a func case read the constraints of its grade. The flat
 # block is timed in OpenROAD, which reads the DEF, and the wrapper in OpenSTA alone, as an integrator's timer
@@ -145,7 +146,7 @@ for case in $(foreach grade,$(2),func_$(subst .,g,$(grade)):$(grade)) shift:$(CO
       timer=openroad; sdc=constraints/cortes_mc_$$mode.sdc; \
       [ $$side = flat ] || { timer="sta -no_init"; sdc=$(1)/cortes_mc_$$label.sdc; }; \
       CORE_GRADE=$$grade VIEW_CHECK_WORK=$(1)/check VIEW_CHECK_SIDE=$$side VIEW_CHECK_MODE=$$mode \
-        VIEW_CHECK_PROCESS=$$process VIEW_CHECK_DEF=$(LAYOUT_DIR)/final.def VIEW_CHECK_SPEF=$(1)/cortes_mc.spef \
+        VIEW_CHECK_PROCESS=$$process VIEW_CHECK_DEF=$(or $(3),$(LAYOUT_DIR))/final.def VIEW_CHECK_SPEF=$(1)/cortes_mc.spef \
         VIEW_CHECK_SDC=$$sdc VIEW_CHECK_MODEL=$(1)/cortes_mc_$${mode}_$$process.lib \
         VIEW_CHECK_TABLE=$(1)/check/$${side}_$${label}_$$process.txt \
         $$timer -threads $(THREADS) -no_splash -exit scripts/view_ports.tcl > $(1)/check/$${side}_$${label}_$$process.log 2>&1 \
@@ -168,4 +169,28 @@ TRIAL_WORK=$(1)/trial TRIAL_THREADS=$(THREADS) TRIAL_LEF=$(1)/cortes_mc.lef \
   openroad -threads $(THREADS) -no_splash -exit scripts/abstract_trial.tcl > $(1)/trial.log 2>&1 \
   || { tail -5 $(1)/trial.log; exit 1; }
 python3 scripts/check_abstract.py $(1)/cortes_mc.lef $(1)/trial/trial.def $(1)/trial/trial_drc.rpt
+endef
+
+# METAL-ONLY CHANGE
+# run_metal_stage NAME: runs flow/NAME.tcl with the change table on release 2.1's layout in $(LAYOUT_DIR),
+# writing into $(ECO_LAYOUT)
+define run_metal_stage
+mkdir -p $(ECO_LAYOUT)
+FLOW_THREADS=$(THREADS) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(ECO_LAYOUT) ECO_BASE=$(LAYOUT_DIR) \
+  ECO_CHANGE=eco/metal_change.txt ECO_USED_SPARES=eco/spares_used.txt \
+  laypnr -threads $(THREADS) -no_splash -exit -log $(ECO_LAYOUT)/$(1).log flow/$(1).tcl > /dev/null
+! grep -E '\[WARNING STA-[0-9]+\] .*not found' $(ECO_LAYOUT)/$(1).log
+endef
+
+# run_equivalence_netlist NETLIST RTL_FILES STAGES FOLDER: a netlist with the stitched chains against the RTL,
+# with scan_en and scan_mode at 0, and the stages of a synthesis of the same RTL as hints
+define run_equivalence_netlist
+rm -rf $(4) && mkdir -p $(4)/in
+gatesyn ref --top cortes_mc --threads $(THREADS) $(addprefix --lib ,$(SLOW_LIBS)) \
+  -o $(4)/in/ref.v --findings $(4)/in/findings.txt $(2) > $(4)/ref.log 2>&1
+cp $(1) $(4)/in/net.v
+cp -r $(3) $(4)/in/stages
+sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml > $(4)/job.yaml
+cd $(4) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; grep -E 'Verdict' eqcheck.log; exit $$status
 endef
