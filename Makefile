@@ -240,3 +240,141 @@ scan-shift-final: $(LAYOUT_DIR)/final.def
 xprop-final: $(LAYOUT_DIR)/final.def
 	$(call make_cell_models,$(BUILD)/xprop_final)
 	$(call run_xprop,$(call cell_models,$(BUILD)/xprop_final) $(wildcard models/fakeram*.v) $(LAYOUT_DIR)/final.v,$(BUILD)/xprop_final)
+
+# RELEASE 2.2, METAL-ONLY CHANGE ON RELEASE 2.1
+# Main's RTL and bench stay release 2.1's, so that the stages above rebuild its layout. The saturating error
+# counters are a patch of each, applied to a copy, and go into 2.1's final layout in metal and vias alone.
+ECO := build/cortes_mc_2_2
+ECO_SRC := $(ECO)/src
+ECO_SYNTH := $(ECO)/synth
+ECO_LAYOUT := $(ECO)/layout
+ECO_RTL_FILES = $(ECO_SRC)/rtl/cmc_pkg.sv $(sort $(filter-out $(ECO_SRC)/rtl/cmc_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv)))
+EQUIVALENCE_ECO_DIR = $(shell mkdir -p $(ECO) && cd $(ECO) && pwd -P)/equivalence
+ECO_START := $(LAYOUT_DIR)
+
+.PHONY: eco-source eco-synth eco-base eco-reference eco-layout eco-gds eco-equivalence eco-paths eco-masks \
+  eco-views eco-check-views eco-abstract eco-check-floorplan eco-scan-shift eco-xprop eco-clock-skew \
+  eco-spare-listing eco-picture
+eco-source: $(ECO_SRC)/patched
+eco-synth: $(ECO_SYNTH)/cortes_mc.v
+eco-base: $(ECO)/base.ok
+eco-reference: $(ECO_LAYOUT)/reference.v
+eco-layout: $(ECO_LAYOUT)/final.def
+eco-gds: $(ECO_LAYOUT)/final.gds
+
+$(ECO_SRC)/inputs.sha256: $(wildcard rtl/*.sv tb/*.sv) eco/rtl.patch eco/tb.patch FORCE
+	$(digest)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch \
+	  && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch
+	touch $@
+
+# The patched RTL's synthesis gives the equivalence check its hints; its netlist goes into no layout
+$(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/patched $(FUNC_SDC) $(BUILD)/core_grade.txt tools/synth.tcl tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_RTL_FILES) $(FUNC_SDC) $(BUILD)/core_grade.txt tools/synth.tcl tools/tools.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH)/cortes_mc.v: SYNTH_DIR := $(ECO_SYNTH)
+$(ECO_SYNTH)/cortes_mc.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH)/cortes_mc.v: $(ECO_SYNTH)/inputs.sha256
+	rm -rf $(ECO_SYNTH)/stages
+	$(run_synthesis)
+
+# The change starts only from a layout whose final DEF is release 2.1's
+$(ECO)/base.ok: $(LAYOUT_DIR)/final.def eco/release_2_1.txt scripts/base_digest.sh
+	@mkdir -p $(@D)
+	scripts/base_digest.sh check $(LAYOUT_DIR)/final.def eco/release_2_1.txt
+	touch $@
+
+# REFERENCE NETLIST AND LAYOUT
+# The same spare connections go into 2.1's placed netlist, the reference that sign-off's equivalence reads,
+# and into 2.1's final layout, whose changed nets are then routed with every other wire held
+ECO_STAGE_INPUTS := $(ECO)/base.ok eco/metal_change.txt eco/spares_used.txt flow/metal_change.tcl
+
+$(ECO_LAYOUT)/reference.sha256: $(ECO_STAGE_INPUTS) $(LAYOUT_DIR)/placed.def flow/metal_reference.tcl FORCE
+	$(digest)
+
+$(ECO_LAYOUT)/reference.v: $(ECO_LAYOUT)/reference.sha256
+	$(call run_metal_stage,metal_reference)
+
+$(ECO_LAYOUT)/eco.sha256: $(ECO_STAGE_INPUTS) $(LAYOUT_DIR)/final.def flow/metal_eco.tcl flow/corners.tcl \
+  flow/timing_report.tcl FORCE
+	$(digest)
+
+$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/eco.sha256
+	$(call run_metal_stage,metal_eco)
+	cat $(ECO_LAYOUT)/eco.rpt | grep -v '^pin '
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_LAYOUT)/final.def $@ > $(ECO_LAYOUT)/gds.log 2>&1
+
+# CHECKS OF THE CHANGE
+eco-equivalence: $(ECO_LAYOUT)/reference.v $(ECO_SYNTH)/cortes_mc.v
+	$(call run_equivalence_netlist,$(ECO_LAYOUT)/reference.v,$(ECO_RTL_FILES),$(ECO_SYNTH)/stages,$(EQUIVALENCE_ECO_DIR))
+
+# Setup at SS and hold at FF through every used spare, at each grade
+eco-paths: $(ECO_LAYOUT)/final.def
+	mkdir -p $(ECO)/paths
+	for grade in $(CORE_GRADES); do \
+	  for process in SS FF; do \
+	    CORE_GRADE=$$grade ECO_PATHS_PROCESS=$$process ECO_PATHS_LAYOUT=$(ECO_LAYOUT) ECO_PATHS_SPARES=eco/spares_used.txt \
+	      ECO_PATHS_OUT=$(ECO)/paths/paths_$${grade}_$$process.txt \
+	      openroad -threads 4 -no_splash -exit -log $(ECO)/paths/paths_$${grade}_$$process.log scripts/eco_paths.tcl \
+	      > /dev/null || exit 1; \
+	    cat $(ECO)/paths/paths_$${grade}_$$process.txt; \
+	  done; \
+	done
+
+# The masks that the change costs, from the two GDS files; base layers and cell instances must not differ
+eco-masks: $(ECO_LAYOUT)/final.gds $(LAYOUT_DIR)/final.gds
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT)/final.gds \
+	  --report $(ECO)/masks.txt --expect-base-unchanged
+
+eco-check-floorplan: $(ECO_LAYOUT)/final.def
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(ECO_LAYOUT)/final.def --spares $(LAYOUT_DIR)/spares.txt \
+	  --used-spares eco/spares_used.txt --start $(LAYOUT_DIR)/final.def
+
+eco-clock-skew: $(ECO_LAYOUT)/final.def
+	$(call run_clock_skew,$(ECO_LAYOUT)/final.odb,$(ECO_LAYOUT)/final.spef)
+
+eco-scan-shift: $(ECO_LAYOUT)/final.def
+	$(call run_scan_shift,$(ECO_LAYOUT)/final.v,$(LAYOUT_DIR)/scan_chains.rpt,$(ECO)/scan_shift)
+
+eco-xprop: $(ECO_SRC)/patched $(ECO_LAYOUT)/final.def
+	$(call run_xprop,$(wildcard models/*.v) $(ECO_RTL_FILES),$(ECO)/xprop)
+	$(call make_cell_models,$(ECO)/xprop_final)
+	$(call run_xprop,$(call cell_models,$(ECO)/xprop_final) $(wildcard models/fakeram*.v) $(ECO_LAYOUT)/final.v,$(ECO)/xprop_final)
+
+# HAND-OFF VIEWS OF RELEASE 2.2
+ECO_VIEWS := $(ECO)/views
+eco-views: $(ECO_LAYOUT)/final.gds
+	$(call run_views,$(ECO_VIEWS),$(ECO_LAYOUT))
+	cp $(ECO_LAYOUT)/final.gds $(ECO_VIEWS)/cortes_mc.gds
+	cp $(ECO_LAYOUT)/final.spef $(ECO_VIEWS)/cortes_mc.spef
+	python3 scripts/spare_listing.py $(ECO_LAYOUT)/final.def $(ECO_START)/spares.txt $(ECO_VIEWS)/cortes_mc_spares.txt \
+	  --used eco/spares_used.txt
+	cd $(ECO_VIEWS) && ls -l --time-style=+ cortes_mc.* cortes_mc_*.lib cortes_mc_*.sdc cortes_mc_spares.txt \
+	  | awk '{printf "%-26s %12d bytes\n", $$NF, $$5}' > views.txt
+	cat $(ECO_VIEWS)/views.txt
+
+eco-check-views: eco-views
+	$(call run_view_check,$(ECO_VIEWS),$(CORE_GRADES),$(ECO_LAYOUT))
+	$(call run_abstract_trial,$(ECO_VIEWS))
+
+eco-abstract:
+	python3 scripts/compare_views.py abstract --record $(RELEASE_ABSTRACT) --release $(RELEASE_LEF) \
+	  --diff $(ECO_VIEWS)/abstract_release.diff $(ECO_VIEWS)/cortes_mc.lef
+
+eco-spare-listing: $(ECO_LAYOUT)/final.def
+	python3 scripts/spare_listing.py $(ECO_LAYOUT)/final.def $(LAYOUT_DIR)/spares.txt runs/spares_listing_2_2.txt \
+	  --used eco/spares_used.txt
+
+eco-picture: $(ECO_LAYOUT)/final.def
+	PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_PNG=$(ECO_LAYOUT)/final_full.png PICTURE_WIDTH=3000 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
+	python3 scripts/mark_spares.py --used eco/spares_used.txt $(LAYOUT_DIR)/spares.txt $(ECO_LAYOUT)/final_full.png \
+	  runs/spares_2_2.png

@@ -1,7 +1,7 @@
 CORTES-MC design review
 =======================
 
-The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven, a review of the window framing check of release 1.2, which read only the requirements and the changed specification, added seven, a review of the 1.2 GHz grade's limits, made before they were fixed, added four, and release 2.1's spare cells and scan order had a review of the plan (five cases) and one by a reviewer who read only the requirements and the changed plan (eleven cases).
+The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven, a review of the window framing check of release 1.2, which read only the requirements and the changed specification, added seven, a review of the 1.2 GHz grade's limits, made before they were fixed, added four, release 2.1's spare cells and scan order had a review of the plan (five cases) and one by a reviewer who read only the requirements and the changed plan (eleven cases), and the plan of release 2.2's metal-only change had a review against 2.1's RTL, spare listing and sign-off configuration (three cases).
 The speed grade changed no part of the architecture (pipeline depth, issue loop, floorplan and clock structure are release 1.2's), so its plan had no review beyond that of its limits.
 Each row gives the failing case, its severity, the fix, and the testbench run or flow check that covers it.
 The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
@@ -300,6 +300,21 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
      - Low
      - Already covered: the floorplan check fails on any scan flop that is not on a chain.
      - floorplan check, rule every scan register on a chain (0 left out)
+   * - Metal-only review, case 1
+     - Sign-off compares the final netlist with the configuration's synthesized netlist, and its gate simulation runs the bench on that netlist too. Release 2.1's placed netlist holds 0x0000 after 0xFFFF where the change holds 0xFFFF, and a fresh synthesis of the patched RTL has no spares, so its 20 gated spare flops stay undecided, as in 2.1's first 1.2 GHz run. No reference would pass.
+     - High
+     - The change's stage applies the same spare connections to 2.1's placed netlist and writes it into the change's own build folder as the reference of both of its configurations. The project's own equivalence job proves that reference equal to the patched RTL with ``scan_en`` and ``scan_mode`` at 0.
+     - ``make eco-equivalence`` (EQUIVALENT); sign-off's equiv and gatesim in both configurations of release 2.2
+   * - Metal-only review, case 2
+     - A 16-input AND from spares cannot be built at one place: a cluster's multi-input gates take at most ten inputs, so both counters would need four or more clusters 19 to 43 um apart and use up four units' two-input spares.
+     - Medium
+     - Full is taken from the incrementers' carry nets with the top bits, so each counter needs a few gates and both fit cluster c32 (section Metal-only change of the specification). The window counter takes the carry into bit 12 and four bits, because its carry into bit 15 would miss the clock gate's enable at 1.2 GHz.
+     - the change's list of used spares with cluster and distances (``eco.rpt``), the floorplan check with that list, and setup at SS at both grades (``make eco-paths``, sign-off)
+   * - Metal-only review, case 3
+     - With every other wire held, the detailed router can stop at a pin that untouched nets' wires shut in, and the plan gave it no way out.
+     - Low
+     - Nets whose pins do not change may be rerouted where the router needs it, and the stage's record lists them.
+     - the stage's record (``other_nets_rerouted``, 0 on the release build) and sign-off's nets_rerouted figure against the 17 changed nets
 
 Tests of the second review
 --------------------------

@@ -220,14 +220,20 @@ Address  Name                Access  Reset       Fields
                                                  [2] bit depth (0 8 bits, 1 10 bits)
 0x01     STATUS              ro      0x0002      [0] busy, [1] core not ready, [2] mode transfer pending
 0x02     CMD_COUNT           ro      0x0000      legal commands accepted, modulo 2^16
-0x03     ERROR_COUNT         ro      0x0000      rejected commands, modulo 2^16
+0x03     ERROR_COUNT         ro      0x0000      rejected commands, held at 0xFFFF
 0x04     BLOCK_COUNT         ro      0x0000      blocks whose last beat has left, modulo 2^16
 0x05     ID                  ro      0x4D43      constant
-0x06     WINDOW_ERROR_COUNT  ro      0x0000      malformed windows (section Reference windows), modulo 2^16
+0x06     WINDOW_ERROR_COUNT  ro      0x0000      malformed windows (section Reference windows), held at 0xFFFF
 =======  ==================  ======  ==========  ================================================================
 
 Bits not listed read 0, and a write to MODE stores bits [2:0] only.
 All other addresses are unknown.
+
+From release 2.2, ERROR_COUNT and WINDOW_ERROR_COUNT saturate: at 0xFFFF a further error leaves the count at
+0xFFFF, so that a count that is read seldom never looks smaller than the number of errors. A core reset clears
+either counter, a saturated one included, and it counts again from 0. Releases 2.1 and earlier wrap these two
+counters to 0x0000 after 0xFFFF, as CMD_COUNT and BLOCK_COUNT still do in every release, since busy compares
+those two.
 
 STATUS bits:
 

@@ -1,4 +1,4 @@
-include = ["signoff/cortes_mc.limits.toml", "signoff/cortes_mc_layout.toml"]
+include = ["signoff/cortes_mc.limits.toml", "signoff/cortes_mc_block.toml", "signoff/cortes_mc_layout.toml"]
 design = "design.json"
 
 # MODES

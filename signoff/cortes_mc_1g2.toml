@@ -1,4 +1,4 @@
-include = ["signoff/cortes_mc_1g2.limits.toml", "signoff/cortes_mc_layout.toml"]
+include = ["signoff/cortes_mc_1g2.limits.toml", "signoff/cortes_mc_block.toml", "signoff/cortes_mc_layout.toml"]
 design = "design_1g2.json"
 
 # MODES
