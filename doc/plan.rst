@@ -1074,9 +1074,11 @@ Hold at FF on the new paths is above 100 ps, because every one starts at a regis
 Layers and masks
 ~~~~~~~~~~~~~~~~
 
-The changed nets are routed on M2 to M5, with the clock layers untouched.
-The change therefore costs at most the masks of M2, M3, M4 and M5 and of the vias V1 to V4, and M1 only where the router adds a patch at a pin.
-Lifting an input off a tie net shortens the tie net's M1 and M2 wiring inside the cluster.
+The changed nets are routed on M2 to M5, with M1 only for pin access, and no clock net is touched.
+The new wires therefore use the masks of M1 to M5 and V1 to V4.
+Every changed net loses its old wires before it is routed again, and the window counter's term net (``net15887``) ran on M1 to M7 in release 2.1, so removing its old run also changes M6, V5, V6 and M7.
+The change is thus expected to cost every metal and via mask above V0, 13 masks, and none of the base layers.
+Trimming only the end of that net's old run instead of rerouting it would have kept M6 and M7, but the stage does not edit wires piece by piece.
 The per-layer comparison of the 2.1 and 2.2 GDS (``make eco-masks``) lists the masks that actually changed.
 
 Floorplan

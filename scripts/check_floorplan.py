@@ -444,6 +444,24 @@ def read_record(path):
     return clusters, spares
 
 
+def read_used(path):
+    """Cell and the inputs lifted off the ties of each spare that a metal-only change connects."""
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) < 3:
+                raise ValueError(f"{os.path.basename(path)} line {number} unread: {line.strip()}")
+            if fields[0] in used:
+                raise ValueError(f"{os.path.basename(path)} line {number} repeats {fields[0]}")
+            used[fields[0]] = {"cell": fields[1], "inputs": fields[2:]}
+    if not used:
+        raise ValueError(f"no used spares in {path}")
+    return used
+
+
 # SPARE RULES
 def spare_parts(name, clusters):
     """Cluster and kind of a layout cell named as a spare, or None."""
@@ -568,27 +586,34 @@ def check_ties(check, layout, masters, clusters):
                + (f", wrong: {offenders(wrong)}" if wrong else ""))
 
 
-def check_logic_spares(check, layout, masters, clusters):
+def check_logic_spares(check, layout, masters, clusters, used=None):
     spares = layout_spares(layout, clusters)
     pin_nets = pin_nets_of(layout)
+    used = used or {}
     wrong = []
     count = 0
+    in_use = 0
     for name, spare in sorted(spares.items()):
         if spare["kind"].startswith(("tie", "flop_")):
             continue
         count += 1
+        in_use += name in used
+        lifted = used[name]["inputs"] if name in used else []
         ties = {f"spare_{spare['cluster']}_tielo_net", f"spare_{spare['cluster']}_tiehi_net"}
         for pin, direction in masters.get(spare["master"], {}).get("pins", {}).items():
             net = pin_nets.get((name, pin))
+            if pin in lifted or (name in used and direction == "OUTPUT"):
+                continue
             if direction == "INPUT" and net not in ties:
                 wrong.append(f"{name}/{pin} on {net or 'no net'}")
             elif direction == "OUTPUT" and net is not None and layout["nets"][net] != [(name, pin)]:
                 wrong.append(f"{name}/{pin} drives {net}")
     check.rule(count and not wrong, f"{count} logic spares with inputs tied in their cluster and outputs open"
+               + (f" ({in_use} in use, their listed inputs and outputs excepted)" if used else "")
                + (f", wrong: {offenders(wrong)}" if wrong else ""))
 
 
-def check_spare_flops(check, layout, masters, clusters, chains):
+def check_spare_flops(check, layout, masters, clusters, chains, used=None):
     spares = layout_spares(layout, clusters)
     pin_nets = pin_nets_of(layout)
     components = layout["components"]
@@ -605,7 +630,8 @@ def check_spare_flops(check, layout, masters, clusters, chains):
         if not spare["master"].startswith("SDFH"):
             wrong.append(f"{name} is a {spare['master']}")
             continue
-        if pin_nets.get((name, "D")) != f"spare_{spare['cluster']}_tielo_net":
+        lifted = used[name]["inputs"] if used and name in used else []
+        if "D" not in lifted and pin_nets.get((name, "D")) != f"spare_{spare['cluster']}_tielo_net":
             wrong.append(f"{name}/D on {pin_nets.get((name, 'D')) or 'no net'}")
         if not from_port(layout, pin_nets.get((name, "SE")), "scan_en"):
             wrong.append(f"{name}/SE on {pin_nets.get((name, 'SE')) or 'no net'}")
@@ -671,6 +697,78 @@ def check_kept(check, layout, clusters, record):
                + (f", changed: {offenders(wrong)}" if wrong else ""))
 
 
+def tie_nets(layout, masters):
+    ties = set()
+    for net, ends in layout["nets"].items():
+        for owner, pin in ends:
+            master = masters.get(layout["components"].get(owner, {}).get("master"), {})
+            if master.get("class") in ("CORE TIELOW", "CORE TIEHIGH"):
+                ties.add(net)
+    return ties
+
+
+def check_used_spares(check, layout, start, masters, clusters, used):
+    """Spares of a metal-only change against the starting layout: the listed inputs leave the ties, and
+    every other pin of every spare stays on its starting net."""
+    spares = layout_spares(start, clusters)
+    components = layout["components"]
+    pin_nets = pin_nets_of(layout)
+    start_nets = pin_nets_of(start)
+    ties = tie_nets(start, masters) | tie_nets(layout, masters)
+
+    unknown = []
+    for name, entry in used.items():
+        if name not in spares:
+            unknown.append(f"{name} is no spare")
+        elif spares[name]["master"] != entry["cell"]:
+            unknown.append(f"{name} is a {spares[name]['master']}, listed as {entry['cell']}")
+        else:
+            pins = masters.get(spares[name]["master"], {}).get("pins", {})
+            unknown += [f"{name} has no input {pin}" for pin in entry["inputs"] if pins.get(pin) != "INPUT"]
+    check.rule(not unknown, f"{len(used)} used spares listed, each a spare of the starting layout with the "
+               f"listed cell and inputs" + (f", wrong: {offenders(unknown)}" if unknown else ""))
+
+    wrong_used = []
+    wrong_other = []
+    for name in sorted(spares):
+        first = start["components"][name]
+        entry = components.get(name)
+        wrong = wrong_used if name in used else wrong_other
+        if entry is None:
+            wrong.append(f"{name} missing")
+            continue
+        if entry["master"] != first["master"]:
+            wrong.append(f"{name} is {entry['master']}")
+        elif entry["placed"] != first["placed"] or (first["placed"] and (
+                max(abs(entry["x"] - first["x"]), abs(entry["y"] - first["y"])) > 0.0005
+                or entry["orient"] != first["orient"])):
+            wrong.append(f"{name} at ({entry.get('x')}, {entry.get('y')}) {entry.get('orient')}")
+
+        lifted = used[name]["inputs"] if name in used else []
+        for pin, direction in masters.get(first["master"], {}).get("pins", {}).items():
+            net = pin_nets.get((name, pin))
+            was = start_nets.get((name, pin))
+            if pin in lifted:
+                if net is None:
+                    wrong.append(f"{name}/{pin} on no net")
+                elif net in ties:
+                    wrong.append(f"{name}/{pin} still on {net}")
+            elif name in used and direction == "OUTPUT":
+                continue
+            elif net != was:
+                if name not in used and direction == "INPUT" and was in ties and net not in ties:
+                    wrong.append(f"{name}/{pin} left {was} for {net or 'no net'} but is not listed")
+                else:
+                    wrong.append(f"{name}/{pin} on {net or 'no net'}, was {was or 'no net'}")
+    listed = sum(1 for name in used if name in spares)
+    check.rule(listed and not wrong_used,
+               f"{listed} used spares with their listed inputs off the ties, the other inputs on their starting tie "
+               f"nets, kept in place" + (f", wrong: {offenders(wrong_used)}" if wrong_used else ""))
+    check.rule(len(spares) > listed and not wrong_other,
+               f"{len(spares) - listed} other spares with every pin on its starting net, kept in place"
+               + (f", wrong: {len(wrong_other)} ({offenders(wrong_other)})" if wrong_other else ""))
+
+
 def centre(entry, masters):
     box = macro_box(entry, masters)
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
@@ -693,6 +791,7 @@ def check_reach(check, layout, masters, clusters):
     count = 0
     far = []
     farthest = (0.0, "none", "none")
+    farthest_manhattan = (0.0, "none", "none")
     for name, entry in layout["components"].items():
         master = masters.get(entry["master"])
         if name in spares or not entry["placed"] or master is None:
@@ -706,11 +805,17 @@ def check_reach(check, layout, masters, clusters):
                                 default=(math.inf, "none"))
         if distance > farthest[0]:
             farthest = (distance, name, nearest)
+        manhattan = min(((abs(x - cx) + abs(y - cy), cluster) for cluster, (cx, cy) in centres.items()),
+                        default=(math.inf, "none"))
+        if manhattan[0] > farthest_manhattan[0]:
+            farthest_manhattan = (manhattan[0], name, manhattan[1])
         if distance > SPARE_REACH_UM:
             far.append(name)
     check.rule(centres and count and not far,
                f"{count} placed cells within {SPARE_REACH_UM:.0f} um of a spare cluster, farthest {farthest[1]} "
-               f"{farthest[0]:.2f} um from {farthest[2]}" + (f", beyond: {len(far)} ({offenders(far)})" if far else ""))
+               f"{farthest[0]:.2f} um from {farthest[2]} (Manhattan: {farthest_manhattan[1]} "
+               f"{farthest_manhattan[0]:.2f} um from {farthest_manhattan[2]})"
+               + (f", beyond: {len(far)} ({offenders(far)})" if far else ""))
     share = 100.0 * spare_area / cell_area if cell_area else 0.0
     print(f"     spares: {len(centres)} clusters, {len(spares)} cells, {spare_area:.1f} um2, {share:.2f}% of the "
           f"{cell_area:.1f} um2 of placed cells")
@@ -752,15 +857,21 @@ def check_chain_order(check, layout, masters, chains):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage="check_floorplan.py FLOORPLAN_DEF LAYOUT_DEF [--spares RECORD]")
+    parser = argparse.ArgumentParser(usage="check_floorplan.py FLOORPLAN_DEF LAYOUT_DEF [--spares RECORD "
+                                           "[--used-spares FILE --start START_DEF]]")
     parser.add_argument("floorplan")
     parser.add_argument("layout")
     parser.add_argument("--spares")
+    parser.add_argument("--used-spares")
+    parser.add_argument("--start")
     args = parser.parse_args()
+    if bool(args.used_spares) != bool(args.start) or (args.used_spares and not args.spares):
+        parser.error("--used-spares and --start go together, and with --spares")
     try:
         masters = read_masters(lef_files())
         floorplan = read_def(args.floorplan)
         layout = read_def(args.layout)
+        start = read_def(args.start) if args.start else None
     except (OSError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL cannot read the layout: {error}")
         return 1
@@ -768,8 +879,9 @@ def main():
         try:
             mix = read_mix(SPARE_MIX)
             clusters, record = read_record(args.spares)
+            used = read_used(args.used_spares) if args.used_spares else {}
         except (OSError, ValueError) as error:
-            print(f"FAIL cannot read the spare record: {error}")
+            print(f"FAIL cannot read the spare record or the used spares: {error}")
             return 1
 
     check = Checker()
@@ -782,8 +894,10 @@ def main():
         if args.spares:
             check_clusters(check, layout, masters, clusters, mix)
             check_ties(check, layout, masters, clusters)
-            check_logic_spares(check, layout, masters, clusters)
-            check_spare_flops(check, layout, masters, clusters, chains)
+            check_logic_spares(check, layout, masters, clusters, used)
+            check_spare_flops(check, layout, masters, clusters, chains, used)
+            if start:
+                check_used_spares(check, layout, start, masters, clusters, used)
             check_kept(check, layout, clusters, record)
             check_reach(check, layout, masters, clusters)
             check_chain_order(check, layout, masters, chains)

@@ -29,7 +29,8 @@ set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../constraints/cortes_mc_func.sdc
 
 # PATHS THROUGH THE USED SPARES
-# Worst path through each used spare's output, setup at SS or hold at FF, then the worst in full
+# Worst path through each used spare's output, setup at SS or hold at FF, then the worst in full. Slack
+# comes in the Liberty's time unit, ps
 set spares {}
 set handle [open $::env(ECO_PATHS_SPARES)]
 foreach line [split [read $handle] \n] {
@@ -62,3 +63,6 @@ foreach spare $spares {
 puts $report [format "worst_%s_ps %.1f" $check $worst]
 close $report
 report_checks -through $worst_pin -path_delay $delay -fields {capacitance slew fanout} -digits 1 > $::env(ECO_PATHS_OUT).path
+if {$worst < 0} {
+  error "a path through a used spare fails $check at $process ([format %.1f $worst] ps)"
+}
