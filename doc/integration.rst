@@ -197,7 +197,10 @@ A metal-only change is made on the final database of the release:
 * destroy the wires of the nets whose pins changed, route them with the global and detailed router in incremental mode, and hold every other wire by making it special in a scratch session, so that only the changed nets get new shapes;
 * write the DEF and GDS, and run sign-off at the grade the change is for, with a ``[frozen]`` table whose ``keep`` holds ``base_layers`` against the released layout, together with the equivalence check against the changed RTL, the scan shift simulation and the floorplan check.
 
-This procedure has not been run on the 2.1 layout.
+Release 2.2 ran this procedure for its saturating error counters (``flow/metal_eco.tcl``, ``make eco-layout``):
+six spares of cluster c32, 17 nets routed again, no other net touched, 13 metal and via masks changed and no
+base layer, signed off at both grades (``runs/eco_2_2.rst``). The spare listing of release 2.2 marks each spare
+as used or free.
 
 Estimates
 ---------
@@ -221,7 +224,7 @@ File                        Contents
 ``cortes_mc.spef``          parasitics of the routed layout, for every corner
 ``cortes_mc_func_1gN.sdc``  constraints around the block in func mode at 1.1 GHz (1g1) or 1.2 GHz (1g2)
 ``cortes_mc_shift.sdc``     constraints around the block in shift mode, the same at both grades
-``cortes_mc_spares.txt``    every spare cell with its kind, cell, place, cluster and tie nets
+``cortes_mc_spares.txt``    every spare cell with its kind, cell, place, cluster, use and connections
 ==========================  ====================================================================
 
 The GDS leaves each SRAM as an empty cell named after its macro (``fakeram_256x128``, ``fakeram7_64x256``, ``fakeram_256x64``), because the kit's memories ship no layout.
@@ -230,9 +233,11 @@ Each placement of such a cell carries its instance name as GDS property 1 (``u_w
 Figures of the current layout
 -----------------------------
 
-The layout is release 2.1's, the full flow's build of commit ``b943c2d`` (record *Spare cells and scan order*).
-"Sign-off" is the whole sign-off run of each grade on it, "skew script" and "chain report" the project's skew
-script and the stitching report of the same build, and "views" ``make check-views`` on the same layout.
+The layout is release 2.2's, release 2.1's build of commit ``b943c2d`` with the metal-only change of the release
+run of ``786a6ab`` (record *Release 2.2: saturating error counters in metal*). "Sign-off" is the whole sign-off
+run of each grade on it, "skew script" and "chain report" the project's skew script and the stitching report of
+the same build, and "views" ``make eco-check-views`` on the same layout. The change moved no cell and no clock
+wire, so the clock figures are release 2.1's.
 The outline, the pins and the abstract LEF are those of release 1.2, and so those of releases 2.0, 1.1 and 1.0.
 
 ==========================================================  ==========================================  ============
@@ -245,8 +250,8 @@ Figure                                                      Value               
 core-domain skew with the SRAM clock pins, SS / FF          47.7 / 32.9 ps (target 80 ps, 73 at 1.2)    skew script
 port registers from the core mean, SS / FF                  8.8 / 10.3 ps (target 40 ps)                skew script
 setup slack, func, SS, at 1.1 and 1.2 GHz                   +99.6 and +26.2 ps                          sign-off
-hold slack, func and shift, FF                              +3.8 ps                                     sign-off
-port slack and model accuracy by interface                  within 13.5 ps of the flat block            views
+hold slack, func and shift, FF                              +5.0 ps                                     sign-off
+port slack and model accuracy by interface                  within 11.2 ps of the flat block            views
 static IR drop per rail, 1.1 and 1.2 GHz                    1.36% and 1.48% (limit 3%)                  sign-off
 power on the bench workload, 1.1 and 1.2 GHz                51.5 and 56.3 mW                            sign-off
 chain lengths, ``scan_in[7:0]``                             1,581 and 1,582 flops, spares included      chain report

@@ -397,3 +397,23 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 9,510
      - ``release_2_1.rst``: SIGNOFF PASS for both configurations (28 passed each, lock and goals, ``--record``), 13 of 13 own steps, 105 minutes, final DEF identical to ``b943c2d``'s; 51.5 and 56.3 mW, IR 1.36% and 1.48%
+   * - c6922b9
+     - release 2.2, metal-only change on 2.1's final layout (build of the branch)
+     - change stage, routed
+     - +20.8
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router
+     - 9,510
+     - ``eco_2_2.rst``: 17 nets routed again, 0 other nets, 0 cells changed; partial sign-off at 1.2 GHz (frozen, equiv, rtl, slack, electrical, routing, placement, clocks) passed
+   * - 786a6ab
+     - release 2.2, ``make signoff`` from a clean checkout
+     - sign-off at both grades
+     - +99.6 and +26.2
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,510
+     - ``eco_2_2.rst``: SIGNOFF PASS for both configurations (29 passed each, frozen with base layers, lock and goals, ``--record``), 16 of 16 own steps, 121 minutes; rebuilt 2.1 DEF digest matched; 0 cells added, removed, resized or moved, 17 nets rerouted, 13 masks; new paths +43.6 ps at 1.2 GHz; 51.5 and 56.3 mW
