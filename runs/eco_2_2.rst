@@ -37,10 +37,8 @@ ao22_0/B2         tie           nor2_0/Y                    bits 12 to 15 all 1
 The spare names drop their ``spare_c32_`` prefix in the table. The AO22's A2 stays on the tie-high net, and
 every other spare keeps every pin. The same table applied to 2.1's placed netlist gives the reference netlist
 (``build/cortes_mc_2_2/layout/reference.v``), which the project's equivalence job proves equal to the patched
-RTL with ``scan_en`` and ``scan_mode`` at 0::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-  assuming inputs held at constants: scan_en=0, scan_mode=0
+RTL with ``scan_en`` and ``scan_mode`` at 0: the equivalence job of the release run ended equivalent, with the
+reference's extra cells dropped and the seven SRAMs compared at their pins (``make eco-equivalence``).
 
 Route
 -----
