@@ -21,6 +21,7 @@ package cmc_model_pkg;
   localparam int REG_ID = 'h05;
   localparam int REG_WINDOW_ERROR_COUNT = 'h06;
   localparam int ID_VALUE = 'h4D43;
+  localparam int ERROR_COUNT_TOP = 'hFFFF;
 
   // HEVC KERNELS
   localparam int HEVC_LUMA [4][8] = '{
@@ -351,6 +352,15 @@ package cmc_model_pkg;
     end else begin
       for (int i = 0; i < 8; i++) k[i] = EIGHT_REGULAR[frac][i];
     end
+  endfunction
+
+  // COUNTER READINGS
+  // ERROR_COUNT and WINDOW_ERROR_COUNT hold at their top value, while CMD_COUNT and BLOCK_COUNT wrap
+  function automatic logic [15:0] count_reading(int address, int count);
+    if ((address == REG_ERROR_COUNT || address == REG_WINDOW_ERROR_COUNT) && count > ERROR_COUNT_TOP) begin
+      return 16'(ERROR_COUNT_TOP);
+    end
+    return 16'(count);
   endfunction
 
   // SAMPLE ARRAYS
