@@ -229,11 +229,10 @@ Address  Name                Access  Reset       Fields
 Bits not listed read 0, and a write to MODE stores bits [2:0] only.
 All other addresses are unknown.
 
-From release 2.2, ERROR_COUNT and WINDOW_ERROR_COUNT saturate: at 0xFFFF a further error leaves the count at
-0xFFFF, so that a count that is read seldom never looks smaller than the number of errors. A core reset clears
-either counter, a saturated one included, and it counts again from 0. Releases 2.1 and earlier wrap these two
-counters to 0x0000 after 0xFFFF, as CMD_COUNT and BLOCK_COUNT still do in every release, since busy compares
-those two.
+ERROR_COUNT and WINDOW_ERROR_COUNT saturate: at 0xFFFF a further error leaves the count at 0xFFFF, so that a
+count that is read seldom never looks smaller than the number of errors. A core reset clears either counter, a
+saturated one included, and it counts again from 0. CMD_COUNT and BLOCK_COUNT wrap to 0x0000 after 0xFFFF,
+since busy compares those two.
 
 STATUS bits:
 
@@ -283,14 +282,63 @@ Ring reset
 ``ring_rst_n`` must stay low for at least 8 ``ring_clk`` cycles.
 ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls until the node forwards its first frame after the reset.
 A frame cut by the reset can leave as a single word, which the next node discards.
-Frames on the ring during the reset are lost, and so is any frame whose header arrives in the first 8 ring cycles after ``ring_rst_n`` rises.
-A later frame is taken once an idle cycle has preceded it.
+Frames on the ring during the reset are lost.
 
 A ring reset alone returns MODE to 0x0000 (HEVC, 8 bits) and does not stop the core.
 Once the ring is out of reset and sees the core out of reset it sends the default mode set.
 Commands accepted before that set arrives keep the modes that the core held, and later commands use the defaults.
-The counters are not cleared, and STATUS and the counters read their reset values until the first status copy after the reset arrives, which is within 24 ring cycles of the rise of ``ring_rst_n``.
-A read answered in those 24 cycles returns either the reset values or the copy, and later reads follow the rule of section Registers.
+The core's counters are not cleared.
+
+Cycles after the release are counted in rising ``ring_clk`` edges.
+Edge 1 is the first rising edge after ``ring_rst_n`` rises, and a frame is in cycle n when its header is on ``ring_in`` at edge n, so cycle 0 is the last edge before the rise.
+The release passes the two flops of the ring's reset synchronizer and two fan-out stages.
+With a rise clear of any edge (a nominal release) the node is held in reset up to edge 4 and takes its input from edge 5.
+A rise close to an edge can be taken by the synchronizer one edge early or one edge late, which moves the first answered cycle by one either way.
+
+=============  ========  =====================  ====================  ===========
+Header cycle   Nominal   Taken one edge early   Taken one edge late   Any release
+=============  ========  =====================  ====================  ===========
+0 to 3         lost      lost                   lost                  lost
+4              lost      answered               lost                  either
+5              answered  answered               lost                  either
+6 to 12        answered  answered               answered              answered
+=============  ========  =====================  ====================  ===========
+
+A lost frame is neither answered nor forwarded.
+A frame in an answered cycle still needs the idle cycle before it (section Node rules).
+
+The ring's copy of busy and the four counters is cleared by the reset and refilled by the first status copy after it.
+That copy can be a snapshot that the core took before the reset, because a copy that the core has started stays requested through the ring's reset and is delivered after it.
+The copy lands two edges after the first answered cycle at the earliest and three edges after it at the latest.
+An answered read takes its value two edges after its header, so with the core out of reset and holding its modes it returns:
+
+==================  ==============================================================================
+Register            Answered read after a ring reset
+==================  ==============================================================================
+MODE                0x0000, until MODE is written
+ID                  0x4D43
+STATUS              busy from the copy (0 before the first copy), core not ready 0, and mode
+                    transfer pending 1 from the first answered cycle to the fifth after it
+                    (cycles 4 to 9 of any release). Pending then falls within 24 ring cycles of
+                    the rise of ``ring_rst_n``.
+Counters            0 in the first answered cycle, 0 or the first copy in the next, and the copy
+                    from the cycle after that
+==================  ==============================================================================
+
+For the counters this gives, by header cycle:
+
+=============  ===============  ==================
+Header cycle   Nominal release  Any release
+=============  ===============  ==================
+4              lost             0
+5              0                0 or the first copy
+6              0 or the copy    0 or the first copy
+7              the first copy   0 or the first copy
+8 to 12        a copy           a copy
+=============  ===============  ==================
+
+A counter that has stood still since before the reset reads its current value in every copy.
+Later reads follow the rule of section Registers.
 
 Both resets
 ~~~~~~~~~~~
@@ -358,8 +406,9 @@ Requests that meet
      - Forwarded unchanged, with no effect.
    * - A run of one or of three or more valid words
      - Discarded whole, nothing forwarded.
-   * - A frame arriving during a ring reset, or with its words on both sides of the release
+   * - A frame arriving during a ring reset, or with its header in cycles 0 to 3 after the release
      - Lost.
+       In cycles 4 and 5 the frame is lost or answered (section Ring reset).
    * - A ring reset while a mode transfer runs
      - The transfer is abandoned.
        The core ends with the defaults.
