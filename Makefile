@@ -241,10 +241,12 @@ xprop-final: $(LAYOUT_DIR)/final.def
 	$(call make_cell_models,$(BUILD)/xprop_final)
 	$(call run_xprop,$(call cell_models,$(BUILD)/xprop_final) $(wildcard models/fakeram*.v) $(LAYOUT_DIR)/final.v,$(BUILD)/xprop_final)
 
-# RELEASE 2.2, METAL-ONLY CHANGE ON RELEASE 2.1
-# Main's RTL and bench stay release 2.1's, so that the stages above rebuild its layout. The saturating error
-# counters are a patch of each, applied to a copy, and go into 2.1's final layout in metal and vias alone.
-ECO := build/cortes_mc_2_2
+# METAL-ONLY CHANGE ON THE RELEASED LAYOUT
+# A later change in metal and vias alone starts from the released layout, which the stages above rebuild and
+# eco/release_3_0.txt checks by its final DEF digest. Its RTL and bench changes are patches in eco/ applied to
+# a copy, and eco/metal_change.txt and eco/spares_used.txt give its spare connections (integration notes,
+# section Metal-only changes). Release 2.2 made its change this way on release 2.1.
+ECO := build/cortes_mc_eco
 ECO_SRC := $(ECO)/src
 ECO_SYNTH := $(ECO)/synth
 ECO_LAYOUT := $(ECO)/layout
@@ -284,15 +286,16 @@ $(ECO_SYNTH)/cortes_mc.v: $(ECO_SYNTH)/inputs.sha256
 	rm -rf $(ECO_SYNTH)/stages
 	$(run_synthesis)
 
-# The change starts only from a layout whose final DEF is release 2.1's
-$(ECO)/base.ok: $(LAYOUT_DIR)/final.def eco/release_2_1.txt scripts/base_digest.sh
+# The change starts only from a layout whose final DEF is the released one
+ECO_BASE_DIGEST := eco/release_3_0.txt
+$(ECO)/base.ok: $(LAYOUT_DIR)/final.def $(ECO_BASE_DIGEST) scripts/base_digest.sh
 	@mkdir -p $(@D)
-	scripts/base_digest.sh check $(LAYOUT_DIR)/final.def eco/release_2_1.txt
+	scripts/base_digest.sh check $(LAYOUT_DIR)/final.def $(ECO_BASE_DIGEST)
 	touch $@
 
 # REFERENCE NETLIST AND LAYOUT
-# The same spare connections go into 2.1's placed netlist, the reference that sign-off's equivalence reads,
-# and into 2.1's final layout, whose changed nets are then routed with every other wire held
+# The same spare connections go into the placed netlist, the reference that sign-off's equivalence reads,
+# and into the final layout, whose changed nets are then routed with every other wire held
 ECO_STAGE_INPUTS := $(ECO)/base.ok eco/metal_change.txt eco/spares_used.txt flow/metal_change.tcl
 
 $(ECO_LAYOUT)/reference.sha256: $(ECO_STAGE_INPUTS) $(LAYOUT_DIR)/placed.def flow/metal_reference.tcl FORCE
@@ -329,7 +332,7 @@ eco-paths: $(ECO_LAYOUT)/final.def
 	  done; \
 	done
 
-# The masks that the change costs, from the two GDS files; base layers and cell instances must not differ
+# The masks that the change costs, from the two GDS files. Base layers and cell instances must not differ.
 eco-masks: $(ECO_LAYOUT)/final.gds $(LAYOUT_DIR)/final.gds
 	$(PYTHON_EXE) scripts/compare_gds_layers.py $(LAYOUT_DIR)/final.gds $(ECO_LAYOUT)/final.gds \
 	  --report $(ECO)/masks.txt --expect-base-unchanged
@@ -349,7 +352,7 @@ eco-xprop: $(ECO_SRC)/patched $(ECO_LAYOUT)/final.def
 	$(call make_cell_models,$(ECO)/xprop_final)
 	$(call run_xprop,$(call cell_models,$(ECO)/xprop_final) $(wildcard models/fakeram*.v) $(ECO_LAYOUT)/final.v,$(ECO)/xprop_final)
 
-# HAND-OFF VIEWS OF RELEASE 2.2
+# HAND-OFF VIEWS OF THE CHANGED LAYOUT
 ECO_VIEWS := $(ECO)/views
 eco-views: $(ECO_LAYOUT)/final.gds
 	$(call run_views,$(ECO_VIEWS),$(ECO_LAYOUT))
@@ -370,11 +373,11 @@ eco-abstract:
 	  --diff $(ECO_VIEWS)/abstract_release.diff $(ECO_VIEWS)/cortes_mc.lef
 
 eco-spare-listing: $(ECO_LAYOUT)/final.def
-	python3 scripts/spare_listing.py $(ECO_LAYOUT)/final.def $(LAYOUT_DIR)/spares.txt runs/spares_listing_2_2.txt \
+	python3 scripts/spare_listing.py $(ECO_LAYOUT)/final.def $(LAYOUT_DIR)/spares.txt $(ECO)/spares_listing.txt \
 	  --used eco/spares_used.txt
 
 eco-picture: $(ECO_LAYOUT)/final.def
 	PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_PNG=$(ECO_LAYOUT)/final_full.png PICTURE_WIDTH=3000 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
 	python3 scripts/mark_spares.py --used eco/spares_used.txt $(LAYOUT_DIR)/spares.txt $(ECO_LAYOUT)/final_full.png \
-	  runs/spares_2_2.png
+	  $(ECO)/spares.png

@@ -1,35 +1,35 @@
 {
   "top": "cortes_mc",
   "files": [
-    "build/cortes_mc_2_2/src/rtl/cmc_pkg.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_cmd_intake.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_coeff_rom.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_core_regs.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_handshake.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_hfilter.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_hlane.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_hside.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_icg.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_packer.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_pipe.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_reset_sync.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_ring_node.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_ring_regs.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_row_aligner.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_scheduler.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_sram_256x128.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_sram_256x64.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_sram_64x256.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_sync.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_tp_buffer.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_tp_stage.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_vfilter.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_vlane.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_vside.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_weight.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_window_buffer.sv",
-    "build/cortes_mc_2_2/src/rtl/cmc_window_check.sv",
-    "build/cortes_mc_2_2/src/rtl/cortes_mc.sv"
+    "build/cortes_mc_eco/src/rtl/cmc_pkg.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_cmd_intake.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_coeff_rom.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_core_regs.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_handshake.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_hfilter.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_hlane.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_hside.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_icg.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_packer.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_pipe.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_reset_sync.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_ring_node.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_ring_regs.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_row_aligner.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_scheduler.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_sram_256x128.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_sram_256x64.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_sram_64x256.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_sync.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_tp_buffer.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_tp_stage.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_vfilter.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_vlane.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_vside.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_weight.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_window_buffer.sv",
+    "build/cortes_mc_eco/src/rtl/cmc_window_check.sv",
+    "build/cortes_mc_eco/src/rtl/cortes_mc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -59,8 +59,8 @@
   "bench": {
     "top": "cortes_mc_tb",
     "files": [
-      "build/cortes_mc_2_2/src/tb/cmc_model_pkg.sv",
-      "build/cortes_mc_2_2/src/tb/cortes_mc_tb.sv"
+      "build/cortes_mc_eco/src/tb/cmc_model_pkg.sv",
+      "build/cortes_mc_eco/src/tb/cortes_mc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -82,7 +82,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "build/cortes_mc_2_2/src/tb/cmc_model_pkg.sv",
+  "model": "build/cortes_mc_eco/src/tb/cmc_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256",

@@ -1,6 +1,6 @@
 # CONNECTIONS OF A METAL-ONLY CHANGE
 # The change table (eco/metal_change.txt) names each spare pin and what it connects to. Nets are found in the
-# database that is open, so the same table serves release 2.1's placed netlist and its routed layout, whose
+# database that is open, so the same table serves the released placed netlist and its routed layout, whose
 # repair cells differ.
 
 proc read_change_table {file} {

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/metal_change.tcl
 
 # REFERENCE NETLIST
-# Release 2.1's placed netlist with the change's spare connections: the first netlist with the chains and the
+# The released placed netlist with the change's spare connections: the first netlist with the chains and the
 # spares, which sign-off's equivalence reads for the ECO layout
 set out $::env(FLOW_OUT)
 read_db $::env(ECO_BASE)/placed.odb

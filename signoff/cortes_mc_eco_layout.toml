@@ -1,9 +1,9 @@
-# RELEASE 2.2, A METAL-ONLY CHANGE ON RELEASE 2.1
-# The counters' change is made with 2.1's spares, in wires and vias alone. Its reference netlist is 2.1's
+# A METAL-ONLY CHANGE ON THE RELEASED LAYOUT
+# A change is made with the released spares, in wires and vias alone. Its reference netlist is the released
 # placed netlist with the same spare connections (make eco-reference), which the project's own equivalence
 # check proves equal to the patched RTL (make eco-equivalence).
 [vars]
-build = "build/cortes_mc_2_2"
+build = "build/cortes_mc_eco"
 start = "build/cortes_mc"
 
 [files]
@@ -14,7 +14,7 @@ gds = "$build/layout/final.gds"
 [frozen]
 start = "$start/layout/final.def"
 keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 2.2 changes only metal and via layers of release 2.1's layout, whose base layers are on masks already made"
+reason = "a metal-only change keeps the released layout's base layers, whose masks are already made"
 
 # No cell may be added, removed, resized or moved
 [[goal]]
