@@ -1,7 +1,7 @@
 CORTES-MC design review
 =======================
 
-The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven, a review of the window framing check of release 1.2, which read only the requirements and the changed specification, added seven, a review of the 1.2 GHz grade's limits, made before they were fixed, added four, release 2.1's spare cells and scan order had a review of the plan (five cases) and one by a reviewer who read only the requirements and the changed plan (eleven cases), and the plan of release 2.2's metal-only change had a review against 2.1's RTL, spare listing and sign-off configuration (three cases).
+The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven, a review of the window framing check of release 1.2, which read only the requirements and the changed specification, added seven, a review of the 1.2 GHz grade's limits, made before they were fixed, added four, release 2.1's spare cells and scan order had a review of the plan (five cases) and one by a reviewer who read only the requirements and the changed plan (eleven cases), the plan of release 2.2's metal-only change had a review against 2.1's RTL, spare listing and sign-off configuration (three cases), and the plan of revision 3.0 had a review by one reviewer against release 2.2's RTL, bench and records (three cases).
 The speed grade changed no part of the architecture (pipeline depth, issue loop, floorplan and clock structure are release 1.2's), so its plan had no review beyond that of its limits.
 Each row gives the failing case, its severity, the fix, and the testbench run or flow check that covers it.
 The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
@@ -308,13 +308,28 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
    * - Metal-only review, case 2
      - A 16-input AND from spares cannot be built at one place: a cluster's multi-input gates take at most ten inputs, so both counters would need four or more clusters 19 to 43 um apart and use up four units' two-input spares.
      - Medium
-     - Full is taken from the incrementers' carry nets with the top bits, so each counter needs a few gates and both fit cluster c32 (section Metal-only change of the specification). The window counter takes the carry into bit 12 and four bits, because its carry into bit 15 would miss the clock gate's enable at 1.2 GHz.
+     - Full is taken from the incrementers' carry nets with the top bits, so each counter needs a few gates and both fit cluster c32 (section Metal-only change of the specification of release 2.2). The window counter takes the carry into bit 12 and four bits, because its carry into bit 15 would miss the clock gate's enable at 1.2 GHz.
      - the change's list of used spares with cluster and distances (``eco.rpt``), the floorplan check with that list, and setup at SS at both grades (``make eco-paths``, sign-off)
    * - Metal-only review, case 3
      - With every other wire held, the detailed router can stop at a pin that untouched nets' wires shut in, and the plan gave it no way out.
      - Low
      - Nets whose pins do not change may be rerouted where the router needs it, and the stage's record lists them.
      - the stage's record (``other_nets_rerouted``, 0 on the release build) and sign-off's nets_rerouted figure against the 17 changed nets
+   * - Revision 3.0, case 1
+     - The ring reset rule covered one side of the synchronizer only. With a release clear of any edge the node takes its input from edge 5, but a release taken one edge early frees it from edge 4 and one taken late from edge 6, so a rule of "cycle 4 always lost" fails on the early case. A release well before or well after an edge is one case in a zero-delay simulation, since both make edge 1 the first.
+     - Medium
+     - Header cycles are counted in ring edges after the rise: cycles 0 to 3 lost, 4 and 5 either, 6 on answered, counter reads in cycles 4 to 7 giving 0 or the first copy and STATUS with mode transfer pending set. Three releases are tested: nominal, and the synchronizer's first flop forced to take the release one edge early and one edge late.
+     - ring_reset run (nominal, one read per reset in each cycle 0 to 12) and ``make ring-reset`` (all three releases)
+   * - Revision 3.0, case 2
+     - A counter that moves during the ring reset does not tell a cleared copy from a kept one, because a status copy that the core started before the reset stays requested and the first copy after the release is that older snapshot.
+     - Medium
+     - A counter held at a nonzero value (0xFFFF) that has reached the ring's copy, then a ring reset and a read in cycle 5 of a nominal release, which must return 0. The specification states that the first copy can be a snapshot taken before the reset.
+     - that read in the bench, and sign-off's fault check on a copy whose ring copy survives the ring reset
+   * - Revision 3.0, case 3
+     - A tap net alone cannot land an SRAM clock within 10 ps of a target, because tree nets near an SRAM differ by about one stage (31 ps at SS). Moving the SRAMs onto their registers' latency would add about 100 hold cells on SRAM inputs in congested channels for no timing gain.
+     - Medium
+     - Each SRAM's tap net and trim are chosen together, aimed at an early offset from the mean latency of its write registers that the read-hold and write-setup slacks justify.
+     - ``make clock-skew``: each SRAM's offset from its target at SS and FF on the tree database and the final layout, failing beyond 10 ps (it fails on release 2.1's layout), and the count of SRAM inputs on hold cells
 
 Tests of the second review
 --------------------------

@@ -115,7 +115,7 @@ The ring keeps running through a core reset.
 
 A ring reset alone returns the ring registers to their defaults (MODE to HEVC, 8 bits) and loses the frames on the ring, but the core keeps running.
 ``ring_out_valid`` is 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls until the node forwards its first frame after the reset.
-Frames whose header arrives in the first 8 ring cycles after the release are lost too.
+Frames whose header arrives on one of the first four ``ring_clk`` edges after the release are lost too, those on the fifth and sixth edge may be lost or answered, and later ones are answered (*CORTES-MC interface*, section Ring reset).
 
 Each reset input is bounded by one core period (909 ps, or 833.3 ps at 1.2 GHz and in shift mode) from the pin to its synchronizer, and has no hold requirement.
 
@@ -123,7 +123,8 @@ Window framing errors
 ---------------------
 
 Release 1.2 adds the read-only register WINDOW_ERROR_COUNT at ring address 0x06 (*CORTES-MC interface*, section Registers).
-It counts, modulo 2^16, the reference windows whose beat count differs from their geometry, so a reference cache that frames a window wrongly shows up in firmware.
+It counts the reference windows whose beat count differs from their geometry, so a reference cache that frames a window wrongly shows up in firmware.
+From release 2.2 the count holds at 0xFFFF, as ERROR_COUNT does, and releases 1.2 to 2.1 wrap both counters to 0x0000.
 The block stays as before on such a window: the predictions of that block are undefined, the block still sends its beat count with its tag and ``pred_tlast``, and the next window is framed normally.
 Firmware that sees the count rise should treat the predictions since its last read as suspect.
 The count is cleared by a core reset and kept through a ring reset, and it reaches the ring in the same status copy as the other counters.
@@ -229,6 +230,32 @@ File                        Contents
 
 The GDS leaves each SRAM as an empty cell named after its macro (``fakeram_256x128``, ``fakeram7_64x256``, ``fakeram_256x64``), because the kit's memories ship no layout.
 Each placement of such a cell carries its instance name as GDS property 1 (``u_window_buffer.g_sram[0].u_sram.u_macro`` and so on), and the integrator merges each memory's own layout into the cell of its name.
+
+Releases
+--------
+
+Each release builds from its commit with ``make signoff`` in a clean checkout.
+The outline, the pins and the abstract LEF have not changed since release 1.0's pins were frozen in 1.1.
+
+=========  ===========  ==========================================================================================
+Release    Commit       Contents
+=========  ===========  ==========================================================================================
+3.0        see README   new base layers for the same slot: the saturating counters in the RTL, the ring reset
+                        stated cycle by cycle, SRAM clock taps chosen by arrival, hold repaired on the routed
+                        layout, and the flow's timer held to sign-off's
+2.2        ``786a6ab``  metal-only change of 2.1: ERROR_COUNT and WINDOW_ERROR_COUNT hold at 0xFFFF, made with six
+                        spares of one cluster, 13 metal and via masks and no base layer (record *Release 2.2*)
+2.1        ``211bc59``  tape-out revision with 778 spare cells in 41 clusters and scan chains ordered by clock gate
+2.0        ``181d496``  the 1.2 GHz grade on the same layout as 1.1 GHz, with 1.2's function in the RTL
+1.2        ``da88030``  functional ECO of 1.1: the window framing check and WINDOW_ERROR_COUNT
+1.1        ``babdfbe``  power and area recovery, pins frozen
+1.0        ``72c03dd``  first release
+=========  ===========  ==========================================================================================
+
+Release 2.2 rebuilds 2.1's layout from that commit's RTL, checks it against 2.1's final DEF digest, applies its
+patches to a copy and makes the change in metal alone. Releases before 2.0 were signed off against the lock of
+their time, so a clean checkout of one of them with today's limits beside it fails only the lock check, on the
+files that changed since (the bench, the width and height goals and the 1.2 GHz limits).
 
 Figures of the current layout
 -----------------------------

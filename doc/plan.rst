@@ -1013,73 +1013,14 @@ The 778 spares take 108.8 um2, 1.2% of the placed standard-cell area.
 Release 1.2's window check, as a metal-only change, would have needed 78 flip-flops and about 300 logic cells, a large change in one unit, which these spares do not cover.
 They cover several small fixes per unit, such as a missed term of an enable, a wrong constant or a saturating bit, in the order of ten gates and two flip-flops at any one place.
 
-Metal-only change (release 2.2)
--------------------------------
+Metal-only changes
+------------------
 
-Release 2.2 makes ERROR_COUNT and WINDOW_ERROR_COUNT hold at 0xFFFF (*CORTES-MC interface*, section Registers) with release 2.1's spares, in metal and via layers alone.
-Everything below is read from 2.1's final netlist, and the nets named are also in its placed netlist under the same names.
-
-Where the change goes
-~~~~~~~~~~~~~~~~~~~~~
-
-Synthesis turned each counter's enable into clock gates, three ICGs for the 16 registers of each counter, with the core reset folded into the gate enable.
-The registers' D input is 0 under reset and the incremented count otherwise.
-So the enable must stay on under reset, and the change goes on the error pulse's own input of the gate that joins it with the reset:
-
-==================  =================================================  ===============================================
-Counter             Enable of its three clock gates                    Error term (changed input)
-==================  =================================================  ===============================================
-ERROR_COUNT         ``_054355_`` NAND2 of stat_error inverted          ``_054355_/A``, net ``_008195_`` (QN of
-                    (``_008195_``) and the reset inverted               ``u_cmd_intake.stat_error``)
-WINDOW_ERROR_COUNT  ``remap15989`` AND2 of window_error inverted and   ``remap15989/A``, net ``net15887``, at the end
-                    the reset inverted, then ``rebuffer15664`` INV     of a 100 um run from the window check
-==================  =================================================  ===============================================
-
-The new term is NOT (error AND NOT full), in the same polarity as the old one, so a reset still opens the gates and loads 0 into a full counter, and an error at 0xFFFF no longer opens them.
-The placed netlist has a NAND2 (``_054357_``) where the final one has the AND2 and the inverter, and the stage finds the gate input in either by query: it follows each counter's registers up to their gates and from the enable back through buffers and inverters to the first two-input gate, whose input that does not come from the core reset register is the error term.
-
-Full
-~~~~
-
-Each counter is a ripple incrementer, whose carries exist as nets.
-For ERROR_COUNT, ``_053092_`` is the carry into bit 15 inverted (NOT bits 0 to 14) and ``_012697_`` is bit 15's QN, so NOT full is their OR and two spare gates give the new term: an inverter makes stat_error from ``_008195_``, and an AOI22 with stat_error on both AND pairs and the two nets on the other inputs gives NOT (stat_error AND NOT full).
-
-For WINDOW_ERROR_COUNT, the gate input lies 66 um west of the counter, so the new term has to travel from the counter to the gate and back through the gate's AND2 and inverter to the clock gates.
-The carry into bit 15 (``_053173_``) arrives at 847 ps at SS at 1.2 GHz, and with about 100 ps for the round trip and the AND2 and inverter after it, the clock gates' enable check would miss by about 25 ps.
-The carry into bit 12 (``_053164_``, bits 0 to 11 true) arrives at 773 ps, so full is taken as that carry AND bits 12 to 15 (``_053050_`` to ``_053053_``, the true bits from the incrementer's inverters): two NAND2 and a NOR2 give bits 12 to 15, and an AO22 gives (window_error inverted) OR (carry AND bits 12 to 15), with its A2 left on the tie-high net.
-That is four spare gates for this counter, one more than planned, but only one of them on the late path.
-
-Cluster and cells
-~~~~~~~~~~~~~~~~~
-
-Both counters use strong cluster c32 at (318, 34.7), which lies between the counters (around 340 to 353, 2 to 11) and the window counter's gate input (287, 28).
-Its SLVT cells have the drive for the longer wires.
-The distances are the straight line and the Manhattan distance from the spare to its farthest connected pin (``eco.rpt`` of the stage), and the delays, wire included, are those of the worst 1.2 GHz setup path through each cell at SS on the routed change, read with the timer on the stage's DEF and SPEF.
-
-=========================  =====================  =========================  =====================  =========
-Spare                      Drives                 Farthest pin               Distance (um)          Delay
-=========================  =====================  =========================  =====================  =========
-``spare_c32_inverter_0``   AOI22 A1 and B1        stat_error QN (hold cell)  36.1 / 48.3            26 ps
-``spare_c32_aoi22_0``      ``_054355_/A``         ``_054355_/A``             39.2 / 54.3            65 ps
-``spare_c32_nand2_0``      NOR2 A                 bit 12, 13 inverters       45.8 / 63.8            off the late path
-``spare_c32_nand2_1``      NOR2 B                 bit 14, 15 inverters       45.3 / 63.6            off the late path
-``spare_c32_nor2_0``       AO22 B2                AO22 B2                    0.6 / 0.7              off the late path
-``spare_c32_ao22_0``       ``remap15989/A``       ``rebuffer16173/Y``        72.6 / 99.4            57 ps
-=========================  =====================  =========================  =====================  =========
-
-The plan for the window counter with the carry into bit 15 estimated about -25 ps at 1.2 GHz, and with the carry into bit 12 about +45 ps.
-The routed change gives +43.6 ps for WINDOW_ERROR_COUNT and +66.1 ps for ERROR_COUNT at 1.2 GHz at SS, and +117.0 and +139.5 ps at 1.1 GHz.
-Hold at FF on the new paths is above 100 ps, because every one starts at a register and ends at a clock gate's enable.
-
-Layers and masks
-~~~~~~~~~~~~~~~~
-
-The changed nets are routed on M2 to M5, with M1 only for pin access, and no clock net is touched.
-The new wires therefore use the masks of M1 to M5 and V1 to V4.
-Every changed net loses its old wires before it is routed again, and the window counter's term net (``net15887``) ran on M1 to M7 in release 2.1, so removing its old run also changes M6, V5, V6 and M7.
-The change is thus expected to cost every metal and via mask above V0, 13 masks, and none of the base layers.
-Trimming only the end of that net's old run instead of rerouting it would have kept M6 and M7, but the stage does not edit wires piece by piece.
-The per-layer comparison of the 2.1 and 2.2 GDS (``make eco-masks``) lists the masks that actually changed.
+A change after tape-out is made with the spares in the metal and via layers alone, on the released final database.
+Its plan finds the nets that the change touches by query from the registers it concerns, picks one cluster within reach of them, and writes a change table of spare pins and the nets they join (``eco/metal_change.txt``) with the spares it uses (``eco/spares_used.txt``).
+It estimates each new path's setup at SS at both grades from the cluster's distance before the change is routed, since a spare cannot be resized and a path that does not close at 1.2 GHz signs off at 1.1 GHz only.
+Each changed net is routed again whole, so the masks that a change costs are those of every layer that the changed nets used before and after it.
+Release 2.2 was made this way on release 2.1, and its plan is this section in the specification of commit ``786a6ab`` (record *Release 2.2*).
 
 Floorplan
 ---------

@@ -4,7 +4,8 @@ Release 2.2: saturating error counters in metal
 Release 2.2 makes ERROR_COUNT and WINDOW_ERROR_COUNT hold at 0xFFFF instead of wrapping to 0, with six of
 release 2.1's spare cells, in the metal and via layers alone. The RTL and bench change are the patches in
 ``eco/``. The layout change is ``flow/metal_eco.tcl`` on 2.1's final database with the table
-``eco/metal_change.txt``, and the plan is the specification's section Metal-only change (release 2.2).
+``eco/metal_change.txt``, and the plan is the specification's section Metal-only change (release 2.2) in that commit. From release 3.0 the
+patches, the table and 2.1's digest are no longer on the main line, and release 2.2 builds from ``786a6ab``.
 
 Every figure below comes from the release run of commit ``786a6ab`` (``make signoff`` from a clean checkout,
 121 minutes), unless a line names another run. Its rebuilt 2.1 layout had the final DEF digest in
