@@ -116,6 +116,16 @@ poppy sim -nospecify --top xprop_tb --seed 1 $(1) tests/xprop/xprop_tb.sv > $(2)
 grep -q 'XPROP PASS' $(2)/xprop.log
 endef
 
+# RING RESET SIMULATION
+# run_ring_reset SOURCES FOLDER: the RTL through ring resets released nominally, one edge early and one edge
+# late, with a read in each header cycle; the early and late releases force the synchronizer's first flop
+define run_ring_reset
+mkdir -p $(2)
+poppy sim --top ring_reset_tb --seed 1 $(1) tests/ring_reset/ring_reset_tb.sv > $(2)/ring_reset.log 2>&1; \
+  status=$$?; grep -E '^(release|cycle|ERROR|RING RESET)|^ +[0-9]+  ' $(2)/ring_reset.log; exit $$status
+grep -q 'RING RESET PASS' $(2)/ring_reset.log
+endef
+
 # HAND-OFF VIEWS
 # run_views FOLDER [LAYOUT]: timing models of each mode at each corner, one session each, then the abstract, the
 # netlist and the integrator's constraints, of func mode at each grade and of shift mode, from the final
