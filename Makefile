@@ -241,6 +241,12 @@ xprop-final: $(LAYOUT_DIR)/final.def
 	$(call make_cell_models,$(BUILD)/xprop_final)
 	$(call run_xprop,$(call cell_models,$(BUILD)/xprop_final) $(wildcard models/fakeram*.v) $(LAYOUT_DIR)/final.v,$(BUILD)/xprop_final)
 
+# RING RESET RELEASES
+# Reads in every header cycle after a nominal, an early and a late release of the ring reset, on the RTL
+.PHONY: ring-reset
+ring-reset: $(RTL_FILES) tests/ring_reset/ring_reset_tb.sv
+	$(call run_ring_reset,$(wildcard models/*.v) $(RTL_FILES),$(BUILD)/ring_reset)
+
 # RELEASE 2.2, METAL-ONLY CHANGE ON RELEASE 2.1
 # Main's RTL and bench stay release 2.1's, so that the stages above rebuild its layout. The saturating error
 # counters are a patch of each, applied to a copy, and go into 2.1's final layout in metal and vias alone.
