@@ -12,6 +12,9 @@ module cortes_mc_tb;
   localparam int LONE_BLOCK_CYCLES = 2000;
   localparam int SMALL_STREAM_BLOCKS = 48;
   localparam int READY_RING_CYCLES = 24;
+  localparam int RELEASE_CYCLES = 13;       // header cycles 0 to 12 after a ring release
+  localparam int NOMINAL_FIRST_CYCLE = 5;   // first answered header cycle of a nominal ring release
+  localparam int PENDING_CYCLES = 6;        // answered cycles from the first that read mode transfer pending
   localparam int ROW_SAMPLES = 4;           // samples of one output row in a prediction beat
 
   // THROUGHPUT WORKLOAD
@@ -1669,12 +1672,11 @@ module cortes_mc_tb;
     out_runs.delete();
   endtask
 
-  // Polls ERROR_COUNT from the ninth ring cycle after a ring reset. Reads answered within 24 ring cycles of the
-  // release may still show the reset value 0, and every later one must show the held count.
+  // Polls ERROR_COUNT from the ninth ring cycle after a ring reset. Every header from cycle 8 on comes after
+  // the first status copy of any release, so every answer must show the held count.
   task automatic poll_after_ring_reset();
     int answers;
     int age;
-    bit held;
     ring_check_runs = 1'b0;
     out_runs.delete();
     // The release cycle is recorded by another process, so its count is read one edge later
@@ -1683,7 +1685,6 @@ module cortes_mc_tb;
     ring_poll(REG_ERROR_COUNT, STATUS_POLLS);
     ring_check_runs = 1'b1;
     answers = 0;
-    held = 1'b0;
     foreach (out_runs[i]) begin
       age = out_runs[i].start - ring_release_cycle;
       if (diagnose) $display("%s: answer %04h %04h %0d ring cycles after the release", part, out_runs[i].word0,
@@ -1694,17 +1695,14 @@ module cortes_mc_tb;
         continue;
       end
       answers++;
-      if (out_runs[i].word1 === 16'(ERROR_COUNT_TOP)) begin
-        held = 1'b1;
-      end else if (out_runs[i].word1 !== 16'h0000 || held || age > READY_RING_CYCLES) begin
-        fail($sformatf("ERROR_COUNT reads %04h %0d ring cycles after the ring reset, expected %s", out_runs[i].word1,
-                       age, (held || age > READY_RING_CYCLES) ? "FFFF" : "0000 or FFFF"));
+      if (out_runs[i].word1 !== 16'(ERROR_COUNT_TOP)) begin
+        fail($sformatf("ERROR_COUNT reads %04h in header cycle %0d after the ring reset, expected FFFF",
+                       out_runs[i].word1, age - 2));
       end
     end
     if (answers != STATUS_POLLS) begin
       fail($sformatf("%0d of %0d reads answered after the ring reset", answers, STATUS_POLLS));
     end
-    if (!held) fail("ERROR_COUNT never showed the held count after the ring reset");
     out_runs.delete();
   endtask
 
@@ -1712,6 +1710,8 @@ module cortes_mc_tb;
   task automatic test_error_saturation();
     real start;
     int first;
+    bit answered;
+    logic [15:0] value;
     fill_random();
     set_mode(VP9, 10);
     cmd_gap_pct = 0;
@@ -1748,6 +1748,18 @@ module cortes_mc_tb;
     ring_write(REG_ERROR_COUNT, 16'h0000);
     ring_write(REG_ERROR_COUNT, 16'h0001);
     expect_register(REG_ERROR_COUNT, 16'(ERROR_COUNT_TOP), "ERROR_COUNT after ring writes");
+
+    // The ring's copy of the held count is cleared by a ring reset, and the first status copy lands after
+    // the read in the first answered cycle of a nominal release takes its value
+    part = "ring reset with ERROR_COUNT held, read in the first answered cycle";
+    ring_reset_read(REG_ERROR_COUNT, NOMINAL_FIRST_CYCLE, answered, value);
+    if (!answered) begin
+      fail($sformatf("read of ERROR_COUNT in cycle %0d after the ring release lost", NOMINAL_FIRST_CYCLE));
+    end else if (value !== 16'h0000) begin
+      fail($sformatf("ERROR_COUNT reads %04h in cycle %0d after the ring release, expected 0000", value,
+                     NOMINAL_FIRST_CYCLE));
+    end
+    ring_recover();
 
     // Ring reset: the core keeps its count
     part = "ring reset with ERROR_COUNT held";
@@ -2114,6 +2126,101 @@ module cortes_mc_tb;
     end
   endtask
 
+  // TEST: READS AROUND A NOMINAL RING RELEASE
+  // Resets the ring alone, rising half a period or more clear of an edge, with one read whose header is on
+  // ring_in at edge `cycle` after the release, edge 0 being the last one before the rise. Nothing but its
+  // answer may leave ring_out. The monitor stamps a run with the edge that puts it out, one before the edge
+  // that the next node takes it on, so an answer to a header at edge n is stamped n + 2.
+  task automatic ring_reset_read(int address, int cycle, output bit answered, output logic [15:0] value);
+    int last_edge;
+    logic [15:0] header;
+    header = ring_header(0, 0, 0, address);
+    answered = 1'b0;
+    value = 'x;
+    out_runs.delete();
+    @(posedge ring_clk);
+    #(RING_PERIOD * (0.55 + 0.3 * $urandom_range(100) / 100.0));
+    last_edge = ring_cycle + RING_RESET_CYCLES;
+    fork
+      ring_reset_pulse(RING_RESET_CYCLES);
+      begin
+        while (ring_cycle < last_edge + cycle - 1) ring_step();
+        ring_send_run(2, header, 16'($urandom), 1'b1);
+      end
+    join
+    while (ring_cycle < last_edge + cycle + 10) ring_step();
+    if (ring_release_cycle != last_edge) begin
+      fail($sformatf("ring reset released after edge %0d, planned after %0d", ring_release_cycle, last_edge));
+    end
+    if (out_runs.size() > 1) begin
+      fail($sformatf("read of %02h in cycle %0d after the ring release: %0d runs on ring_out", address, cycle,
+                     out_runs.size()));
+    end else if (out_runs.size() == 1) begin
+      answered = 1'b1;
+      value = out_runs[0].word1;
+      if (out_runs[0].length != 2 || out_runs[0].word0 !== (header | 16'h8000)
+          || out_runs[0].start != last_edge + cycle + 2) begin
+        fail($sformatf("read of %02h in cycle %0d after the ring release left as %0d words %04h %04h in cycle %0d",
+                       address, cycle, out_runs[0].length, out_runs[0].word0, out_runs[0].word1,
+                       out_runs[0].start - last_edge + 1));
+      end
+    end
+    out_runs.delete();
+    mode_standard = HEVC;
+    mode_bd = 8;
+  endtask
+
+  // Answered values after a nominal release with the core idle and holding its modes. The counter reads 0
+  // before the first status copy, which lands two or three edges after the first answered cycle.
+  function automatic bit nominal_release_value(int address, int cycle, logic [15:0] value, logic [15:0] count);
+    case (address)
+      REG_MODE: return value === 16'h0000;
+      REG_ID: return value === 16'(ID_VALUE);
+      REG_STATUS: return value === 16'h0004
+                         || (value === 16'h0000 && cycle >= NOMINAL_FIRST_CYCLE + PENDING_CYCLES);
+      default: return (value === 16'h0000 && cycle <= NOMINAL_FIRST_CYCLE + 1)
+                      || (value === count && cycle >= NOMINAL_FIRST_CYCLE + 1);
+    endcase
+  endfunction
+
+  function automatic string release_reading(bit answered, logic [15:0] value);
+    return answered ? $sformatf("%04h", value) : "lost";
+  endfunction
+
+  // One ring reset for each register and header cycle, with MODE written away from its reset value first
+  task automatic test_release_sweep();
+    int addresses[4] = '{REG_MODE, REG_STATUS, REG_ID, REG_CMD_COUNT};
+    string names[4] = '{"MODE", "STATUS", "ID", "CMD_COUNT"};
+    bit answered[4];
+    logic [15:0] values[4];
+    logic [15:0] count;
+    fill_random();
+    for (int i = 0; i < 6; i++) send(random_command());
+    check_counters();
+    count = count_reading(REG_CMD_COUNT, accepted_legal);
+    if (count == 16'h0000) fail("no command counted before the release sweep");
+    $display("INFO release_sweep cycle  MODE  STATUS  ID    CMD_COUNT (%04h before the resets)", count);
+    for (int cycle = 0; cycle < RELEASE_CYCLES; cycle++) begin
+      foreach (addresses[i]) begin
+        part = $sformatf("%s read in cycle %0d after a nominal ring release", names[i], cycle);
+        set_mode(1 + (cycle + i) % 3, (i % 2) ? 10 : 8);
+        ring_reset_read(addresses[i], cycle, answered[i], values[i]);
+        if (answered[i] != (cycle >= NOMINAL_FIRST_CYCLE)) begin
+          fail($sformatf("frame %s, expected %s", answered[i] ? "answered" : "lost",
+                         answered[i] ? "lost" : "answered"));
+        end else if (answered[i] && !nominal_release_value(addresses[i], cycle, values[i], count)) begin
+          fail($sformatf("%s reads %04h, outside the values of a nominal release", names[i], values[i]));
+        end
+        ring_recover();
+      end
+      $display("INFO release_sweep %5d  %s  %s    %s  %s", cycle, release_reading(answered[0], values[0]),
+               release_reading(answered[1], values[1]), release_reading(answered[2], values[2]),
+               release_reading(answered[3], values[3]));
+    end
+    part = "";
+    check_counters();
+  endtask
+
   // TEST: RING RESET ALONE
   task automatic test_ring_reset();
     bit got;
@@ -2122,6 +2229,7 @@ module cortes_mc_tb;
     logic [15:0] value;
     logic [15:0] last_mode;
     if (selected("window_count")) run_window_part("ring_reset");
+    if (selected("release_sweep")) test_release_sweep();
     if (!selected("rounds")) return;
     fill_random();
     for (int round = 0; round < 6; round++) begin
@@ -2144,7 +2252,7 @@ module cortes_mc_tb;
       join
       mode_standard = HEVC;
       mode_bd = 8;
-      // A frame in the first cycle after release, answered or not
+      // A frame in the first cycle after the release is lost
       ring_check_runs = 1'b0;
       out_runs.delete();
       value = mode_word(VP9, 10);
@@ -2153,10 +2261,9 @@ module cortes_mc_tb;
       ring_check_runs = 1'b1;
       last_mode = 16'h0000;
       if (got) begin
-        if (run.word0 !== ring_header(1, 0, 1, REG_MODE) || run.word1 !== value) begin
-          fail($sformatf("first frame after ring reset came back as %04h %04h", run.word0, run.word1));
-        end
-        last_mode = value;
+        fail($sformatf("MODE write in the first cycle after the ring release came back as %04h %04h", run.word0,
+                       run.word1));
+        if (run.word0 === ring_header(1, 0, 1, REG_MODE) && run.word1 === value) last_mode = value;
       end
       ring_recover();
       expect_register(REG_MODE, last_mode, "MODE after ring reset");
@@ -2191,10 +2298,16 @@ module cortes_mc_tb;
       join
       ring_cycles(6);
       ring_check_runs = 1'b1;
-      // Answers that left before the release belong to the old register
+      // Answers that left before the release belong to the old register. After it, the first header that a
+      // nominal release answers is in cycle 5, and the monitor stamps its answer two edges later.
       last_mode = 16'h0000;
       foreach (out_runs[i]) begin
         if (out_runs[i].start > ring_release_cycle) begin
+          if (out_runs[i].start - ring_release_cycle < NOMINAL_FIRST_CYCLE + 2) begin
+            fail($sformatf("burst offset %0d: answer %04h %04h to a header in cycle %0d after the ring release",
+                           offset, out_runs[i].word0, out_runs[i].word1,
+                           out_runs[i].start - ring_release_cycle - 2));
+          end
           if (out_runs[i].length != 2 || out_runs[i].word0 !== ring_header(1, 0, 1, REG_MODE)
               || !(out_runs[i].word1 inside {values})) begin
             fail($sformatf("burst offset %0d: run of %0d words %04h %04h after release", offset,
@@ -2655,14 +2768,12 @@ module cortes_mc_tb;
   endtask
 
   // TEST: WINDOW COUNT ACROSS A RING RESET
-  // The core keeps its count. The ring reads 0 until its first status copy after the reset, and a later STATUS
-  // read that still shows the core not ready proves that no copy had arrived.
+  // The core keeps its count. Reads with their header from cycle 8 after the release follow the first status
+  // copy of any release, so each shows the kept count, and STATUS shows the core ready.
   task automatic test_ring_reset_window_count();
     command_t c;
     int count;
     int seen;
-    int copied_reads;
-    bit copied;
     fill_random();
     cmd_gap_pct = 0;
     ref_gap_pct = 0;
@@ -2694,8 +2805,6 @@ module cortes_mc_tb;
       ring_cycles(6);
       ring_check_runs = 1'b1;
       seen = 0;
-      copied_reads = 0;
-      copied = 1'b0;
       foreach (out_runs[i]) begin
         if (out_runs[i].start - ring_release_cycle < 12) begin
           fail($sformatf("frame sent in the first cycle after the ring reset answered as %04h %04h",
@@ -2703,10 +2812,9 @@ module cortes_mc_tb;
           continue;
         end
         if (out_runs[i].word0 == ring_header(1, 0, 0, REG_STATUS)) begin
-          // Reset value of core not ready, so no copy yet: every earlier count read must be 0
-          if (out_runs[i].word1[1] && copied) begin
-            fail($sformatf("WINDOW_ERROR_COUNT showed %0d before a STATUS read %04h without a status copy", count,
-                           out_runs[i].word1));
+          if (out_runs[i].word1[1] !== 1'b0) begin
+            fail($sformatf("STATUS reads %04h in header cycle %0d after the ring reset, core not ready expected 0",
+                           out_runs[i].word1, out_runs[i].start - ring_release_cycle - 2));
           end
           continue;
         end
@@ -2716,18 +2824,12 @@ module cortes_mc_tb;
           continue;
         end
         seen++;
-        if (out_runs[i].word1 === 16'(count)) begin
-          copied = 1'b1;
-          copied_reads++;
-        end else if (out_runs[i].word1 !== 16'h0000 || copied) begin
-          fail($sformatf("WINDOW_ERROR_COUNT reads %04h %0d ring cycles after the ring reset, expected %s",
-                         out_runs[i].word1, out_runs[i].start - ring_release_cycle,
-                         copied ? $sformatf("%0d", count) : $sformatf("0 or %0d", count)));
+        if (out_runs[i].word1 !== 16'(count)) begin
+          fail($sformatf("WINDOW_ERROR_COUNT reads %04h in header cycle %0d after the ring reset, expected %04h",
+                         out_runs[i].word1, out_runs[i].start - ring_release_cycle - 2, count));
         end
       end
-      $display("%s: %0d of %0d count reads before the first status copy", part, seen - copied_reads, seen);
       if (seen != 8) fail($sformatf("%0d of 8 count reads answered after the ring reset", seen));
-      if (!copied) fail($sformatf("WINDOW_ERROR_COUNT never showed the kept count %0d after the ring reset", count));
       out_runs.delete();
       ring_recover();
       expect_register(REG_WINDOW_ERROR_COUNT, 16'(count), "WINDOW_ERROR_COUNT after a ring reset");
