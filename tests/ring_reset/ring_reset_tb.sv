@@ -188,7 +188,8 @@ module ring_reset_tb;
   endtask
 
   // COMMANDS
-  // A luma block 5 samples wide is rejected, so it only counts in ERROR_COUNT and leaves the core idle
+  // A luma block 5 samples wide is rejected, so it only counts in ERROR_COUNT and leaves the core idle.
+  // cmd_ready is read at the falling edge, where it holds the value that the next rising edge takes.
   task automatic send_rejected(int count);
     logic [95:0] word;
     word = '0;
@@ -200,7 +201,8 @@ module ring_reset_tb;
       #(CORE_PERIOD * 0.2);
       cmd_valid = 1'b1;
       cmd_data = word;
-      do @(posedge core_clk); while (cmd_ready !== 1'b1);
+      do @(negedge core_clk); while (cmd_ready !== 1'b1);
+      @(posedge core_clk);
       #(CORE_PERIOD * 0.2);
       cmd_valid = 1'b0;
     end
