@@ -241,6 +241,12 @@ xprop-final: $(LAYOUT_DIR)/final.def
 	$(call make_cell_models,$(BUILD)/xprop_final)
 	$(call run_xprop,$(call cell_models,$(BUILD)/xprop_final) $(wildcard models/fakeram*.v) $(LAYOUT_DIR)/final.v,$(BUILD)/xprop_final)
 
+# RING RESET RELEASES
+# Reads in every header cycle after a nominal, an early and a late release of the ring reset, on the RTL
+.PHONY: ring-reset
+ring-reset: $(RTL_FILES) tests/ring_reset/ring_reset_tb.sv
+	$(call run_ring_reset,$(wildcard models/*.v) $(RTL_FILES),$(BUILD)/ring_reset)
+
 # METAL-ONLY CHANGE ON THE RELEASED LAYOUT
 # A later change in metal and vias alone starts from the released layout, which the stages above rebuild and
 # eco/release_3_0.txt checks by its final DEF digest. Its RTL and bench changes are patches in eco/ applied to
