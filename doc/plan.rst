@@ -854,6 +854,9 @@ The ring keeps running, and its status copy reads as cleared while it sees the c
 
 A ring reset alone returns the ring registers to their defaults and loses the frames on the ring.
 The core keeps running.
+The release passes the two synchronizer flops and the two fan-out stages, so the ring node is held in reset up to the fourth ``ring_clk`` edge after a release clear of any edge and takes its input from the fifth.
+A release near an edge can be resolved one edge early or late, so the interface gives each header cycle as lost, either or answered.
+The ring's copy of the counters is cleared by the reset, and the first copy after it can be a snapshot that the core took before the reset, because the core's request stays raised through the ring's reset.
 Once the ring is out of reset and sees the core out of reset, it sends its default mode set.
 Commands accepted before that set arrives keep the modes that the core held.
 

@@ -25,10 +25,9 @@ step() {
 step function signoff run signoff/cortes_mc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 step bench_1g2 signoff run signoff/cortes_mc_1g2.toml --only lock,design,bench --out build/signoff/ci_bench_1g2 -j 8
 
-# RELEASE 2.2 FUNCTION
-# The RTL and bench with the saturating error counters, patched into a copy
-step eco_source make eco-source
-step eco_bench signoff run signoff/cortes_mc_eco.toml --only design,bench --out build/signoff/ci_eco_bench -j 8
+# RING RESET
+# The release forced one edge early and one edge late as well, which the sign-off bench cannot do
+step ring_reset make ring-reset
 
 # FLOW THROUGH PLACEMENT
 step placement make place

@@ -20,33 +20,30 @@ step() {
   fi
 }
 
-# RELEASE 2.1 REBUILT AS THE BASE
-# The full flow from the RTL, built for the faster grade, must end on release 2.1's final DEF
-step base make eco-base
+# LAYOUT TO GDS
+# The full flow from the RTL, built for the faster grade, ending with the repair on extracted wires
+step layout make gds
 
-# METAL-ONLY CHANGE
-step equivalence make eco-equivalence
-step change make eco-layout eco-gds
-step masks make eco-masks
-
-# VIEWS OF RELEASE 2.2
-step views make eco-views
-step view_models make eco-check-views
-step abstract make eco-abstract
+# VIEWS
+step views make views
+step view_models make check-views
+step abstract make abstract-release
 
 # SIGN-OFF AT BOTH GRADES
 # Each run records its figures in runs/signoff.csv, to be committed with the release
-step signoff_1g1 signoff run signoff/cortes_mc_eco.toml -j 8 --record
-step signoff_1g2 signoff run signoff/cortes_mc_eco_1g2.toml -j 8 --record
+step signoff_1g1 signoff run signoff/cortes_mc.toml -j 8 --record
+step signoff_1g2 signoff run signoff/cortes_mc_1g2.toml -j 8 --record
 
 # OWN CHECKS
-step new_paths make eco-paths
-step floorplan make eco-check-floorplan
-step clock_skew_1g1 make eco-clock-skew CLOCK_SKEW_LIMIT_PS=80
-step clock_skew_1g2 make eco-clock-skew CLOCK_SKEW_LIMIT_PS=73
-step scan_chains make eco-scan-shift
-step reset_unknowns make eco-xprop
-step slvt python3 scripts/check_slvt.py build/cortes_mc_2_2/layout/final.def
+step floorplan make check-floorplan-final
+step spare_listing make spare-listing
+step scan_hold make scan-hold
+step clock_skew_1g1 make clock-skew CLOCK_SKEW_LIMIT_PS=80
+step clock_skew_1g2 make clock-skew CLOCK_SKEW_LIMIT_PS=73
+step scan_chains make scan-shift-final
+step reset_unknowns make xprop xprop-final
+step ring_reset make ring-reset
+step slvt python3 scripts/check_slvt.py build/cortes_mc/layout/final.def
 
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"
