@@ -21,8 +21,8 @@ step() {
 }
 
 # FUNCTION
-# Mutants and coverage once; the bench again with the faster grade's core period
-step function signoff run signoff/cortes_mc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
+# Mutants, coverage and the planted faults once; the bench again with the faster grade's core period
+step function signoff run signoff/cortes_mc.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_function -j 8
 step bench_1g2 signoff run signoff/cortes_mc_1g2.toml --only lock,design,bench --out build/signoff/ci_bench_1g2 -j 8
 
 # RING RESET
