@@ -123,10 +123,15 @@ check-floorplan: $(LAYOUT_DIR)/placed.def
 check-floorplan-final: $(LAYOUT_DIR)/final.def
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/final.def --spares $(LAYOUT_DIR)/spares.txt
 
-# Core skew and port register offsets on the routed, extracted layout; CLOCK_SKEW_LIMIT_PS and
-# CLOCK_PORT_OFFSET_LIMIT_PS on the command line tighten the targets
+# Core skew, SRAM clock offsets and port register offsets on the routed, extracted layout; CLOCK_SKEW_LIMIT_PS
+# and CLOCK_PORT_OFFSET_LIMIT_PS on the command line tighten the targets
 clock-skew: $(LAYOUT_DIR)/final.def
 	$(call run_clock_skew,$(LAYOUT_DIR)/final.odb,$(LAYOUT_DIR)/final.spef)
+
+# The same on the clock tree stage's database, with placement wires
+.PHONY: clock-skew-tree
+clock-skew-tree: $(LAYOUT_DIR)/cts.def
+	$(call run_clock_skew,$(LAYOUT_DIR)/cts.odb,)
 
 # Cells by kind and unit on the final layout, and power by group, kind and unit from the sign-off run's report
 # of the same layout (SIGNOFF_OUT on the command line moves it)
