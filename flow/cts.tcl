@@ -98,32 +98,6 @@ clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_bu
   -max_skew 30 -sink_clustering_max_diameter 30 -apply_ndr half
 puts [format "step clock_tree_synthesis %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
 
-# Walks the tree from a clock port through its buffers and returns the nets that drive registers, with
-# the driver of each; nets behind clock gates are left out
-proc ungated_leaves {port} {
-  set block [ord::get_db_block]
-  set leaves {}
-  set nets [list [[$block findBTerm $port] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match {BUF*} [$master getName]]} {
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
-      } elseif {[$master isSequential] && ![string match {ICG*} [$master getName]]} {
-        incr registers
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$registers && $driver ne "NULL"} {
-      lappend leaves [list $net $driver]
-    }
-  }
-  return $leaves
-}
-
 proc center {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -150,37 +124,243 @@ foreach pin $sram_clock_pins {
 }
 detailed_placement
 
-# Each gate gets a buffer of its own beside the nearest ungated leaf buffer, fed from the net two levels
-# above that buffer's input. Its buffer and the gate then make two stages from there against the
-# registers' three, so the gate's delay takes the place of a buffer level and the SRAM is clocked with the
-# registers that drive its inputs, not after them, and the leaf carries no extra load.
-set leaves [ungated_leaves core_clk]
-foreach pin $sram_clock_pins {
-  lassign [center $pin] pin_x pin_y
-  set nearest {}
-  set best_distance {}
-  foreach leaf $leaves {
-    lassign $leaf net driver
-    lassign [center $driver] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best_distance $distance
-      set nearest $driver
+# SRAM CLOCK TAPS
+# Each SRAM clock pin must lead the mean of its own write registers, the registers that drive its inputs, by
+# the specification's target at SS, and it is checked against the target at FF. A tree net alone comes in steps
+# of about one buffer (some 30 ps at SS), so the tap net and a trim are chosen together. The trim is the size of
+# the SRAM's own buffer, or a delay cell after that buffer, beside the gate. Every choice is tried in the timer
+# with placement wires.
+set sram_target {slow -25.0 fast -22.0}
+# Routed wires have moved the SRAM clocks later against their registers than the placement estimate shows,
+# by 3 ps at SS and 2 ps at FF on average and by up to 10 ps at SS for the transpose banks, so the taps aim
+# that much early
+set sram_aim {slow -28.0 fast -24.0}
+set buffer_trims {BUFx12f BUFx8 BUFx6f BUFx4f BUFx4 BUFx3 BUFx2}
+set delay_trims {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set_propagated_clock [get_clocks core_clk]
+estimate_parasitics -placement
+
+# The rising edge at a pin, midway between its early and late arrival, as the skew check takes it
+proc clock_arrival {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising core_clk edge at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {pins scene} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival $pin $scene]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Tree nets below the root, each with its level and the location of every pin on it
+set tree_nets {}
+set nets [list [list [[$block findBTerm core_clk] getNet] 0]]
+while {[llength $nets]} {
+  set nets [lassign $nets entry]
+  lassign $entry net level
+  set points {}
+  foreach iterm [$net getITerms] {
+    lappend points [center $iterm]
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match {BUF*} [[$inst getMaster] getName]] \
+      && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
     }
   }
-  set leaf_buffer [$nearest getInst]
-  set feed [[$leaf_buffer findITerm A] getNet]
-  foreach level {1 2} {
-    set parent [[$feed getFirstOutput] getInst]
-    if {![string match {BUF*} [[$parent getMaster] getName]]} break
-    set feed [[$parent findITerm A] getNet]
+  if {$level > 0} {
+    lappend tree_nets [list $net $level $points]
   }
-  $pin connect $feed
-  lassign [$leaf_buffer getLocation] x y
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins "[[$pin getInst] getName]/CLK"] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clkbuf -net_name sram_clknet
-  puts [format "SRAM clock gate %s fed from %s beside %s, %.1f um away" [[$pin getInst] getName] [$feed getName] \
-    [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
+}
+
+# Write registers of each SRAM. The timer names cells without the database's escapes.
+set register_clock_pins {}
+foreach clock_pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  dict set register_clock_pins [get_full_name [get_cells -of_objects $clock_pin]] $clock_pin
+}
+set write_registers {}
+set macro_clock_pins {}
+foreach pin $sram_clock_pins {
+  set gate [$pin getInst]
+  set macro [[lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] \
+    {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}] 0] getInst]
+  set macro_cell [get_cells -hierarchical -filter "ref_name == [[$macro getMaster] getName]"]
+  set macro_cell [lindex [lmap cell $macro_cell {expr {[get_full_name $cell] eq [string map {\\ {}} [$macro getName]] \
+    ? $cell : [continue]}}] 0]
+  dict set macro_clock_pins $pin [get_pins -of_objects $macro_cell -filter "name == clk"]
+  set inputs [get_pins -of_objects $macro_cell -filter "direction == input && name != clk"]
+  set clock_pins {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    set cell [get_full_name [get_cells -of_objects $start]]
+    if {[dict exists $register_clock_pins $cell]} {
+      lappend clock_pins [dict get $register_clock_pins $cell]
+    }
+  }
+  if {![llength $clock_pins]} {
+    error "no register drives the inputs of [$macro getName]"
+  }
+  dict set write_registers $pin [lsort -unique $clock_pins]
+}
+
+# SRAM clock pin less the mean of its write registers, at SS and FF
+proc sram_offsets {pin} {
+  set offsets {}
+  foreach corner {slow fast} {
+    lappend offsets [expr {[clock_arrival [dict get $::macro_clock_pins $pin] $corner] \
+      - [mean_arrival [dict get $::write_registers $pin] $corner]}]
+  }
+  return $offsets
+}
+
+# Connects an SRAM's gate through its buffer, of the given size, to a tree net, with or without a delay cell
+# after the buffer, and returns the offsets from the aims at SS and FF. The registers' mean is the one taken
+# before the trials, which the buffer's own load moves by a fraction of a ps.
+proc try_tap {pin net location buffer_size delay_size} {
+  lassign [dict get $::taps $pin] buffer buffer_net delay delay_net
+  $buffer setLocation {*}$location
+  set buffer_input [$buffer findITerm A]
+  $buffer_input disconnect
+  $buffer_input connect $net
+  $buffer swapMaster [[ord::get_db] findMaster ${buffer_size}_ASAP7_75t_L]
+  $pin disconnect
+  [$delay findITerm A] disconnect
+  if {$delay_size eq ""} {
+    $pin connect $buffer_net
+  } else {
+    $delay swapMaster [[ord::get_db] findMaster ${delay_size}_ASAP7_75t_L]
+    [$delay findITerm A] connect $buffer_net
+    $pin connect $delay_net
+  }
+  estimate_parasitics -placement
+  lmap corner {slow fast} {
+    expr {[clock_arrival [dict get $::macro_clock_pins $pin] $corner] - [dict get $::register_mean $corner] \
+      - [dict get $::sram_aim $corner]}
+  }
+}
+
+# Each SRAM gets its buffer and a delay cell beside the gate; the delay cell is removed where it is not chosen
+set taps {}
+set index 0
+foreach pin $sram_clock_pins {
+  set gate [$pin getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] sram_clkbuf$index]
+  set buffer_net [odb::dbNet_create $block sram_clknet$index]
+  [$buffer findITerm Y] connect $buffer_net
+  $buffer setPlacementStatus PLACED
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L] sram_clkbuf_delay$index]
+  set delay_net [odb::dbNet_create $block sram_clknet_delay$index]
+  [$delay findITerm Y] connect $delay_net
+  lassign [$gate getLocation] x y
+  $delay setLocation $x [expr {$y + [[$gate getMaster] getHeight]}]
+  $delay setPlacementStatus PLACED
+  $buffer_net setSigType CLOCK
+  $delay_net setSigType CLOCK
+  dict set taps $pin [list $buffer $buffer_net $delay $delay_net]
+  incr index
+}
+
+# The nearest two nets of each level, with the buffer placed at the net's pin nearest to the gate
+set candidates {}
+foreach pin $sram_clock_pins {
+  lassign [center $pin] pin_x pin_y
+  set by_level {}
+  foreach entry $tree_nets {
+    lassign $entry net level points
+    set nearest {}
+    foreach point $points {
+      lassign $point x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [list $x $y]]
+      }
+    }
+    dict lappend by_level $level [concat $nearest [list $net]]
+  }
+  dict for {level entries} $by_level {
+    foreach entry [lrange [lsort -integer -index 0 $entries] 0 1] {
+      dict lappend candidates $pin $entry
+    }
+  }
+}
+
+# Each net with the largest buffer first, then every trim on the three nearest nets that a trim can bring to
+# the target. A buffer loads the tree and moves the other SRAMs' registers by a few ps, so the choice is
+# made again for every SRAM that the later taps moved more than 2 ps from its aim at SS, until no choice
+# changes or after four rounds.
+set choices {}
+set trims [concat [lmap size $buffer_trims {list $size {}}] [lmap size $delay_trims {list BUFx12f $size}] \
+  [lmap size $delay_trims {list BUFx4 $size}]]
+foreach pass {1 2 3 4} {
+  set changed 0
+  foreach pin $sram_clock_pins {
+    if {$pass > 1} {
+      lassign [lmap offset [sram_offsets $pin] target [dict values $sram_aim] {expr {$offset - $target}}] \
+        slow_error fast_error
+      if {abs($slow_error) <= 2.0 && abs($fast_error) <= 5.0} continue
+    }
+    set register_mean {}
+    foreach corner {slow fast} {
+      dict set register_mean $corner [mean_arrival [dict get $write_registers $pin] $corner]
+    }
+    set tried {}
+    set reachable {}
+    foreach candidate [dict get $candidates $pin] {
+      lassign $candidate distance location net
+      set errors [try_tap $pin $net $location BUFx12f {}]
+      lappend tried [list {*}$errors $net $location BUFx12f {}]
+      if {[lindex $errors 0] > -75.0 && [lindex $errors 0] < 10.0} {
+        lappend reachable $candidate
+      }
+    }
+    foreach candidate [lrange [lsort -integer -index 0 $reachable] 0 2] {
+      lassign $candidate distance location net
+      foreach trim [lrange $trims 1 end] {
+        lappend tried [list {*}[try_tap $pin $net $location {*}$trim] $net $location {*}$trim]
+      }
+    }
+
+    # Nearest the aim at SS among the trims within 5 ps of it at FF
+    set best {}
+    foreach entry $tried {
+      lassign $entry slow_error fast_error
+      set score [expr {abs($fast_error) <= 5.0 ? abs($slow_error) : 100.0 + max(abs($slow_error), abs($fast_error))}]
+      if {$best eq {} || $score < [lindex $best 0]} {
+        set best [concat $score $entry]
+      }
+    }
+    lassign $best score slow_error fast_error net location buffer_size delay_size
+    try_tap $pin $net $location $buffer_size $delay_size
+    if {![dict exists $choices $pin] || [dict get $choices $pin] ne [list $net $buffer_size $delay_size]} {
+      set changed 1
+    }
+    dict set choices $pin [list $net $buffer_size $delay_size]
+  }
+  if {!$changed} break
+}
+
+# Delay cells that are not used go, then every offset is taken again with all taps in place
+foreach pin $sram_clock_pins {
+  lassign [dict get $taps $pin] buffer buffer_net delay delay_net
+  if {[lindex [dict get $choices $pin] 2] eq ""} {
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+  }
+}
+estimate_parasitics -placement
+foreach pin $sram_clock_pins {
+  lassign [dict get $choices $pin] net buffer_size delay_size
+  set level [lindex [lsearch -inline -index 0 $tree_nets $net] 1]
+  set trim [expr {$delay_size eq "" ? $buffer_size : "$buffer_size and $delay_size"}]
+  set offsets [sram_offsets $pin]
+  set errors [lmap offset $offsets target [dict values $sram_target] {expr {$offset - $target}}]
+  puts [format "SRAM clock gate %s: tap %s (level %d), trim %s, predicted offset %+.1f ps at SS and %+.1f ps at FF,\
+    %+.1f and %+.1f ps from the targets" [[$pin getInst] getName] [$net getName] $level $trim {*}$offsets {*}$errors]
 }
 
 # SMALL TREES
@@ -232,3 +412,5 @@ close $report
 
 write_db $out/cts.odb
 write_def $out/cts.def
+
+
