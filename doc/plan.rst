@@ -1112,21 +1112,108 @@ Clock tree
 A root buffer stands next to the pin, and buffered levels of BUFx12 and BUFx12f cells spread across the block down to leaf clusters at most 30 um across, with a skew limit of 30 ps.
 The nets of the first levels below the root are routed with a non-default rule of double spacing.
 The clock gates are sinks of this tree, and their branches are balanced against the ungated ones.
-
-The clock pins of the SRAMs' gates are taken off ``core_clk`` before the tree is built, because the tree builder would otherwise give them a macro tree of their own, clocked far from the registers around them.
-Once the tree stands, each SRAM's clock gate is placed at the macro's clock pin and sized to ICGx4, and it gets a buffer of its own beside the nearest ungated leaf buffer, fed from the net two levels above that buffer's input.
-The buffer and the gate then make two stages from that net against the registers' three, so the SRAM is clocked with the registers that drive its inputs, the gate's delay taking the place of a buffer level, and the buffer adds no load to the leaf.
-An ICGx1 left where the placer put it drove the macro pin over a long wire with a 309 ps slew at SS and clocked the SRAMs 120 ps after the registers (record *Power and area recovery*).
-The taps are added after the tree is balanced, so the skew script's figures, which count the SRAM clock pins, are the check that they did not unbalance it.
-The port registers need no taps of their own, because the balanced tree already puts them within a few ps of the core mean arrival.
 ``ring_clk`` enters at the east edge and feeds a small local tree under the ring node.
 
-The targets are core-domain skew within 80 ps, SRAM clock pins included, and every port register within 40 ps of the core mean arrival at SS and FF, inside sign-off's bar of 45 ps.
+The targets are core-domain skew within 80 ps at 1.1 GHz and 73 ps at 1.2 GHz, SRAM clock pins included, every port register within 40 ps of the core mean arrival at SS and FF, inside sign-off's bar of 45 ps, and every SRAM clock pin within 10 ps of its target offset below.
+The port registers need no taps of their own, because the balanced tree already puts them within a few ps of the core mean arrival.
 
 We also built the structure first planned here: a buffered M6 and M7 trunk from the east pin to a root buffer in the middle of the die, a spine to four quarter taps, and early taps for the port registers and the clock gates.
 The tree builder balances each tap's tree alone, so the early trees were evened out with delay buffers.
 Routed, it met both targets but had about 70 ps more insertion delay at SS, more skew at SS and less setup slack than the single tree, so the single tree is used.
 The run record *Clock structure* compares the two.
+
+SRAM clock taps
+~~~~~~~~~~~~~~~
+
+The clock pins of the SRAMs' gates are taken off ``core_clk`` before the tree is built, because the tree builder would otherwise give them a macro tree of their own, clocked far from the registers around them.
+Once the tree stands, each SRAM's clock gate is placed at the macro's clock pin and sized to ICGx4.
+It is then fed from a tree net through a buffer of its own, and the net and a trim are chosen together by the arrival they give.
+
+The offset of an SRAM is the latency of its clock pin less the mean latency of its write registers, the registers that drive its input pins.
+Latencies are taken midway between early and late arrival, as sign-off takes them.
+The tree stage tries, for each SRAM, the two tree nets of each level nearest to its gate, with the buffer at the net's pin nearest to the gate:
+
+* the buffer as BUFx12f, BUFx8, BUFx6f, BUFx4f, BUFx4, BUFx3 or BUFx2,
+* a delay cell (HB1xp67 to HB4xp67) beside the gate, after a BUFx12f or a BUFx4 buffer.
+
+A net comes in steps of about one tree stage, 31 ps at SS, so the net alone cannot reach a 10 ps window.
+The buffer sizes span about 12 ps and each delay cell adds 20 to 60 ps, so together with the net they reach the target in steps of a few ps.
+Every trial is timed with placement wires, and the trim nearest the target at SS among those within 5 ps of it at FF is kept.
+Each buffer loads the tree and moves the other SRAMs' registers by a few ps, so the choice is made again for every SRAM that the later taps moved more than 2 ps away.
+The stage prints, for each SRAM, the tap net, the trim and the predicted offset at SS and FF.
+
+Routing has moved the SRAM clocks later against their registers than the placement estimate shows, by 3 ps at SS and 2 ps at FF on average over three builds and by 5 to 10 ps at SS for the transpose banks.
+The tree stage therefore aims 3 ps earlier at SS and 2 ps earlier at FF than the targets.
+
+The skew script (``make clock-skew`` on the routed layout with extracted parasitics, ``make clock-skew-tree`` on the tree stage's database with placement wires) prints every SRAM's offset and its distance from the target at both corners.
+It fails when one SRAM lies more than 10 ps from its target at either corner.
+It also counts the SRAM input bits driven by a hold cell, that is an instance that hold repair named ``hold<n>``, or one of the kit's delay cells (``HB*xp67``) that is not an SRAM clock trim.
+
+Target offset
+~~~~~~~~~~~~~
+
+The target is -25 ps at SS and -22 ps at FF, so every SRAM is clocked ahead of its write registers.
+The offsets of the taps at FF are 0.85 to 0.88 of those at SS, which gives the FF figure.
+
+An early SRAM clock works on the four SRAM checks as follows, one ps for each ps of lead:
+
+* write hold at FF gains, which is where the hold cells on SRAM inputs come from,
+* read setup at SS gains,
+* write setup at SS loses, and so does the enable check of the SRAM's gate,
+* read hold at FF loses.
+
+The SRAM's hold time is 50 ps in its typical view, and with the 8 ps hold uncertainty and the 10 ps margin of hold repair a write path must cover 68 ps at FF.
+A register's clock-to-output and a short wire cover much less, so the hold cells on the SRAM inputs shrink with every ps of lead.
+We estimated this from two routed layouts of release 3.0 (the tap by level and the tap by arrival).
+For each SRAM input bit we took its hold slack at FF less the delay of the hold cells on the path, moved it by the SRAM's offset, and counted the bits under 10 ps:
+
+==================  =====================================
+Offset at FF (ps)   SRAM input bits that need a hold cell
+==================  =====================================
+0                   654 to 659
+-10                 311 to 422
+-18                 172 to 214
+-20                 153 to 187
+-25                 108 to 157
+-30                 67 to 79
+-40                 9 to 21
+==================  =====================================
+
+The count falls by 12 to 20 bits for each ps down to -30 ps and by about 5 beyond.
+The estimate ignores that one hold cell can serve several bits and that hold repair works on placement wires, so it runs about twice the count of the skew script.
+The script's counts on the routed layouts fall with the lead in the same way:
+
+=======================================  ===================  ==============================
+Layout                                   Mean offset at FF    SRAM input bits on a hold cell
+=======================================  ===================  ==============================
+release 2.0                              -4.8 ps              371 of 1,154
+release 3.0, tap by level                -13.5 ps             321
+release 2.1                              -16.5 ps             271
+release 3.0, tap by arrival              -22.2 ps             188
+=======================================  ===================  ==============================
+
+The worst slack of each SRAM check on the release 3.0 layout with the taps by arrival, whose SRAMs lie 18 to 26 ps ahead at FF, is well clear of zero at both grades:
+
+=============================  ======  ===========  ===========
+Check                          Corner  1.1 GHz      1.2 GHz
+=============================  ======  ===========  ===========
+write hold, after hold repair  FF      +12.6 ps     +12.6 ps
+write setup                    SS      +470.5 ps    +397.1 ps
+read hold                      FF      +146.0 ps    +146.0 ps
+read setup                     SS      +478.4 ps    +405.0 ps
+enable check of the SRAM gate  SS      +502.8 ps    +429.4 ps
+=============================  ======  ===========  ===========
+
+The read hold and write setup slacks would allow a lead of over 100 ps, so the limit comes from the skew, which counts the SRAM clock pins.
+The skew with an SRAM as the earliest sink is the latest register's latency less the mean of that SRAM's registers, plus the lead.
+On the tree stage's estimate the latest register lies 12 to 28 ps after an SRAM's registers' mean in four builds, and about 18 ps on the routed layouts.
+An SRAM at the early edge of its window, 35 ps ahead at SS, then gives up to 63 ps against the 73 ps limit of the faster grade.
+A target of -30 ps would leave 5 ps, less than the tree-to-route change of a single SRAM, so we take -25 ps.
+
+Moving the SRAMs onto their registers (offset 0) would put hold cells back on a few hundred SRAM input bits, at the SRAM pins along the tightest channels of the floorplan, for no setup gain, because every SRAM path has hundreds of ps.
+
+The SRAM timing views are typical only, so the slacks above are estimates.
+Sign-off does not check the SRAM offsets. They are the skew script's check.
 
 Power grid
 ----------
