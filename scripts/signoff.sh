@@ -38,6 +38,7 @@ step signoff_1g2 signoff run signoff/cortes_mc_1g2.toml -j 8 --record
 step floorplan make check-floorplan-final
 step spare_listing make spare-listing
 step scan_hold make scan-hold
+step clock_skew_tree make clock-skew-tree CLOCK_SKEW_LIMIT_PS=73
 step clock_skew_1g1 make clock-skew CLOCK_SKEW_LIMIT_PS=80
 step clock_skew_1g2 make clock-skew CLOCK_SKEW_LIMIT_PS=73
 step scan_chains make scan-shift-final
