@@ -18,3 +18,16 @@ foreach {corner process} {slow SS fast FF} {
     read_liberty -corner $corner $lib_dir/$master.lib
   }
 }
+
+# FLOW DERATES
+# The router's extraction puts about 8% more capacitance on the routed wires than sign-off's, and its
+# estimates can give a long wire over twice its routed delay, so short paths read slower in the flow than in
+# sign-off. Hold is therefore timed with early data cells at 0.90 in place of the constraints' 0.95, and on
+# estimated wires with early data wires at half their delay. Call this after every read_sdc, which puts the
+# constraints' derates back.
+proc flow_derates {wires} {
+  set_timing_derate -early -data -cell_delay 0.90
+  if {$wires eq "estimated"} {
+    set_timing_derate -early -data -net_delay 0.50
+  }
+}

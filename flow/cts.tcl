@@ -206,6 +206,7 @@ report_clock_skew -digits 1 > $out/cts_skew.rpt
 # REPAIR
 # The spare flops are sinks of the tree now and stay as placed. They are released for hold repair alone, which
 # buffers in front of scan inputs and resizes nothing.
+flow_derates estimated
 set_dont_touch [get_cells spare_*_flop_*]
 set start [clock milliseconds]
 repair_design

@@ -16,6 +16,10 @@ foreach {corner process} {slow SS fast FF} {
   define_scene ${corner}_shift -mode shift -liberty $libraries
 }
 set scenes {func_SS slow func_FF fast shift_SS slow_shift shift_FF fast_shift}
+foreach mode {shift func} {
+  set_mode $mode
+  flow_derates extracted
+}
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -42,10 +46,10 @@ proc eco_figures {} {
   return $figures
 }
 
-# Returns whether setup, hold and the limits fail, in any mode and at any corner
-proc failing {} {
+# Returns whether setup, hold and the limits fail, in any mode and at any corner, hold under hold_limit
+proc failing {{hold_limit 0}} {
   set setup [expr {[worst_slack -max] < 0}]
-  set hold [expr {[worst_slack -min] < 0}]
+  set hold [expr {[worst_slack -min] < $hold_limit}]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count] > 0}]
   list $setup $hold $limits
@@ -84,7 +88,8 @@ proc net_snapshot {block} {
 remove_fillers
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set before [eco_figures]
-lassign [failing] setup_failing hold_failing limits_failing
+set hold_margin 10
+lassign [failing $hold_margin] setup_failing hold_failing limits_failing
 report_checks -path_delay max -scenes {slow slow_shift} -group_path_count 1 -fields {fanout capacitance slew} -digits 1 \
   > $out/eco_timing.rpt
 report_checks -path_delay min -scenes {fast fast_shift} -group_path_count 1 -fields {fanout capacitance slew} -digits 1 \
@@ -92,9 +97,9 @@ report_checks -path_delay min -scenes {fast fast_shift} -group_path_count 1 -fie
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $out/eco_timing.rpt
 
 # INCREMENTAL REPAIR
-# Only what fails is repaired. Cells that the repair left as they were are locked while the new and resized
-# ones are legalised, so that nothing else moves, and the nets whose pins changed or moved lose their wires
-# ahead of the incremental routes.
+# Only what fails is repaired, hold wherever it keeps less than its margin. Cells that the repair left as they
+# were are locked while the new and resized ones are legalised, so that nothing else moves, and the nets whose
+# pins changed or moved lose their wires ahead of the incremental routes.
 set cells_before [cell_snapshot $block]
 set nets_before [net_snapshot $block]
 set routed 0
@@ -108,12 +113,14 @@ if {$setup_failing || $hold_failing || $limits_failing} {
     if {$setup_failing} {
       repair_timing -setup
     }
-    # Hold is read again after the setup repair, which can speed up a short path. It keeps 5 ps in hand,
-    # because sign-off reads each corner alone and its fast-corner hold can differ by a few ps.
-    if {$hold_failing || [worst_slack -min] < 0} {
+    # Hold is read again after the setup repair, which can speed up a short path. It gets the margin of the
+    # tree and global route stages, which the estimated wires there lose once routed. Hold cells may take
+    # setup slack down to 15 ps and no further. At single ends on port paths the flow reads setup up to 6.5 ps
+    # kinder than sign-off, and 13.4 ps on a scan input, so sign-off keeps setup slack there too.
+    if {$hold_failing || [worst_slack -min] < $hold_margin} {
       unset_dont_use {HB*xp67_ASAP7_75t_*}
       unset_dont_touch [get_cells spare_*_flop_*]
-      repair_timing -hold -hold_margin 5
+      repair_timing -hold -hold_margin $hold_margin -setup_margin 15
       set_dont_use {HB*xp67_ASAP7_75t_*}
       set_dont_touch [get_cells spare_*_flop_*]
     }
@@ -169,7 +176,7 @@ if {$setup_failing || $hold_failing || $limits_failing} {
   }
   set routed 1
 } else {
-  puts "ECO: the routed layout meets setup, hold and the slew, capacitance and fanout limits in both modes"
+  puts "ECO: the routed layout meets setup, hold with its margin and the slew, capacitance and fanout limits in both modes"
 }
 
 # ANTENNAS

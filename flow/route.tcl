@@ -5,6 +5,7 @@ set out $::env(FLOW_OUT)
 read_db $out/cts.odb
 set ::clock_tree_built 1
 read_sdc $out/flow.sdc
+flow_derates estimated
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHLx* DLLx* SDFL*}
