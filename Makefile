@@ -175,13 +175,17 @@ congestion: $(LAYOUT_DIR)/cts.def
 # GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF and the integrator's constraints
 # of func mode at each grade (cortes_mc_func_1g1.sdc, cortes_mc_func_1g2.sdc) and of shift mode, listed with
 # the spare listing, with their sizes in views.txt. VIEWS_DIR on the command line moves them.
+# cortes_mc.spef is the router's extraction, from which the Liberty models are written, and
+# cortes_mc_signoff.spef is OpenROAD's extraction of the same layout, the one that sign-off times.
 VIEWS_DIR := $(BUILD)/views
 views: $(LAYOUT_DIR)/final.gds
 	$(call run_views,$(VIEWS_DIR))
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/cortes_mc.gds
 	cp $(LAYOUT_DIR)/final.spef $(VIEWS_DIR)/cortes_mc.spef
+	EXTRACT_DEF=$(LAYOUT_DIR)/final.def EXTRACT_SPEF=$(VIEWS_DIR)/cortes_mc_signoff.spef \
+	  openroad -threads 4 -no_splash -exit scripts/extract_spef.tcl > $(VIEWS_DIR)/work/extract_spef.log 2>&1
 	python3 scripts/spare_listing.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/spares.txt $(VIEWS_DIR)/cortes_mc_spares.txt
-	cd $(VIEWS_DIR) && ls -l --time-style=+ cortes_mc.* cortes_mc_*.lib cortes_mc_*.sdc cortes_mc_spares.txt \
+	cd $(VIEWS_DIR) && ls -l --time-style=+ cortes_mc.* cortes_mc_*.lib cortes_mc_*.sdc cortes_mc_*.spef cortes_mc_spares.txt \
 	  | awk '{printf "%-26s %12d bytes\n", $$NF, $$5}' > views.txt
 	cat $(VIEWS_DIR)/views.txt
 
