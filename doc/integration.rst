@@ -91,8 +91,190 @@ The command ports agree within 3 ps, because each port buffer stands at its pin 
 On the register ring the model reads up to 11 ps less slack than the flat block, which is the difference between the timer that writes the models and OpenSTA on these short paths.
 The smallest port margin is the hold of the ring inputs at FF (14.3 ps in the flat block, 12.6 ps in the model).
 
-The SPEF is the one extraction of the routed layout.
-The kit ships one set of extraction rules, so that SPEF serves SS, TT and FF alike.
+The kit ships one set of extraction rules, so each of the two SPEF files serves SS, TT and FF alike (section Timing the block flat).
+
+Timing the block flat
+---------------------
+
+Sign-off times the flat block in OpenSTA, one mode and one corner per session, with propagated clocks and
+with parasitics that OpenROAD extracts from the routed DEF.
+The flow times the same layout in the router's own timer, with both corners in one session and with the
+router's own extraction. The views carry both extractions: ``cortes_mc.spef`` is the router's, from which the
+timing models are written, and ``cortes_mc_signoff.spef`` is OpenROAD's, the one that sign-off reads.
+The settings below reproduce sign-off's figures exactly, and the tables show what each timer reads on the
+release 3.0 layout and why the figures differ.
+
+Settings that reproduce sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* One corner per session, as sign-off reads them.
+* The kit's NLDM views of that corner for the LVT, RVT and SLVT cells (the SEQ, INVBUF, SIMPLE, AO and OA
+  files) and the three SRAM views, which are typical only and serve every corner.
+* The netlist ``cortes_mc.v`` linked as ``cortes_mc``. The final DEF read in ``openroad`` with the kit's LEF
+  files serves as well (compared on release 2.2).
+* ``cortes_mc_signoff.spef``, OpenROAD's extraction of the final DEF with the kit's ``rcx_patterns.rules``
+  and the via resistances of the platform's ``setRC.tcl``, which the technology LEF does not carry
+  (``scripts/extract_spef.tcl``, as below). One extraction serves SS, TT and FF.
+* The parasitics are read before the constraints, so that the reference register of the port budgets is
+  picked on extracted wires, and read again after them.
+* The hand-off constraints of the grade (``cortes_mc_func_1g1.sdc`` or ``cortes_mc_func_1g2.sdc``) with
+  ``cortes_mc_corner`` set to the session's corner, together with the four exceptions of the clock
+  crossings (section CLOCK CROSSINGS of the block's ``cortes_mc_func.sdc``). The hand-off file describes the
+  block from outside and leaves the crossings out, and without them the status and mode crossings are timed
+  as ordinary paths (-555 ps of setup and -65.4 ps of hold).
+  The block's own ``cortes_mc_func.sdc``, read with ``CORE_GRADE`` set and ``::clock_tree_built`` at 1, gives
+  the same figures.
+* Propagated clocks, which the hand-off file sets, and OpenSTA's default on-chip variation analysis with
+  clock reconvergence pessimism removal. The 5% derates and the 10% SRAM derates come with the constraints.
+
+The extraction that writes ``cortes_mc_signoff.spef``, in ``openroad``:
+
+.. code-block:: tcl
+
+   set platform $::env(FLOW_HOME)/platforms/asap7
+   foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
+                asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_SRAM_1x_220121a.lef
+                fakeram_256x128.lef fakeram7_64x256.lef fakeram_256x64.lef} {
+     read_lef $platform/lef/$lef
+   }
+   read_def final.def
+   foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+   }
+   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+   write_spef cortes_mc_extracted.spef
+
+The timing, in ``sta``, here at FF and 1.2 GHz:
+
+.. code-block:: tcl
+
+   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+   set corner FF
+   foreach vt {LVT RVT SLVT} {
+     read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+     foreach group {INVBUF_%s_%s_nldm_220122 SIMPLE_%s_%s_nldm_211120 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120} {
+       read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner].lib.gz
+     }
+   }
+   foreach macro {fakeram_256x128 fakeram7_64x256 fakeram_256x64} {
+     read_liberty $lib_dir/$macro.lib
+   }
+   read_verilog cortes_mc.v
+   link_design cortes_mc
+   read_spef cortes_mc_extracted.spef
+   set cortes_mc_corner $corner
+   source cortes_mc_func_1g2.sdc
+   set_max_delay -ignore_clock_latency 833.3 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+   set_max_delay -ignore_clock_latency 833.3 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+   read_spef cortes_mc_extracted.spef
+   report_checks -path_delay min
+
+At 1.1 GHz the crossing bound is 909 ps.
+The SPEF written so equals sign-off's apart from its date line, and the session gives sign-off's worst path
+and slack at both grades, at SS for setup and at FF for hold.
+
+What each timer reads
+~~~~~~~~~~~~~~~~~~~~~
+
+The worst paths on the release 3.0 layout (the commit ``9ad89c7``), with the register names
+without their ``$_`` suffixes:
+
+=====  ==========================================================================================================
+Path   Startpoint and endpoint
+=====  ==========================================================================================================
+S1     ``u_vside.u_filter.g_three.places_second[16]`` to ``u_vside.u_filter.g_lane[0].u_lane.second_sum[14]`` (D)
+S2     ``u_vside.u_filter.g_three.places_second[16]`` to ``u_vside.u_filter.g_lane[0].u_lane.second_sum[17]`` (D)
+S3     ``u_vside.u_filter.coef[65]`` to ``u_vside.u_filter.g_lane[0].u_lane.product[7][14]`` (D)
+S4     ``u_vside.u_filter.g_lane[1].u_lane.product[1][1]`` to ``u_vside.u_filter.g_lane[1].u_lane.sum[20]`` (D)
+H1     ``spare_c31_flop_core_0`` to ``u_weight.next_m0[2]`` (SI)
+H2     ``u_vside.u_filter.coef[56]`` to ``u_vside.u_filter.coef[57]`` (SI)
+=====  ==========================================================================================================
+
+Setup is read at SS and hold at FF, in ps.
+
+===============================================================  ===========  ===========  ==========  ==========
+Timer and settings                                               Setup 1.1    Setup 1.2    Hold 1.1    Hold 1.2
+===============================================================  ===========  ===========  ==========  ==========
+Sign-off                                                         S1 +89.7     S1 +16.3     H1 +13.1    H1 +13.1
+OpenSTA, settings above                                          S1 +89.7     S1 +16.3     H1 +13.1    H1 +13.1
+OpenSTA, settings above with ``cortes_mc.spef``                  S2 +86.6     S2 +13.2     H2 +13.2    H2 +13.2
+Router's timer, settings above with ``cortes_mc.spef``           S3 +69.2     S3 -4.2      H2 +13.2    H2 +13.2
+Router's timer, settings above                                   S3 +73.2     S3 -0.2      H1 +13.1    H1 +13.1
+Flow's final report (both corners, flow constraints, derates)    S4 +86.5     S4 +13.1     H2 +11.9    H2 +11.9
+===============================================================  ===========  ===========  ==========  ==========
+
+The flow builds the layout at 1.2 GHz and reports that grade, so its 1.1 GHz figures come from the final
+stage's settings run again with ``CORE_GRADE`` at 1.1.
+With ``cortes_mc.spef`` in place of ``cortes_mc_signoff.spef``, OpenSTA reads setup 3.1 ps worse than
+sign-off and hold 0.1 ps better, so flat timing for sign-off's figures should read ``cortes_mc_signoff.spef``.
+
+The flow against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow must never read a better slack than sign-off, or it would stop repairing too early.
+Setup is already read worse at every stage, because the router's extraction adds capacitance and its
+placement estimates lengthen long wires.
+Hold was read better: on a build of commit ``4dbc49f`` the estimates gave the worst port hold as +30 ps
+after placement and +18 ps after global routing, where sign-off read +9.0 ps on the routed layout.
+The flow therefore times hold with early data cells at 0.90 in place of the constraints' 0.95 at every stage,
+and with early data wires at half their delay while the wires are estimated (``flow/corners.tcl``).
+Each stage's settings, applied to the final layout of commit ``be7a699`` (the same flow before the SRAM
+taps by arrival), read the worst hold at FF as follows, against sign-off's +12.6 ps:
+
+======================  =========================  ======================
+Stage settings          Without the flow derates   With them
+======================  =========================  ======================
+clock tree              +13.0 ps                   +11.7 ps
+global route            +13.1 ps                   +11.3 ps
+final, extracted        +13.1 ps                   +11.8 ps
+======================  =========================  ======================
+
+On that layout 174 of the 6,472 endpoints under 25 ps in sign-off still read up to 7.3 ps better at the tree
+stage, 125 up to 5.1 ps at global route and 3 up to 2.4 ps at the final stage, so the rule holds for the
+worst slack and not for every endpoint.
+On the release layout the flow's final stage reads +13.1 ps of setup and +11.9 ps of hold at 1.2 GHz, where
+sign-off reads +16.3 and +13.1 ps.
+
+Why the figures differ
+~~~~~~~~~~~~~~~~~~~~~~
+
+On release 2.1 at 1.2 GHz the router's timer with the functional constraints alone read -3.7 ps of setup at
+SS, where the flow's own constraints gave +20.8 ps and sign-off +26.2 ps.
+The same layout, read in each combination, separates the causes:
+
+=====================================  ====================  ====================  ===============================  ==========================
+Timer                                  Parasitics            Constraints           ``u_vside`` product[7][17]       ``u_hside.horizon[1][5]``
+=====================================  ====================  ====================  ===============================  ==========================
+OpenSTA (sign-off)                     OpenROAD extraction   block                 +39.8                            +26.2
+Router's timer, no multi-input term     OpenROAD extraction   block                 +39.8                            +26.2
+Router's timer                         OpenROAD extraction   block                 +4.2                             +25.6
+Router's timer                         router's extraction   block                 -3.7                             +20.8
+Router's timer, no multi-input term     router's extraction   block                 +32.4                            +21.4
+OpenSTA                                router's extraction   block                 +32.5                            +21.5
+Router's timer, both corners           router's extraction   flow                  +31.8                            +20.8
+=====================================  ====================  ====================  ===============================  ==========================
+
+* The router's timer adds a multi-input switching delay where inputs of one gate carry the same signal.
+  OpenSTA has no such term.
+  With ``scan_en`` held at 0 by case analysis, as in the block's constraints, it adds this term along the
+  filter's product cones (3.6 ps on one AO21 arc of the -3.7 ps path, and 35.6 ps over the whole path).
+  With ``scan_en`` free, as in the flow's constraints, it does not add it there, which is why the flow read
+  +20.8 ps on another path. With the term switched off and sign-off's parasitics the router's timer gives
+  sign-off's figures exactly, on release 2.1 and on release 3.0 (S1 +16.3 ps at 1.2 GHz).
+* The router's extraction puts 8.4% more capacitance and 1.8% less resistance on the nets than OpenROAD's
+  extraction of the same DEF with the via resistances (74.7 against 68.9 pF over 57,854 nets of release 2.2).
+  That costs setup 4.7 ps on the ``horizon`` path and 7.3 ps on the product path. Hold moves either way at
+  single ends, by up to 3 ps where sign-off reads less than 20 ps and up to 9 ps elsewhere.
+* Clock reconvergence pessimism removal, the derates, the SRAM derates, the port budgets' helper and the
+  propagated clocks agree between the timers, since the settings above give sign-off's figures to 0.1 ps.
+  Sign-off reads a copy of the kit's sequential views in which the clock gates' falling arc from CLK to GCLK
+  has no condition, and the kit's own views give the same worst paths and slacks.
+* The flow reads its constraints before any parasitics exist and with both corners loaded, so its reference
+  register for the port budgets is picked on timing without wires, where sign-off picks one for each corner
+  on extracted wires. On the layout of ``4dbc49f`` that moved the worst port hold (``ring_in_data[8]``) by
+  0.7 ps, to the flow's disadvantage.
 
 Resets
 ------
@@ -222,7 +404,8 @@ File                        Contents
 ``cortes_mc.lef``           abstract: size, signal pins, M7 supply pins, obstructions by layer
 ``cortes_mc_MODE_C.lib``    timing model of mode func or shift at corner SS, TT or FF, for both grades
 ``cortes_mc.v``             gate-level netlist with the scan chains stitched, without fill and tap cells
-``cortes_mc.spef``          parasitics of the routed layout, for every corner
+``cortes_mc.spef``          the router's extraction of the routed layout, for every corner
+``cortes_mc_signoff.spef``  OpenROAD's extraction of the same layout, which sign-off times
 ``cortes_mc_func_1gN.sdc``  constraints around the block in func mode at 1.1 GHz (1g1) or 1.2 GHz (1g2)
 ``cortes_mc_shift.sdc``     constraints around the block in shift mode, the same at both grades
 ``cortes_mc_spares.txt``    every spare cell with its kind, cell, place, cluster, use and connections
