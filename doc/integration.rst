@@ -353,26 +353,26 @@ Metal-only changes
 The layout holds 778 spare cells in 41 clusters for changes in the metal and via layers alone, and every standard cell lies within 25 um of a cluster.
 ``cortes_mc_spares.txt`` among the views lists every spare with its kind, cell, place, cluster and tie nets (section *Spare cells* of the specification gives the mix).
 A change can neither resize a cell nor swap its threshold, and a spare gate 25 um from its cone costs 75 to 80 ps at SS, more where its wire has to cross an SRAM wall on M6.
-The table gives the worst setup slack at SS into the cells of each unit on the 2.1 layout, and the grade at which a change with one spare gate in such a cone would be signed off.
+The table gives the worst setup slack at SS into the cells of each unit on the 3.0 layout, and the grade at which a change with one spare gate in such a cone would be signed off.
 A path away from the worst one has more room, and its own slack decides.
 
 ==============  ==============  ==============  =================================
 Unit            Slack, 1.1 GHz  Slack, 1.2 GHz  A one-gate change signs off at
 ==============  ==============  ==============  =================================
-Command         +133.4 ps       +60.0 ps        1.1 GHz
-Window buffer   +143.8 ps       +70.4 ps        1.1 GHz
-H side          +94.9 ps        +21.5 ps        1.1 GHz
-Scheduler       +202.7 ps       +129.3 ps       both grades
-Transpose       +164.7 ps       +91.3 ps        both grades
-V side          +101.7 ps       +28.3 ps        1.1 GHz
-Weighting       +100.8 ps       +27.4 ps        1.1 GHz
-Output packer   +113.0 ps       +39.6 ps        1.1 GHz
-Core registers  +216.1 ps       +142.7 ps       both grades
-Ring registers  +677.3 ps       +601.6 ps       both grades
+Command         +128.2 ps       +54.8 ps        1.1 GHz
+Window buffer   +113.4 ps       +40.0 ps        1.1 GHz
+H side          +87.3 ps        +13.9 ps        1.1 GHz
+Scheduler       +95.6 ps        +22.2 ps        1.1 GHz
+Transpose       +159.6 ps       +86.2 ps        both grades
+V side          +86.6 ps        +13.2 ps        1.1 GHz
+Weighting       +97.6 ps        +24.2 ps        1.1 GHz
+Output packer   +89.9 ps        +16.5 ps        1.1 GHz
+Core registers  +210.1 ps       +136.7 ps       both grades
+Ring registers  +697.0 ps       +621.3 ps       both grades
 ==============  ==============  ==============  =================================
 
-The figures come from ``make unit-slack`` on the layout of commit ``b943c2d``.
-A change in the lanes, the weighting, the packer, the command intake or the window buffer is therefore signed off for the 1.1 GHz part, and for the 1.2 GHz part only if its own paths keep their slack.
+The figures come from ``make unit-slack`` on the release 3.0 layout (commit ``9ad89c7``), timed with the router's extraction.
+A change in the lanes, the scheduler, the weighting, the packer, the command intake or the window buffer is therefore signed off for the 1.1 GHz part, and for the 1.2 GHz part only if its own paths keep their slack.
 
 A metal-only change is made on the final database of the release:
 
