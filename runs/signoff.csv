@@ -2,34 +2,34 @@ name,figure,value
 cortes_mc,bench_lanes,3
 cortes_mc,bench_large_block_cycles,247
 cortes_mc,bench_small_block_cycles,68.83
-cortes_mc,cell_area_um2,9509.99
+cortes_mc,cell_area_um2,9493.56
 cortes_mc,core_area_um2,34114.9
 cortes_mc,die_area_um2,35159
 cortes_mc,excepted_endpoints,316
 cortes_mc,exceptions,16
-cortes_mc,hold_slack_ns,0.005021
+cortes_mc,hold_slack_ns,0.013077
 cortes_mc,large_block_cycles_at_4_lanes,185.25
 cortes_mc,max_delays_ns,1.7423
 cortes_mc,period_ns,0.909
-cortes_mc,power_mw,51.5495
-cortes_mc,setup_slack_ns,0.099622
-cortes_mc,synth_cells,51051
-cortes_mc,timed_endpoints,56057
-cortes_mc,wire_length_um,436530
+cortes_mc,power_mw,50.8108
+cortes_mc,setup_slack_ns,0.089731
+cortes_mc,synth_cells,50928
+cortes_mc,timed_endpoints,56045
+cortes_mc,wire_length_um,440821
 cortes_mc_1g2,bench_lanes,3
 cortes_mc_1g2,bench_large_block_cycles,247
 cortes_mc_1g2,bench_small_block_cycles,68.83
-cortes_mc_1g2,cell_area_um2,9509.99
+cortes_mc_1g2,cell_area_um2,9493.56
 cortes_mc_1g2,core_area_um2,34114.9
 cortes_mc_1g2,die_area_um2,35159
 cortes_mc_1g2,excepted_endpoints,316
 cortes_mc_1g2,exceptions,16
-cortes_mc_1g2,hold_slack_ns,0.005021
+cortes_mc_1g2,hold_slack_ns,0.013077
 cortes_mc_1g2,large_block_cycles_at_4_lanes,185.25
 cortes_mc_1g2,max_delays_ns,0.8333
 cortes_mc_1g2,period_ns,0.8333
-cortes_mc_1g2,power_mw,56.2878
-cortes_mc_1g2,setup_slack_ns,0.026222
-cortes_mc_1g2,synth_cells,51051
-cortes_mc_1g2,timed_endpoints,56057
-cortes_mc_1g2,wire_length_um,436530
+cortes_mc_1g2,power_mw,55.4831
+cortes_mc_1g2,setup_slack_ns,0.016331
+cortes_mc_1g2,synth_cells,50928
+cortes_mc_1g2,timed_endpoints,56045
+cortes_mc_1g2,wire_length_um,440821
