@@ -417,3 +417,73 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 9,510
      - ``eco_2_2.rst``: SIGNOFF PASS for both configurations (29 passed each, frozen with base layers, lock and goals, ``--record``), 16 of 16 own steps, 121 minutes; rebuilt 2.1 DEF digest matched; 0 cells added, removed, resized or moved, 17 nets rerouted, 13 masks; new paths +43.6 ps at 1.2 GHz; 51.5 and 56.3 mW
+   * - d9482a3
+     - revision 3.0, SRAM clock taps by arrival (build of the branch, 6 threads)
+     - routed, sign-off slack and electrical at 1.2 GHz
+     - +13.5 (flow), +21.1 (sign-off, 1.2 GHz)
+     - 0
+     - +8.1 (flow), +9.3 (sign-off)
+     - 0
+     - 0 router
+     - 9,443
+     - ``release_3_0.rst``: every SRAM within 7.6 ps of its target at SS and FF; 188 SRAM input bits on hold cells against 321 with the taps by level
+   * - be7a699
+     - revision 3.0, hold repair after routing and the flow's hold derates (build of the branch, 6 threads)
+     - routed, sign-off slack and electrical at both grades
+     - +23.7 (sign-off, 1.2 GHz)
+     - 0
+     - +12.6 (sign-off, FF)
+     - 0
+     - 0 router
+     - 9,520
+     - ``release_3_0.rst``: hold at FF from +9.0 to +12.6 ps, 1,150 more cells; the flow's timer against sign-off in the integration notes
+   * - 9ad89c7
+     - revision 3.0, both changes (development build, 8 threads)
+     - routed, sign-off slack and electrical at both grades
+     - +89.7 and +16.3
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 router
+     - 9,494
+     - ``release_3_0.rst``: final DEF equal to the release run's; 896 hold cells in front of scan inputs
+   * - 9ad89c7 with a trial of ``flow/corners.tcl``
+     - no cell derate for hold, wires on estimates at half their delay (6 threads from the same placement)
+     - routed, sign-off slack at 1.2 GHz
+     - +10.3 (flow), +15.4 (sign-off)
+     - 0
+     - +12.1 (flow), +12.0 (sign-off)
+     - 0
+     - 0 router
+     - 9,471
+     - ``release_3_0.rst``: the flow read hold 0.1 ps better than sign-off, so the cell derate stays; 701 hold cells in front of scan inputs
+   * - 9ad89c7 with a trial of ``flow/corners.tcl``
+     - early data cells at 0.93 for hold (6 threads from the same placement)
+     - routed
+     - +14.7 (flow)
+     - 0
+     - +11.6 (flow)
+     - 0
+     - 0 router
+     - 9,484
+     - ``release_3_0.rst``: 814 hold cells in front of scan inputs; no sign-off run
+   * - 9ad89c7
+     - continuous integration from a fresh clone
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 of 11 steps passed in 771 s (12.9 minutes), run at low priority beside the release run
+   * - 9ad89c7
+     - release 3.0, ``make signoff`` from a clean checkout
+     - sign-off at both grades
+     - +89.7 and +16.3
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,494
+     - ``release_3_0.rst``: SIGNOFF PASS for both configurations (29 passed each, faults, goals and lock among them, ``--record``), 16 of 16 own steps, 111 minutes; final DEF digest equal to the development build's (``eco/release_3_0.txt``); 50.8 and 55.5 mW, IR 1.50% and 1.63%; SRAM clocks within 6.9 ps of their targets
