@@ -86,10 +86,10 @@ There is one Liberty model for each mode and corner: ``cortes_mc_func_SS.lib`` t
 The two modes differ in their clocks, periods and case analysis (``scan_en`` and ``scan_mode`` at 0 in func and at 1 in shift).
 Each model was written from the routed, extracted layout with one corner loaded, and without port drivers, so its arcs hold the block's own delays only.
 Each model was read back in a wrapper under the constraints above and compared port by port with the flat block under its own constraints (*Hand-off views*, a run record).
-They agree within 15 ps at every port, and within 3 ps at most ports.
-The command ports agree within 3 ps, because each port buffer stands at its pin and the long wire to the command logic lies inside the block.
-On the register ring the model reads up to 11 ps less slack than the flat block, which is the difference between the timer that writes the models and OpenSTA on these short paths.
-The smallest port margin is the hold of the ring inputs at FF (14.3 ps in the flat block, 12.6 ps in the model).
+On release 3.0 they agree within 15 ps at every port, and within 3 ps at most ports.
+The widest differences are 13.5 ps less slack in the model on the setup of ``core_rst_n`` and 8.7 ps more on the setup of ``pred_tready`` at SS.
+The command ports agree within 6 ps, because each port buffer stands at its pin and the long wire to the command logic lies inside the block.
+The smallest port margins are the setup of the predictions at SS at 1.2 GHz (16.5 ps in the flat block, 25.2 ps in the model) and the hold of the ring inputs at FF (22.3 ps and 23.3 ps).
 
 The kit ships one set of extraction rules, so each of the two SPEF files serves SS, TT and FF alike (section Timing the block flat).
 
@@ -267,7 +267,7 @@ Router's timer, both corners           router's extraction   flow               
   extraction of the same DEF with the via resistances (74.7 against 68.9 pF over 57,854 nets of release 2.2).
   That costs setup 4.7 ps on the ``horizon`` path and 7.3 ps on the product path. Hold moves either way at
   single ends, by up to 3 ps where sign-off reads less than 20 ps and up to 9 ps elsewhere.
-* Clock reconvergence pessimism removal, the derates, the SRAM derates, the port budgets' helper and the
+* Clock reconvergence pessimism removal, the derates, the SRAM derates, the port budgets' SDC procedure and the
   propagated clocks agree between the timers, since the settings above give sign-off's figures to 0.1 ps.
   Sign-off reads a copy of the kit's sequential views in which the clock gates' falling arc from CLK to GCLK
   has no condition, and the kit's own views give the same worst paths and slacks.
@@ -389,7 +389,7 @@ Estimates
 ---------
 
 The SRAM timing views are typical only, and the block's analysis derates them by 10%.
-Every figure that rests on them is an estimate: the block's internal setup and hold around the SRAMs, the minimum period in the core models, the SRAMs' 3 mW each (3.3 mW at 1.2 GHz) in the drop analysis, and the macro share of the workload power (30.5 mW of 56.3 mW at 1.2 GHz on the 2.1 layout, of which 23.1 mW are the 3.3 mW counted for each SRAM).
+Every figure that rests on them is an estimate: the block's internal setup and hold around the SRAMs, the minimum period in the core models, the SRAMs' 3 mW each (3.3 mW at 1.2 GHz) in the drop analysis, and the macro share of the workload power (30.4 mW of 55.5 mW at 1.2 GHz on the 3.0 layout, of which 23.1 mW are the 3.3 mW counted for each SRAM).
 No port path passes through an SRAM, because every SRAM input comes from a register and every output is registered next to the macro, so the port timing of the models does not rest on those views.
 
 Views
@@ -423,7 +423,7 @@ The outline, the pins and the abstract LEF have not changed since release 1.0's 
 =========  ===========  ==========================================================================================
 Release    Commit       Contents
 =========  ===========  ==========================================================================================
-3.0        see README   new base layers for the same slot: the saturating counters in the RTL, the ring reset
+3.0        ``9ad89c7``  new base layers for the same slot: the saturating counters in the RTL, the ring reset
                         stated cycle by cycle, SRAM clock taps chosen by arrival, hold repaired on the routed
                         layout, and the flow's timer held to sign-off's
 2.2        ``786a6ab``  metal-only change of 2.1: ERROR_COUNT and WINDOW_ERROR_COUNT hold at 0xFFFF, made with six
@@ -443,31 +443,32 @@ files that changed since (the bench, the width and height goals and the 1.2 GHz 
 Figures of the current layout
 -----------------------------
 
-The layout is release 2.2's, release 2.1's build of commit ``b943c2d`` with the metal-only change of the release
-run of ``786a6ab`` (record *Release 2.2: saturating error counters in metal*). "Sign-off" is the whole sign-off
-run of each grade on it, "skew script" and "chain report" the project's skew script and the stitching report of
-the same build, and "views" ``make eco-check-views`` on the same layout. The change moved no cell and no clock
-wire, so the clock figures are release 2.1's.
-The outline, the pins and the abstract LEF are those of release 1.2, and so those of releases 2.0, 1.1 and 1.0.
+The layout is release 3.0's, built by the release run of commit ``9ad89c7`` (record *Release 3.0*).
+"Sign-off" is the whole sign-off run of each grade on it, "skew script" and "chain report" the project's skew
+script and the stitching report of the same build, and "views" ``make check-views`` on the same layout.
+The outline, the pins and the abstract LEF are those of release 1.2, and so those of every release since 1.0.
 
 ==========================================================  ==========================================  ============
 Figure                                                      Value                                       Run
 ==========================================================  ==========================================  ============
-``core_clk`` insertion to the mean register, SS / FF        287.2 / 176.4 ps                            skew script
-``core_clk`` earliest and latest sink, SS                   257.9 and 305.6 ps                          skew script
-``core_clk`` earliest and latest sink, FF                   156.3 and 189.2 ps                          skew script
-``ring_clk`` arrival at the registers, SS / TT / FF         112.5 / 82.1 / 65.8 ps                      sign-off
-core-domain skew with the SRAM clock pins, SS / FF          47.7 / 32.9 ps (target 80 ps, 73 at 1.2)    skew script
-port registers from the core mean, SS / FF                  8.8 / 10.3 ps (target 40 ps)                skew script
-setup slack, func, SS, at 1.1 and 1.2 GHz                   +99.6 and +26.2 ps                          sign-off
-hold slack, func and shift, FF                              +5.0 ps                                     sign-off
-port slack and model accuracy by interface                  within 11.2 ps of the flat block            views
-static IR drop per rail, 1.1 and 1.2 GHz                    1.36% and 1.48% (limit 3%)                  sign-off
-power on the bench workload, 1.1 and 1.2 GHz                51.5 and 56.3 mW                            sign-off
+``core_clk`` insertion to the mean register, SS / FF        277.8 / 170.2 ps                            skew script
+``core_clk`` earliest and latest sink, SS                   243.0 and 292.0 ps                          skew script
+``core_clk`` earliest and latest sink, FF                   144.3 and 178.0 ps                          skew script
+``ring_clk`` arrival at the registers, SS / TT / FF         127.3 / 95.3 / 77.8 ps                      sign-off
+core-domain skew with the SRAM clock pins, SS / FF          48.9 / 33.7 ps (target 80 ps, 73 at 1.2)    skew script
+core-domain skew without them, SS / FF                      35.0 / 16.6 ps                              skew script
+SRAM clocks from their target offset, SS / FF               -6.9 to +6.4 / -4.0 to +3.5 ps (10 ps)      skew script
+port registers from the core mean, SS / FF                  11.1 / 7.4 ps (target 40 ps)                skew script
+setup slack, func, SS, at 1.1 and 1.2 GHz                   +89.7 and +16.3 ps                          sign-off
+hold slack, func and shift, FF                              +13.1 ps                                    sign-off
+port slack and model accuracy by interface                  within 13.5 ps of the flat block            views
+static IR drop per rail, 1.1 and 1.2 GHz                    1.50% and 1.63% (limit 3%)                  sign-off
+power on the bench workload, 1.1 and 1.2 GHz                50.8 and 55.5 mW                            sign-off
 chain lengths, ``scan_in[7:0]``                             1,581 and 1,582 flops, spares included      chain report
 chain length, ``scan_in[8]``                                155 flops, one spare included               chain report
 ==========================================================  ==========================================  ============
 
-The earliest sink is an SRAM clock pin, whose gate stands at the macro. Sign-off's ``ring_clk`` arrival and its
-own figure of the core mean (292.6 ps at SS) count the ``BUFx4_ASAP7_75t_R`` that its constraints put in front
-of the clock pin, and are timed by another timer than the skew script.
+The earliest sink is the weighting SRAM's clock pin, which the taps place about 25 ps ahead of its write
+registers on purpose (*CORTES-MC specification*, section SRAM clock taps). Sign-off's ``ring_clk`` arrival and
+its own figure of the core mean (282.2 ps at SS) count the ``BUFx4_ASAP7_75t_R`` that its constraints put in
+front of the clock pin, and are timed by another timer than the skew script.
