@@ -149,7 +149,8 @@ What went unchecked
 - The tree reading is the router's timer, not sign-off's. With the functional constraints alone that timer
   gives -3.7 ps of setup at SS (1.2 GHz) on a ``u_vside.u_filter`` product register of 2.1, where the flow's
   own constraints give +20.8 ps and sign-off +26.2 ps. It gives +3.7 ps on 2.0 against the flow's +16.5 ps.
-  We did not reconcile this. It does not touch the latencies, and the SRAM slacks above are hundreds of ps.
+  We did not reconcile this here. It does not touch the latencies, and the SRAM slacks above are hundreds of ps.
+  Release 3.0's integration notes (section Timing the block flat) give the cause.
 - The skew script counts the seven SRAM clock pins among its registers as well (12,664 "registers" in 2.1
   are 12,657 flops and the seven SRAMs), because the timer does not mark the macros as macros. The skew is
   unaffected and the mean moves by less than 0.1 ps.
