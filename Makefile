@@ -1,14 +1,38 @@
-BUILD := build/cortes_mc
-SYNTH_DIR := $(BUILD)/synth
+# LAYOUTS
+# One flow builds both parts from the same synthesized netlist: the 4.5:1 part (cortes_mc), built for the
+# 1.2 GHz grade and signed off at both grades, and the 2:1 derivative (cortes_mc_2x1), built and signed off at
+# 1.1 GHz. LAYOUT=cortes_mc_2x1 on the command line names the derivative; each layout's outline, macro places,
+# pins, grid, spare channels, scan stripes and clock tap targets are in flow/layouts/LAYOUT.tcl.
+LAYOUTS := cortes_mc cortes_mc_2x1
+LAYOUT ?= cortes_mc
+ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
+$(error LAYOUT is one of $(LAYOUTS), not $(LAYOUT))
+endif
+build_grade_cortes_mc := 1.2
+build_grade_cortes_mc_2x1 := 1.1
+grades_cortes_mc := 1.1 1.2
+grades_cortes_mc_2x1 := 1.1
+configs_cortes_mc := cortes_mc cortes_mc_1g2
+configs_cortes_mc_2x1 := cortes_mc_2x1
+released_digest_cortes_mc := eco/release_3_0.txt
+released_digest_cortes_mc_2x1 := eco/release_3_1_2x1.txt
+
+SYNTH_BUILD := build/cortes_mc
+SYNTH_DIR := $(SYNTH_BUILD)/synth
+BUILD := build/$(LAYOUT)
 LAYOUT_DIR := $(BUILD)/layout
 EQUIVALENCE_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence
 EQUIVALENCE_PLACED_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence_placed
 FUNC_SDC := constraints/cortes_mc_func.sdc
 RTL_DIR := rtl
+FLOW_SETTINGS := flow/layouts/$(LAYOUT).tcl
+export FLOW_SETTINGS
 
 # SPEED GRADE
-# The layout is built for the faster grade and signed off at both; the constraints read CORE_GRADE
-CORE_GRADE ?= 1.2
+# The netlist is synthesized for the faster grade; each layout is built for its grade (above), and the
+# constraints read CORE_GRADE
+SYNTH_GRADE := 1.2
+CORE_GRADE ?= $(build_grade_$(LAYOUT))
 export CORE_GRADE
 RTL_FILES := $(RTL_DIR)/cmc_pkg.sv $(sort $(filter-out $(RTL_DIR)/cmc_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
@@ -23,14 +47,16 @@ place: $(LAYOUT_DIR)/placed.def
 cts: $(LAYOUT_DIR)/cts.def
 route: $(LAYOUT_DIR)/routed.def
 eco: $(LAYOUT_DIR)/final.def
-gds: $(LAYOUT_DIR)/final.gds
+gds: $(LAYOUT_DIR)/final.gds $(if $(filter cortes_mc,$(LAYOUT)),released)
 
 # INPUT DIGESTS
 # A digest file changes only when the content of its inputs does, so a stage reruns only then
+# (the temporary file carries the shell's process number, since both layouts' builds refresh the shared
+# synthesis digests when run side by side)
 define digest
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sha256sum $(filter-out FORCE,$^) > $@.$$$$.new && \
+  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # The grade is an input of every stage that reads the functional constraints
@@ -39,20 +65,27 @@ $(BUILD)/core_grade.txt: FORCE
 	@echo $(CORE_GRADE) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(FUNC_SDC) $(BUILD)/core_grade.txt tools/synth.tcl tools/tools.mk FORCE
+$(SYNTH_BUILD)/synth_grade.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(SYNTH_GRADE) > $@.$$$$.new && \
+	  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_BUILD)/synth_grade.txt tools/synth.tcl tools/tools.mk FORCE
 	$(digest)
 
-$(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/cortes_mc.v $(FUNC_SDC) $(BUILD)/core_grade.txt flow/libraries.tcl flow/floorplan.tcl FORCE
+$(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/cortes_mc.v $(FUNC_SDC) $(BUILD)/core_grade.txt flow/libraries.tcl flow/floorplan.tcl \
+  $(FLOW_SETTINGS) flow/pins.tcl flow/pin_groups.tcl FORCE
 	$(digest)
 
 $(LAYOUT_DIR)/scan_swap.sha256: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl FORCE
 	$(digest)
 
 $(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_DIR)/spare_sites.txt flow/place.tcl flow/spares.tcl \
-  flow/spare_mix.txt flow/scan_stitch.tcl flow/place_checks.tcl FORCE
+  flow/spare_mix.txt flow/scan_stitch.tcl flow/place_checks.tcl $(FLOW_SETTINGS) FORCE
 	$(digest)
 
-$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/placed.def $(FUNC_SDC) $(BUILD)/core_grade.txt flow/corners.tcl flow/timing_report.tcl flow/cts.tcl FORCE
+$(LAYOUT_DIR)/cts.sha256: $(LAYOUT_DIR)/placed.def $(FUNC_SDC) $(BUILD)/core_grade.txt flow/corners.tcl flow/timing_report.tcl flow/cts.tcl \
+  $(FLOW_SETTINGS) FORCE
 	$(digest)
 
 $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.def flow/corners.tcl flow/timing_report.tcl flow/route.tcl FORCE
@@ -66,6 +99,7 @@ $(LAYOUT_DIR)/gds.sha256: $(LAYOUT_DIR)/final.def flow/merge_gds.py FORCE
 	$(digest)
 
 # STAGES
+$(SYNTH_DIR)/cortes_mc.v: CORE_GRADE := $(SYNTH_GRADE)
 $(SYNTH_DIR)/cortes_mc.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(run_synthesis)
@@ -77,8 +111,8 @@ $(LAYOUT_DIR)/scan_swap.odb: $(LAYOUT_DIR)/scan_swap.sha256
 	$(call run_layout_stage,scan_swap)
 
 # Spare cluster sites that reach every row of the floorplan
-$(LAYOUT_DIR)/spare_sites.txt: $(LAYOUT_DIR)/floorplan.odb flow/spare_sites.py
-	python3 flow/spare_sites.py $(LAYOUT_DIR)/floorplan.def $@
+$(LAYOUT_DIR)/spare_sites.txt: $(LAYOUT_DIR)/floorplan.odb flow/spare_sites.py flow/layout_settings.py $(FLOW_SETTINGS)
+	python3 flow/spare_sites.py $(LAYOUT_DIR)/floorplan.def $@ --settings $(FLOW_SETTINGS)
 
 $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/place.sha256
 	$(call run_layout_stage,place)
@@ -98,6 +132,13 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/eco.sha256
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
 	$(PYTHON_EXE) flow/merge_gds.py $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_DIR)/gds.log 2>&1
 
+# RELEASED LAYOUT
+# A part's final DEF must have the digest recorded at its release, since a later metal-only change needs the
+# base layers that are in silicon. For the 4.5:1 part, make gds fails on a difference
+.PHONY: released
+released: $(LAYOUT_DIR)/final.def $(released_digest_$(LAYOUT)) scripts/base_digest.sh
+	scripts/base_digest.sh check $(LAYOUT_DIR)/final.def $(released_digest_$(LAYOUT))
+
 # CHECKS
 # Worst setup slack into each unit's cells at SS and each grade, the room that a metal-only change works with
 .PHONY: unit-slack
@@ -115,13 +156,17 @@ scan-hold: $(LAYOUT_DIR)/final.def
 	  openroad -threads 4 -no_splash -exit -log $(BUILD)/scan_hold.log scripts/scan_hold_report.tcl > /dev/null
 	cat $(BUILD)/scan_hold/scan_hold_summary.txt
 
+# The layout's settings give its outline, macro places, pin rule and issue loop region; a derivative's pins are
+# held to the pin script's result, written by the floorplan stage
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
+  $(if $(filter groups,$(shell grep -E '^set pin_placement' $(FLOW_SETTINGS) | cut -d' ' -f3)),--pins $(LAYOUT_DIR)/pins.tcl)
 check-floorplan: $(LAYOUT_DIR)/placed.def
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def --spares $(LAYOUT_DIR)/spares.txt
+	$(FLOORPLAN_CHECK) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def --spares $(LAYOUT_DIR)/spares.txt
 
 # The same on the final layout, where the spare flops hang on leaves of the clock tree
 .PHONY: check-floorplan-final
 check-floorplan-final: $(LAYOUT_DIR)/final.def
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/final.def --spares $(LAYOUT_DIR)/spares.txt
+	$(FLOORPLAN_CHECK) $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/final.def --spares $(LAYOUT_DIR)/spares.txt
 
 # Core skew, SRAM clock offsets and port register offsets on the routed, extracted layout; CLOCK_SKEW_LIMIT_PS
 # and CLOCK_PORT_OFFSET_LIMIT_PS on the command line tighten the targets
@@ -143,8 +188,10 @@ census: $(LAYOUT_DIR)/final.def
 	python3 scripts/power_census.py $(SIGNOFF_OUT) $(BUILD)/census/cells.tsv
 
 early: $(LAYOUT_DIR)/placed.def
-	signoff run signoff/cortes_mc.toml --early $(LAYOUT_DIR)/placed.def -D build=$(BUILD) --out build/signoff/early_1g1
-	signoff run signoff/cortes_mc_1g2.toml --early $(LAYOUT_DIR)/placed.def -D build=$(BUILD) --out build/signoff/early_1g2
+	for config in $(configs_$(LAYOUT)); do \
+	  signoff run signoff/$$config.toml --early $(LAYOUT_DIR)/placed.def -D build=$(BUILD) --out build/signoff/early_$$config \
+	    || exit 1; \
+	done
 
 equivalence: $(SYNTH_DIR)/cortes_mc.v
 	$(run_equivalence)
@@ -153,23 +200,28 @@ equivalence-placed: $(LAYOUT_DIR)/placed.def
 	$(run_equivalence_placed)
 
 # PICTURES
-# Drawn large so that the cells show, then scaled down for the README
+# Drawn large so that the cells show, then scaled down for the README; the derivative's carry _2x1
+tag_cortes_mc :=
+tag_cortes_mc_2x1 := _2x1
+TAG := $(tag_$(LAYOUT))
 picture: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def
 	for stage in placed final; do \
 	  PICTURE_DEF=$(LAYOUT_DIR)/$$stage.def PICTURE_PNG=$(LAYOUT_DIR)/$${stage}_full.png PICTURE_WIDTH=3000 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture_$$stage.log 2>&1 || exit 1; \
 	done
-	convert $(LAYOUT_DIR)/placed_full.png -resize 900x runs/placed.png
-	convert $(LAYOUT_DIR)/final_full.png -resize 900x runs/routed.png
-	python3 scripts/mark_spares.py $(LAYOUT_DIR)/spares.txt $(LAYOUT_DIR)/final_full.png runs/spares.png
+	convert $(LAYOUT_DIR)/placed_full.png -resize 900x runs/placed$(TAG).png
+	convert $(LAYOUT_DIR)/final_full.png -resize 900x runs/routed$(TAG).png
+	python3 scripts/mark_spares.py $(LAYOUT_DIR)/spares.txt $(LAYOUT_DIR)/final_full.png runs/spares$(TAG).png
 
 # The global route's demand against track capacity at the start of the routing stage, beside the picture
 .PHONY: congestion
-CHANNELS := --region window:50.9:58.9 --region window_east:92.4:100.4 --region transpose:228.5:238.5
+channels_cortes_mc := --region window:50.9:58.9 --region window_east:92.4:100.4 --region transpose:228.5:238.5
+channels_cortes_mc_2x1 := --region window:42.5:50.5 --region window_east:83.9:91.9
+CHANNELS := $(channels_$(LAYOUT))
 congestion: $(LAYOUT_DIR)/cts.def
 	$(call run_route_guides,$(LAYOUT_DIR),$(LAYOUT_DIR)/route_guides.txt,$(LAYOUT_DIR)/route_guides.log)
 	python3 scripts/congestion_map.py $(LAYOUT_DIR)/route_guides.txt $(LAYOUT_DIR)/route_guides.log $(LAYOUT_DIR)/cts.def \
-	  runs/congestion.png --platform $(FLOW_HOME)/platforms/asap7 $(CHANNELS)
+	  runs/congestion$(TAG).png --platform $(FLOW_HOME)/platforms/asap7 $(CHANNELS)
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist, SPEF and the integrator's constraints
@@ -192,11 +244,11 @@ views: $(LAYOUT_DIR)/final.gds
 # The listing of every spare that goes with the views, kept in the repository for the released layout
 .PHONY: spare-listing
 spare-listing: $(LAYOUT_DIR)/final.def
-	python3 scripts/spare_listing.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/spares.txt runs/spares_listing.txt
+	python3 scripts/spare_listing.py $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/spares.txt runs/spares_listing$(TAG).txt
 
 # Each timing model read back in a wrapper under the integrator's constraints, against the flat block, in
 # func mode at every grade and in shift mode, and the abstract routed in a small top
-CORE_GRADES := 1.1 1.2
+CORE_GRADES := $(grades_$(LAYOUT))
 .PHONY: check-views abstract-release
 check-views: views
 	$(call run_view_check,$(VIEWS_DIR),$(CORE_GRADES))
@@ -261,7 +313,7 @@ ring-reset: $(RTL_FILES) tests/ring_reset/ring_reset_tb.sv
 # eco/release_3_0.txt checks by its final DEF digest. Its RTL and bench changes are patches in eco/ applied to
 # a copy, and eco/metal_change.txt and eco/spares_used.txt give its spare connections (integration notes,
 # section Metal-only changes). Release 2.2 made its change this way on release 2.1.
-ECO := build/cortes_mc_eco
+ECO := build/$(LAYOUT)_eco
 ECO_SRC := $(ECO)/src
 ECO_SYNTH := $(ECO)/synth
 ECO_LAYOUT := $(ECO)/layout
@@ -302,7 +354,7 @@ $(ECO_SYNTH)/cortes_mc.v: $(ECO_SYNTH)/inputs.sha256
 	$(run_synthesis)
 
 # The change starts only from a layout whose final DEF is the released one
-ECO_BASE_DIGEST := eco/release_3_0.txt
+ECO_BASE_DIGEST := $(released_digest_$(LAYOUT))
 $(ECO)/base.ok: $(LAYOUT_DIR)/final.def $(ECO_BASE_DIGEST) scripts/base_digest.sh
 	@mkdir -p $(@D)
 	scripts/base_digest.sh check $(LAYOUT_DIR)/final.def $(ECO_BASE_DIGEST)
@@ -353,7 +405,7 @@ eco-masks: $(ECO_LAYOUT)/final.gds $(LAYOUT_DIR)/final.gds
 	  --report $(ECO)/masks.txt --expect-base-unchanged
 
 eco-check-floorplan: $(ECO_LAYOUT)/final.def
-	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/floorplan.def $(ECO_LAYOUT)/final.def --spares $(LAYOUT_DIR)/spares.txt \
+	$(FLOORPLAN_CHECK) $(LAYOUT_DIR)/floorplan.def $(ECO_LAYOUT)/final.def --spares $(LAYOUT_DIR)/spares.txt \
 	  --used-spares eco/spares_used.txt --start $(LAYOUT_DIR)/final.def
 
 eco-clock-skew: $(ECO_LAYOUT)/final.def

@@ -130,11 +130,10 @@ detailed_placement
 # of about one buffer (some 30 ps at SS), so the tap net and a trim are chosen together. The trim is the size of
 # the SRAM's own buffer, or a delay cell after that buffer, beside the gate. Every choice is tried in the timer
 # with placement wires.
-set sram_target {slow -25.0 fast -22.0}
-# Routed wires have moved the SRAM clocks later against their registers than the placement estimate shows,
-# by 3 ps at SS and 2 ps at FF on average and by up to 10 ps at SS for the transpose banks, so the taps aim
-# that much early
-set sram_aim {slow -28.0 fast -24.0}
+# The targets come from the layout's settings. Routed wires have moved the SRAM clocks later against their
+# registers than the placement estimate shows (in the 4.5:1 part by 3 ps at SS and 2 ps at FF on average and
+# by up to 10 ps at SS for the transpose banks), so the taps aim that much early (sram_aim)
+source $::env(FLOW_SETTINGS)
 set buffer_trims {BUFx12f BUFx8 BUFx6f BUFx4f BUFx4 BUFx3 BUFx2}
 set delay_trims {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set_propagated_clock [get_clocks core_clk]

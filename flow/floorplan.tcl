@@ -28,24 +28,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# FROZEN OUTLINE
-# Fixed at RTL freeze from the measured cell area at 53% starting utilization (derivation in the
-# specification, section Outline). A netlist that no longer fits the core at 53% stops the stage, so a
-# change of the RTL cannot move the outline without notice.
-set utilization 0.53
+# OUTLINE
+# Rows and sites come from the layout's settings (derivations in the specification, section Outline). A
+# netlist that no longer fits the core at the settings' starting utilization stops the stage, so a change of
+# the RTL cannot move the outline without notice.
+source $::env(FLOW_SETTINGS)
+set utilization $outline_utilization
 set row_height 0.27
 set site_width 0.054
-set margin 1.08
-set rows 320
-set sites 7312
+set margin $outline_margin
+set rows $outline_rows
+set sites $outline_sites
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set needed_area [expr {($cell_area + $macro_area) / $utilization}]
 if {$needed_area > $core_width * $core_height} {
-  error [format "cells and macros need %.1f um2 of core at 53%%, the frozen core has %.1f um2" \
-    $needed_area [expr {$core_width * $core_height}]]
+  error [format "cells and macros need %.1f um2 of core at %.0f%%, the core has %.1f um2" \
+    $needed_area [expr {100.0 * $utilization}] [expr {$core_width * $core_height}]]
 }
-puts [format "starting utilization %.2f%% of the frozen core" \
+puts [format "starting utilization %.2f%% of the core" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -82,68 +83,21 @@ proc master_size {master_name} {
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
-proc on_sites {x} {
-  global margin site_width
-  expr {$margin + round(($x - $margin) / $site_width) * $site_width}
-}
-
-set window [macros_of fakeram_256x128]
-set transpose [macros_of fakeram7_64x256]
-set weighting [macros_of fakeram_256x64]
-lassign [master_size fakeram_256x128] window_width
-lassign [master_size fakeram7_64x256] transpose_width transpose_height
-lassign [master_size fakeram_256x64] weighting_width
-
-# Every macro has its pins on its west edge in R0; MY turns them to the east
-set channel 8.0
-set transpose_channel 10.0
-set core_left $margin
-set core_bottom $margin
-set core_top [expr {$margin + $core_height}]
-set free_width [expr {$core_width - 4 * $window_width - 3 * $channel - 2 * $transpose_width - $transpose_channel - $weighting_width}]
-
-# Share of the free width west of each macro group, from the synthesized area of the units that lie there:
-# command intake; row aligner, H lanes and scheduler; V lanes and weighting datapath. The rest, east of the
-# weighting SRAM, holds the output packer, the ring and the clock entry.
-set share_intake 0.04
-set share_hside 0.45
-set share_vside 0.40
-
-# SRAM pins lie on M4 at 0.012 um past a multiple of 0.048 um from the macro's origin, as the M4 tracks do
-# from the die's, so each macro stands at a multiple of 0.048 um or its pins miss the tracks
+# Each macro at its place in the settings. SRAM pins lie on M4 at 0.012 um past a multiple of 0.048 um from
+# the macro's origin, as the M4 tracks do from the die's, so a place off that grid stops the stage
 set m4_pitch 0.048
-proc on_m4_tracks {y direction} {
-  global m4_pitch
+foreach {master index x y orient} $macro_places {
+  set name [lindex [macros_of $master] $index]
+  if {$name eq ""} {
+    error "no instance $index of $master"
+  }
   set steps [expr {$y / $m4_pitch}]
-  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
-  expr {$steps * $m4_pitch}
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "$name at y = $y um, off the M4 track grid"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
-set macro_bottom [on_m4_tracks $core_bottom up]
-
-set window_left [on_sites [expr {$core_left + $share_intake * $free_width + $channel}]]
-set window_orient {R0 MY R0 MY}
-set window_x [list $window_left \
-  [expr {$window_left + $window_width}] \
-  [expr {$window_left + 2 * $window_width + $channel}] \
-  [expr {$window_left + 3 * $window_width + $channel}]]
-foreach name $window x $window_x orient $window_orient {
-  place_macro -macro_name $name -location [list $x $macro_bottom] -orientation $orient -exact
-}
-set window_right [expr {[lindex $window_x 3] + $window_width + $channel}]
-
-# The transpose SRAMs face one channel, one flush north and one flush south, so their pin columns stand at
-# different heights
-set transpose_left [on_sites [expr {$window_right + $share_hside * $free_width}]]
-place_macro -macro_name [lindex $transpose 0] -orientation MY -exact \
-  -location [list $transpose_left [on_m4_tracks [expr {$core_top - $transpose_height}] down]]
-set transpose_east [expr {$transpose_left + $transpose_width + $transpose_channel}]
-place_macro -macro_name [lindex $transpose 1] -orientation R0 -exact \
-  -location [list $transpose_east $macro_bottom]
-set transpose_right [expr {$transpose_east + $transpose_width}]
-
-set weighting_left [on_sites [expr {$transpose_right + $share_vside * $free_width}]]
-place_macro -macro_name [lindex $weighting 0] -orientation R0 -exact \
-  -location [list $weighting_left $macro_bottom]
+set core_left $margin
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -158,9 +112,13 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x $halo_x -halo_width_y $halo_y
 
 # PINS
-# The pins stay where release 1.0 put them, for the integrator, whatever the netlist now asks of the pin
-# placer. The table was written from that layout by scripts/freeze_pins.py.
-source [file dirname [info script]]/pins.tcl
+# The 4.5:1 part keeps the pins where release 1.0 put them (flow/pins.tcl, written from that layout by
+# scripts/freeze_pins.py); a derivative places each interface as an ordered group over its consumers
+if {$pin_placement eq "table"} {
+  source [file dirname [info script]]/pins.tcl
+} else {
+  source [file dirname [info script]]/pin_groups.tcl
+}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
@@ -174,14 +132,16 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-set strap_pitch 5.4
-set strap_offset 0.3
+set strap_pitch [dict get $grid_m5 pitch]
+set strap_offset [dict get $grid_m5 offset]
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+foreach layer {M5 M6 M7} {
+  set strap [set grid_[string tolower $layer]]
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
 
 # A channel walled by macros on both sides reaches the grid only through M5, so each gets its own pair,
 # midway between two regular pairs
@@ -199,12 +159,13 @@ foreach west $macro_boxes {
     lassign $east east_x0 east_y0 east_x1 east_y1
     set gap [expr {$east_x0 - $west_x1}]
     set overlap [expr {min($west_y1, $east_y1) - max($west_y0, $east_y0)}]
-    if {$gap <= 0 || $gap > 2 * $channel || $overlap <= 0} continue
+    if {$gap <= 0 || $gap > $channel_max_gap || $overlap <= 0} continue
     set middle [expr {($west_x1 + $east_x0) / 2.0 - $core_left}]
     set step [expr {round(($middle - $strap_offset - $strap_pitch / 2.0) / $strap_pitch)}]
     set offset [expr {$strap_offset + $strap_pitch / 2.0 + $step * $strap_pitch}]
     lappend channel_straps [format %.3f [expr {$core_left + $offset}]]
-    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -offset $offset -pitch $strap_pitch -number_of_straps 1
+    add_pdn_stripe -grid core -layer M5 -width [dict get $grid_m5 width] -spacing [dict get $grid_m5 spacing] \
+      -offset $offset -pitch $strap_pitch -number_of_straps 1
   }
 }
 puts "channel strap pairs at x = $channel_straps"

@@ -16,6 +16,30 @@ proc step_time {name script} {
 }
 set step_times {}
 
+# ISSUE LOOP REGION
+# Where the layout's settings give a box, the registers that the issue loop reads or updates are held inside
+# it from the first placement on, so that the one-cycle loop keeps short wires whatever the outline
+source $::env(FLOW_SETTINGS)
+if {[llength $loop_region] == 4} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create [ord::get_db_block] issue_loop]
+  odb::dbBox_create $region {*}[lmap value $loop_region {expr {round($value * $dbu)}}]
+  set members 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $loop_registers {
+      if {[string match $pattern [$inst getName]]} {
+        $region addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "no register matches the loop registers $loop_registers"
+  }
+  puts "issue loop region $loop_region um holds $members registers"
+}
+
 # FIRST PLACEMENT
 step_time first_placement {
   global_placement -density 0.6

@@ -71,11 +71,13 @@ proc crosses_domains {inst clock depth} {
 # CHAIN ORDER
 # A hop between flops behind different clock gates, or between gated and ungated flops, spans two clock
 # branches and takes hold cells in shift mode. So the flops behind one gate follow each other, and the gate
-# groups follow placement order along four stripes of the core, taken east to west and back from the scan ports
-# at the east edge. Ungated flops share no gate and are taken in tiles of the stripe.
+# groups follow placement order along horizontal stripes of the core (four in the 4.5:1 part; the count is the
+# layout's setting), taken east to west and back from the scan ports at the east edge. Ungated flops share no
+# gate and are taken in tiles of the stripe.
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
-set stripes 4
+source $::env(FLOW_SETTINGS)
+set stripes $scan_stripes
 set stripe_height [expr {double([$core dy]) / $stripes}]
 set tile_width [expr {25.0 * $dbu}]
 set sub_stripe_height [expr {6.0 * $dbu}]

@@ -196,7 +196,10 @@ if {$complete} {
     }
   }
   if {[dict size $grade_tables]} {
+    # Only the grades that the layout is offered at (its settings' grades)
+    source $::env(FLOW_SETTINGS)
     foreach grade [dict keys [lindex [dict values $grade_tables] 0]] {
+      if {$grade ni $grades} continue
       set path $views/cortes_mc_${mode}_[string map {. g} $grade].sdc
       write_integrator_sdc $path $grade $grade_tables $arrival_lines $mode_lines
     }

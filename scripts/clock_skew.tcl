@@ -45,8 +45,9 @@ if {[info exists ::env(CLOCK_SKEW_LIMIT_PS)]} {
 if {[info exists ::env(CLOCK_PORT_OFFSET_LIMIT_PS)]} {
   set offset_limit $::env(CLOCK_PORT_OFFSET_LIMIT_PS)
 }
-# Each SRAM clock pin leads the mean of its own write registers by the specification's target, per corner
-set sram_target {slow -25.0 fast -22.0}
+# Each SRAM clock pin leads the mean of its own write registers by the specification's target, per corner,
+# which the layout's settings give (sram_target)
+source $::env(FLOW_SETTINGS)
 set sram_window 10.0
 
 # SINKS

@@ -15,6 +15,8 @@ set outline_rows 320
 set outline_sites 7312
 set outline_margin 1.08
 set outline_utilization 0.53
+# Die width over height that the floorplan check accepts
+set outline_aspect {4.05 4.95}
 
 # MACROS
 # Master, index among the master's instances in name order, lower-left corner in um, orientation. Every

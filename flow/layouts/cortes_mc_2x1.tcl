@@ -16,6 +16,8 @@ set outline_rows 472
 set outline_sites 4761
 set outline_margin 1.08
 set outline_utilization 0.53
+# Die width over height that the floorplan check accepts, about the slot's 2:1
+set outline_aspect {1.95 2.05}
 
 # MACROS
 # Core: x 1.080 to 258.174, y 1.080 to 128.520. A macro's y is a multiple of 0.048 um (M4 tracks); "flush"
