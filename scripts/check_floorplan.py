@@ -1,21 +1,21 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import math
 import os
 import re
 import sys
 
-# The outline is frozen: rows and sites of the core and the die as release 1.0 fixed them at 53% starting
-# utilization. A smaller netlist leaves the core less full, and only more than 53% fails.
-START_UTILIZATION_MAX = 53.0
-FROZEN_ROWS = 320
-FROZEN_SITES = 7312
-FROZEN_DIE = (397.008, 88.560)
-DIE_ASPECT = (4.05, 4.95)
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from layout_settings import read_settings, tcl_list  # noqa: E402
+
+# The outline, the macro places, the pin placement and the issue loop come from the layout's settings file. A
+# smaller netlist leaves the core less full, and only more than the settings' starting utilization fails.
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 PIN_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "pins.tcl")
+FROZEN_DIE = (0.0, 0.0, 397.008, 88.560)
 KEEP_OUT_X = 1.0
 KEEP_OUT_Y = 0.54
 WINDOW_CHANNEL = (6.0, 10.0)
@@ -26,6 +26,8 @@ FLUSH_UM = 0.048
 PORT_SIDES = [("cmd_", "west"), ("ref_", "north"), ("pred_", "south")]
 SRAM_MASTERS = ("fakeram_256x128", "fakeram7_64x256", "fakeram_256x64")
 CELL_FLAVORS = ("L", "R", "SL")
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
+EDGES = ("west", "east", "south", "north")
 
 # SPARE CELLS
 SPARE_MIX = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "spare_mix.txt")
@@ -148,6 +150,71 @@ class Checker:
             self.failures += 1
 
 
+# LAYOUT SETTINGS
+def numbers(text, name, counts):
+    values = [float(word) for word in tcl_list(text)]
+    if len(values) not in counts:
+        raise ValueError(f"{name} holds {len(values)} numbers, not {' or '.join(str(count) for count in counts)}")
+    return values
+
+
+def read_layout_settings(path):
+    """The settings that the rules need, as numbers and lists."""
+    values = read_settings(path)
+    needed = ("outline_rows", "outline_sites", "outline_margin", "outline_utilization", "outline_aspect",
+              "macro_places", "pin_placement", "loop_registers", "loop_region")
+    missing = [name for name in needed if name not in values]
+    if missing:
+        raise ValueError(f"{path} sets no {' '.join(missing)}")
+    settings = {
+        "name": values["layout_name"],
+        "rows": int(values["outline_rows"]),
+        "sites": int(values["outline_sites"]),
+        "margin": float(values["outline_margin"]),
+        "utilization": float(values["outline_utilization"]),
+        "aspect": numbers(values["outline_aspect"], "outline_aspect", (2,)),
+        "pin_placement": values["pin_placement"],
+        "loop_registers": tcl_list(values["loop_registers"]),
+        "loop_region": numbers(values["loop_region"], "loop_region", (0, 4)),
+    }
+
+    words = tcl_list(values["macro_places"])
+    if not words or len(words) % 5:
+        raise ValueError(f"macro_places holds {len(words)} words, not groups of five")
+    places = []
+    for start in range(0, len(words), 5):
+        master, index, x, y, orientation = words[start:start + 5]
+        if orientation not in ORIENTATIONS:
+            raise ValueError(f"macro_places gives {master} {index} the orientation {orientation}")
+        places.append((master, int(index), float(x), float(y), ORIENTATIONS[orientation]))
+    settings["macro_places"] = places
+
+    groups = []
+    if settings["pin_placement"] == "groups":
+        words = tcl_list(values.get("pin_groups", ""))
+        if not words or len(words) % 6:
+            raise ValueError(f"pin_groups holds {len(words)} words, not groups of six")
+        for start in range(0, len(words), 6):
+            name, edge, mode, low, high, patterns = words[start:start + 6]
+            if edge not in EDGES or mode not in ("spread", "scale"):
+                raise ValueError(f"pin group {name} has edge {edge} and mode {mode}")
+            groups.append({"name": name, "edge": edge, "mode": mode, "span": (float(low), float(high)),
+                           "patterns": tcl_list(patterns)})
+    elif settings["pin_placement"] != "table":
+        raise ValueError(f"pin_placement is {settings['pin_placement']}, not table or groups")
+    settings["pin_groups"] = groups
+    return settings
+
+
+def dictionary_order(name):
+    """Sort key of Tcl's lsort -dictionary, by which the flow numbers the instances of a master."""
+    return [int(part) if part.isdigit() else part.lower() for part in re.split(r"(\d+)", name)], name
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
 def core_box(rows):
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
 
@@ -160,7 +227,7 @@ def macro_box(entry, masters):
     return (entry["x"], entry["y"], entry["x"] + width, entry["y"] + height)
 
 
-def check_start(check, layout, masters):
+def check_start(check, layout, masters, settings):
     rows = layout["rows"]
     core = core_box(rows)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -174,35 +241,43 @@ def check_start(check, layout, masters):
         elif master["class"] != "CORE WELLTAP":
             cells += area
     utilization = 100.0 * (cells + macros) / core_area
-    check.rule(utilization <= START_UTILIZATION_MAX,
-               f"starting utilization {utilization:.2f}% of the frozen core, at most {START_UTILIZATION_MAX:.0f}% "
+    limit = round(100.0 * settings["utilization"], 6)
+    check.rule(utilization <= limit,
+               f"starting utilization {utilization:.2f}% of the frozen core, at most {limit:g}% "
                f"(cells {cells:.0f} um2, macros {macros:.0f} um2)")
 
     die = layout["die"]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
-    check.rule(DIE_ASPECT[0] <= aspect <= DIE_ASPECT[1],
+    low, high = settings["aspect"]
+    check.rule(low <= aspect <= high,
                f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}")
     width, height = die[2] - die[0], die[3] - die[1]
-    check.rule(abs(width - FROZEN_DIE[0]) < 0.001 and abs(height - FROZEN_DIE[1]) < 0.001,
-               f"die {width:.3f} x {height:.3f} um, frozen {FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
+    planned = (settings["sites"] * SITE_WIDTH + 2 * settings["margin"],
+               settings["rows"] * ROW_HEIGHT + 2 * settings["margin"])
+    check.rule(abs(width - planned[0]) < 0.001 and abs(height - planned[1]) < 0.001,
+               f"die {width:.3f} x {height:.3f} um, frozen {planned[0]:.3f} x {planned[1]:.3f} um")
     core_rows = round((core[3] - core[1]) / ROW_HEIGHT)
     core_sites = round((core[2] - core[0]) / SITE_WIDTH)
-    check.rule(core_rows == FROZEN_ROWS and core_sites == FROZEN_SITES,
+    check.rule(core_rows == settings["rows"] and core_sites == settings["sites"],
                f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {core_rows} rows of {core_sites} sites, "
-               f"frozen {FROZEN_ROWS} of {FROZEN_SITES}")
+               f"frozen {settings['rows']} of {settings['sites']}")
 
 
-def side_of(pin, die):
-    x, y = pin["x"], pin["y"]
+def nearest_edge(x, y, die):
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
     return min(distances, key=distances.get)
 
 
+def side_of(pin, die):
+    return nearest_edge(pin["x"], pin["y"], die)
+
+
 def read_pin_table(path):
-    """Layer, centre and size of each pin in the frozen table of place_pin commands."""
+    """Layer, centre and size of each pin in a table of place_pin commands (the frozen table, or the pin
+    groups' result, whose lines end in a comment naming the group)."""
     pins = {}
     pattern = re.compile(r"^place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} "
-                         r"-pin_size \{(\S+) (\S+)\}$")
+                         r"-pin_size \{(\S+) (\S+)\}(?: ;# \S+)?$")
     with open(path) as handle:
         for line in handle:
             if line.startswith("#") or not line.strip():
@@ -212,11 +287,26 @@ def read_pin_table(path):
                 raise ValueError(f"unread line in the pin table: {line.strip()}")
             name, layer = match.group(1), match.group(2)
             values = [float(value) for value in match.groups()[2:]]
+            if name in pins:
+                raise ValueError(f"pin {name} twice in {path}")
             pins[name] = (layer, (values[0], values[1]), (values[2], values[3]))
     return pins
 
 
-def check_pins(check, layout):
+def pins_off_table(layout, table):
+    """Table pins that the layout lacks or has elsewhere, and layout pins that the table lacks."""
+    moved = []
+    for name, (layer, centre, size) in table.items():
+        pin = layout["pins"].get(name)
+        if (pin is None or pin["layers"] != [layer] or "centre" not in pin
+                or max(abs(pin["centre"][0] - centre[0]), abs(pin["centre"][1] - centre[1]),
+                       abs(pin["size"][0] - size[0]), abs(pin["size"][1] - size[1])) > 0.0005):
+            moved.append(name)
+    extra = [name for name in layout["pins"] if name not in table and name not in ("VDD", "VSS")]
+    return moved, extra
+
+
+def check_pins(check, layout, settings, placed_pins):
     die = layout["die"]
     wrong = []
     count = 0
@@ -239,21 +329,70 @@ def check_pins(check, layout):
     supply = set(layout["pins"].get("VDD", {}).get("layers", [])) | set(layout["pins"].get("VSS", {}).get("layers", []))
     check.rule(supply == {"M7"}, f"supply pins on {' '.join(sorted(supply)) or 'nothing'}, planned M7")
     frozen = read_pin_table(PIN_TABLE)
-    moved = []
-    for name, (layer, centre, size) in frozen.items():
-        pin = layout["pins"].get(name)
-        if (pin is None or pin["layers"] != [layer] or "centre" not in pin
-                or max(abs(pin["centre"][0] - centre[0]), abs(pin["centre"][1] - centre[1]),
-                       abs(pin["size"][0] - size[0]), abs(pin["size"][1] - size[1])) > 0.0005):
-            moved.append(name)
-    extra = [name for name in layout["pins"] if name not in frozen and name not in ("VDD", "VSS")]
-    check.rule(frozen and not moved and not extra,
-               f"{len(frozen)} signal pins at their frozen places" + (f", moved: {' '.join(moved[:8])}" if moved else "")
-               + (f", not in the table: {' '.join(extra[:8])}" if extra else ""))
+    if settings["pin_placement"] == "table":
+        moved, extra = pins_off_table(layout, frozen)
+        check.rule(frozen and not moved and not extra,
+                   f"{len(frozen)} signal pins at their frozen places"
+                   + (f", moved: {' '.join(moved[:8])}" if moved else "")
+                   + (f", not in the table: {' '.join(extra[:8])}" if extra else ""))
+    else:
+        moved, extra = pins_off_table(layout, placed_pins)
+        check.rule(placed_pins and not moved and not extra,
+                   f"{len(placed_pins)} signal pins at the places of the pin groups' result"
+                   + (f", moved or missing: {' '.join(moved[:8])}" if moved else "")
+                   + (f", not in the result: {' '.join(extra[:8])}" if extra else ""))
+        check_pin_groups(check, layout, settings, frozen)
     check.rule(layout["tracks"] == ROUTING_LAYERS, f"routing tracks on {' '.join(sorted(layout['tracks']))}")
 
 
-def check_macros(check, layout, masters):
+def along_edge(edge, centre):
+    return centre[1] if edge in ("west", "east") else centre[0]
+
+
+def check_pin_groups(check, layout, settings, frozen):
+    """Each group's pins on its edge, in release 3.0's order along it, and within the span of a spread group."""
+    die = layout["die"]
+    signals = sorted(name for name in layout["pins"] if name not in ("VDD", "VSS"))
+
+    # First group whose patterns match, as the pin script assigns them
+    group_of = {}
+    for name in signals:
+        for group in settings["pin_groups"]:
+            if matches(name, group["patterns"]):
+                group_of[name] = group["name"]
+                break
+    loose = [name for name in signals if name not in group_of]
+    check.rule(signals and not loose, f"{len(signals)} signal pins in {len(settings['pin_groups'])} pin groups"
+               + (f", in none: {offenders(loose)}" if loose else ""))
+
+    for group in settings["pin_groups"]:
+        edge = group["edge"]
+        members = [name for name in signals if group_of.get(name) == group["name"]]
+        wrong = []
+        for name in members:
+            pin = layout["pins"][name]
+            if "centre" not in pin or nearest_edge(*pin["centre"], die) != edge:
+                wrong.append(f"{name} off the {edge} edge")
+            elif name not in frozen or nearest_edge(*frozen[name][1], FROZEN_DIE) != edge:
+                wrong.append(f"{name} not on the {edge} edge in release 3.0")
+        if not wrong:
+            order = sorted(members, key=lambda name: along_edge(edge, layout["pins"][name]["centre"]))
+            frozen_order = sorted(members, key=lambda name: along_edge(edge, frozen[name][1]))
+            wrong += [f"{name} in the place of {old}" for name, old in zip(order, frozen_order) if name != old][:1]
+        span = ""
+        if group["mode"] == "spread":
+            low, high = group["span"]
+            span = f", within {low:.3f} to {high:.3f} um"
+            for name in members:
+                position = along_edge(edge, layout["pins"][name].get("centre", (math.inf, math.inf)))
+                if not low - 0.0005 <= position <= high + 0.0005:
+                    wrong.append(f"{name} at {position:.3f} um")
+        check.rule(members and not wrong,
+                   f"pin group {group['name']}: {len(members)} pins on the {edge} edge in release 3.0's order{span}"
+                   + (f", wrong: {offenders(wrong)}" if wrong else ""))
+
+
+def check_macros(check, layout, masters, settings):
     macros = {name: entry for name, entry in layout["components"].items()
               if masters[entry["master"]]["class"].startswith("BLOCK")}
     core = core_box(layout["rows"])
@@ -264,7 +403,16 @@ def check_macros(check, layout, masters):
     if counts != [4, 2, 1]:
         return
 
-    window = by_master["fakeram_256x128"]
+    structure = MACRO_STRUCTURES.get(settings["name"])
+    if structure is None:
+        check.rule(False, f"no macro structure rules for layout {settings['name']}")
+        return
+    banks = [macros[name] for name in sorted(macros, key=dictionary_order)
+             if macros[name]["master"] == "fakeram7_64x256"]
+    structure(check, by_master, banks, masters, core)
+
+
+def check_windows(check, window, masters):
     orients = [entry["orient"] for entry in window]
     check.rule(orients == ["N", "FN", "N", "FN"], f"window SRAM orientations {orients}, planned R0 MY R0 MY")
     boxes = [macro_box(entry, masters) for entry in window]
@@ -272,6 +420,11 @@ def check_macros(check, layout, masters):
     check.rule(pairs, "window SRAMs stand as two back-to-back pairs")
     channel = boxes[2][0] - boxes[1][2]
     check.rule(WINDOW_CHANNEL[0] <= channel <= WINDOW_CHANNEL[1], f"window pin channel {channel:.2f} um")
+    return boxes
+
+
+def check_part_macros(check, by_master, banks, masters, core):
+    boxes = check_windows(check, by_master["fakeram_256x128"], masters)
 
     transpose = by_master["fakeram7_64x256"]
     west, east = (macro_box(entry, masters) for entry in transpose)
@@ -286,6 +439,52 @@ def check_macros(check, layout, masters):
                "weighting SRAM flush south with pins facing west")
     order = boxes[3][2] < west[0] and east[2] < box[0]
     check.rule(order, "macro groups in order west to east: window, transpose, weighting")
+
+
+def check_derivative_macros(check, by_master, banks, masters, core):
+    boxes = check_windows(check, by_master["fakeram_256x128"], masters)
+    gaps = [core[3] - box[3] for box in boxes]
+    check.rule(all(abs(gap) < FLUSH_UM for gap in gaps),
+               f"window SRAMs flush north (gaps {' '.join(f'{gap:.3f}' for gap in gaps)} um)")
+
+    south, north = (macro_box(entry, masters) for entry in banks)
+    check.rule([entry["orient"] for entry in banks] == ["FN", "FN"] and abs(south[0] - north[0]) < 0.0005,
+               f"transpose SRAMs face east (MY) in one column (x {south[0]:.3f} and {north[0]:.3f} um)")
+    check.rule(abs(north[3] - core[3]) < FLUSH_UM and abs(south[1] - core[1]) < FLUSH_UM,
+               "transpose SRAMs flush north (bank 1) and south (bank 0)")
+
+    weighting = by_master["fakeram_256x64"][0]
+    box = macro_box(weighting, masters)
+    check.rule(weighting["orient"] == "N" and abs(box[1] - core[1]) < FLUSH_UM,
+               "weighting SRAM flush south with pins facing west")
+    order = boxes[3][2] < min(south[0], north[0]) and max(south[2], north[2]) < box[0]
+    check.rule(order, "macro groups in order west to east: window, transpose, weighting")
+
+
+MACRO_STRUCTURES = {"cortes_mc": check_part_macros, "cortes_mc_2x1": check_derivative_macros}
+
+
+def check_macro_places(check, layout, masters, settings):
+    macros = {name: entry for name, entry in layout["components"].items()
+              if masters[entry["master"]]["class"].startswith("BLOCK")}
+    wrong = []
+    planned = set()
+    for master, index, x, y, orient in settings["macro_places"]:
+        names = sorted((name for name, entry in macros.items() if entry["master"] == master), key=dictionary_order)
+        if index >= len(names):
+            wrong.append(f"no {master} {index}")
+            continue
+        name = names[index]
+        entry = macros[name]
+        planned.add(name)
+        if not entry["placed"]:
+            wrong.append(f"{name} not placed")
+        elif max(abs(entry["x"] - x), abs(entry["y"] - y)) > 0.0005 or entry["orient"] != orient:
+            wrong.append(f"{name} at ({entry['x']:.3f}, {entry['y']:.3f}) {entry['orient']}, planned "
+                         f"({x:.3f}, {y:.3f}) {orient}")
+    wrong += [f"{name} has no place" for name in sorted(set(macros) - planned, key=dictionary_order)]
+    check.rule(planned and not wrong, f"{len(planned)} macros at the places of the layout settings"
+               + (f", wrong: {offenders(wrong, 2)}" if wrong else ""))
 
 
 def check_keep_outs(check, layout, masters, placed):
@@ -309,6 +508,28 @@ def check_keep_outs(check, layout, masters, placed):
         if any(overlaps(box, halo) for halo in halos):
             intruders.append(name)
     check.rule(not intruders, f"no placed cell inside a macro keep-out ({len(intruders)} found)")
+
+
+def check_loop_region(check, layout, masters, settings):
+    patterns = settings["loop_registers"]
+    boxes = {name: macro_box(entry, masters) for name, entry in layout["components"].items()
+             if entry["placed"] and matches(name, patterns)}
+    bound = "none"
+    if boxes:
+        bound = (f"{min(b[0] for b in boxes.values()):.3f} {min(b[1] for b in boxes.values()):.3f} "
+                 f"{max(b[2] for b in boxes.values()):.3f} {max(b[3] for b in boxes.values()):.3f} um")
+    region = settings["loop_region"]
+    if not region:
+        print(f"INFO {len(boxes)} placed cells of the issue loop ({' '.join(patterns)}), no region, "
+              f"bounding box {bound}")
+        return
+    outside = sorted((name for name, box in boxes.items()
+                      if box[0] < region[0] - 0.0005 or box[1] < region[1] - 0.0005
+                      or box[2] > region[2] + 0.0005 or box[3] > region[3] + 0.0005), key=dictionary_order)
+    check.rule(boxes and not outside,
+               f"{len(boxes)} placed cells of the issue loop ({' '.join(patterns)}) inside the region "
+               f"{' '.join(f'{value:.3f}' for value in region)} um, bounding box {bound}"
+               + (f", outside: {len(outside)} ({offenders(outside)})" if outside else ""))
 
 
 def pin_nets_of(layout):
@@ -857,10 +1078,13 @@ def check_chain_order(check, layout, masters, chains):
 
 
 def main():
-    parser = argparse.ArgumentParser(usage="check_floorplan.py FLOORPLAN_DEF LAYOUT_DEF [--spares RECORD "
+    parser = argparse.ArgumentParser(usage="check_floorplan.py FLOORPLAN_DEF LAYOUT_DEF --settings LAYOUT_SETTINGS "
+                                           "[--pins PIN_GROUPS_RESULT] [--spares RECORD "
                                            "[--used-spares FILE --start START_DEF]]")
     parser.add_argument("floorplan")
     parser.add_argument("layout")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--pins")
     parser.add_argument("--spares")
     parser.add_argument("--used-spares")
     parser.add_argument("--start")
@@ -868,10 +1092,20 @@ def main():
     if bool(args.used_spares) != bool(args.start) or (args.used_spares and not args.spares):
         parser.error("--used-spares and --start go together, and with --spares")
     try:
+        settings = read_layout_settings(args.settings)
+    except (OSError, ValueError) as error:
+        print(f"FAIL cannot read the layout settings: {error}")
+        return 1
+    if (settings["pin_placement"] == "groups") != bool(args.pins):
+        print(f"FAIL {args.settings} places the pins by {settings['pin_placement']}, so --pins is "
+              + ("needed" if settings["pin_placement"] == "groups" else "not taken"))
+        return 1
+    try:
         masters = read_masters(lef_files())
         floorplan = read_def(args.floorplan)
         layout = read_def(args.layout)
         start = read_def(args.start) if args.start else None
+        placed_pins = read_pin_table(args.pins) if args.pins else None
     except (OSError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL cannot read the layout: {error}")
         return 1
@@ -886,10 +1120,12 @@ def main():
 
     check = Checker()
     try:
-        check_start(check, floorplan, masters)
-        check_pins(check, floorplan)
-        check_macros(check, floorplan, masters)
+        check_start(check, floorplan, masters, settings)
+        check_pins(check, floorplan, settings, placed_pins)
+        check_macros(check, floorplan, masters, settings)
+        check_macro_places(check, floorplan, masters, settings)
         check_keep_outs(check, floorplan, masters, layout)
+        check_loop_region(check, layout, masters, settings)
         chains = check_chains(check, layout, masters)
         if args.spares:
             check_clusters(check, layout, masters, clusters, mix)
