@@ -1052,6 +1052,8 @@ Release 1.1 needs fewer cells (7,807 um2 at the floorplan), so the same core sta
 Shrinking the outline would move the pins and the supply straps that the integrator has already connected, and the power and area recovery is not a reason to ask for that.
 The floorplan check holds the frozen rows and sites and reports the utilization that results.
 
+The 2:1 derivative takes its own outline from release 3.0's netlist (section Derivative for a 2:1 slot, Outline of the derivative), and the 4.5:1 outline above stays as it is.
+
 Macros
 ~~~~~~
 
@@ -1223,3 +1225,113 @@ The macros' M4 supply stripes connect to the M5 straps above them.
 Each channel walled by macros on both sides gets a VDD and VSS M5 strap pair of its own, found by query, because the 0.24 um above the macros leaves no other path into it.
 The static drop stays within 3% per rail, counting 3 mW for each active SRAM.
 The sources of the drop analysis sit on the M7 straps, where the SoC grid's vias land, so the limit applies whole at this one level.
+
+Derivative for a 2:1 slot
+-------------------------
+
+The second SoC of the family has one decoder core and a slot of about 2:1 for the block, between its reference cache on the north and reconstruction on the south, with the motion-vector unit on the west and the ring and clocks on the east.
+The derivative ``cortes_mc_2x1`` is release 3.0's RTL, bench and synthesized netlist in that slot at 1.1 GHz; it is not offered at 1.2 GHz.
+Function, clocks, modes, ports, port budgets, ring, scan ports and every limit other than the outline are those of ``cortes_mc``.
+Its layout is its own: outline, macro and pin places, power grid, clock tree, spare sites, scan order and hand-off views.
+Release 3.0's layout stays the released 4.5:1 part at both grades, built from the same checkout.
+
+=============================  ===================================  ===================================
+Item                           4.5:1 part (``cortes_mc``,           2:1 derivative (``cortes_mc_2x1``)
+                               ``cortes_mc_1g2``)
+=============================  ===================================  ===================================
+RTL, bench, netlist            release 3.0                          the same files and the same netlist,
+                                                                    synthesized for the 1.2 GHz grade
+layout built for               1.2 GHz, signed off at 1.1 and 1.2   1.1 GHz, signed off at 1.1
+die                            397.008 x 88.560 um, 4.483:1         259.254 x 129.600 um, 2.000:1
+pins                           release 1.0's places (``flow/        ordered groups over their consumers,
+                               pins.tcl``)                          in release 3.0's order along each edge
+settings                       ``flow/layouts/cortes_mc.tcl``       ``flow/layouts/cortes_mc_2x1.tcl``
+build folder                   ``build/cortes_mc``                  ``build/cortes_mc_2x1``
+=============================  ===================================  ===================================
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's synthesized netlist places 17,364.8 um2 of instances at the floorplan, 7,932.4 um2 of cells and 9,432.4 um2 of macros, which is 50.90% of the 4.5:1 core.
+At the starting utilization of 53% the 2:1 core needs 17,364.8 / 0.53 = 32,763.8 um2.
+We take 472 rows (127.44 um), which puts the die at 2:1, and ceil(32,763.8 / 127.44 / 0.054) = 4,761 sites (257.094 um).
+The core then holds 32,764.1 um2 and starts at 53.00%.
+With the 1.08 um margins the die is 259.254 x 129.600 um, 33,599 um2, with an aspect of 2.000.
+The specification's limits hold the height at 472 rows and the width within two sites of 4,761, since another thread count can move the synthesized area by a few um2.
+The derivative's settings hold these rows and sites as fixed numbers, and the floorplan stage stops when a netlist no longer fits them at 53%.
+The floorplan check holds the rows and sites and reports the starting utilization (53.00%) and the aspect (2.000).
+
+Arrangement
+~~~~~~~~~~~
+
+The data still flows west to east: commands in at the west, the issue loop in the middle, the ring and the clock entry at the east.
+The core is 127.44 um tall, so a window SRAM (84.0 um) leaves a band of 43.4 um beside it, and the two transpose banks (46.8 um each) stack in one column with 33.8 um between them.
+Places are in um from the die's lower-left corner; the core runs from 1.08 to 258.174 in x and from 1.08 to 128.52 in y.
+A macro's y is a multiple of 0.048 um, so that its M4 pins meet the M4 tracks, and "flush" means within one track of the core edge.
+
+1. The four window SRAMs as two back-to-back pairs flush with the north edge (y = 44.496, top at 128.496), under the ``ref_*`` pins: SRAM 0 in R0 at x = 9.072, SRAM 1 in MY at 25.792, SRAM 2 in R0 at 50.512 and SRAM 3 in MY at 67.232.
+   Each pin edge faces a channel of 8.0 um, as in the 4.5:1 part: west of SRAM 0 (from the core edge), between the pairs (SRAM 1 and SRAM 2), and east of SRAM 3.
+   The channel width is the 4.5:1 part's, since each channel serves the same SRAM pins (138 inputs and 128 outputs) with the same registers and hold cells over the same 84 um of height.
+2. The command intake and its queue in the band of 43.4 um south of the window SRAMs, beside the ``cmd_*`` pins.
+3. The row aligner and the H lanes east of the window SRAMs and in the rest of the band.
+4. The scheduler at the middle, with the splitter and every register that the issue decision reads or updates inside the loop's region of 20 x 20 um (x 113.0 to 133.0, y 54.8 to 74.8; below).
+5. The transpose column at x = 135.0, bank 1 flush north (y = 81.696) and bank 0 flush south (y = 1.104), both in MY so that both pin edges face east, the V side.
+   The tile staging and the V window registers lie between the banks and east of them.
+   The column's west edge splits the free core about 11,460 um2 west (H side, scheduler, intake) against 10,760 um2 east (V side, weighting, packer, ring), near the two sides' shares of cell area.
+6. The V lanes east of the transpose column.
+7. The weighting SRAM flush south (x = 217.458, y = 1.104) with its pins facing west (R0), 24 um from the east core edge as in the 4.5:1 part, with the weighting logic and the output packer west of it under the ``pred_*`` pins.
+8. The ring node, the reset synchronizers and the clock entry at the east edge.
+
+Macros take about 141 um of the 257 um width with their channels, so the logic columns are narrower and taller than in the 4.5:1 part.
+The arrangement was judged at global placement from the layout picture, the congestion map and the worst paths, the issue loop's among them, before routing (record *Derivative for a 2:1 slot*).
+
+Issue loop region
+~~~~~~~~~~~~~~~~~
+
+The loop takes the line need that the splitter registered one cycle earlier and advances the splitter in the issue cycle, so the splitter's registers are loop registers.
+The loop's registers are every register of the scheduler: the splitter (``block``, ``row``, ``col``, ``list``), the next pass, the issue state, the command register that the splitter takes from, the first broadcast stage and the returns' registers, 433 in all.
+The placement stage puts them into a region of the database from the first placement on, and global and detailed placement keep every one inside the box; the scheduler's logic and the repair buffers are free.
+Its farthest targets lie about 130 um east or west and 64 um north or south of it, against about 200 um in the 4.5:1 part, and the broadcast keeps its RTL stages.
+The floorplan check holds every loop register inside the box, and ``make loop-paths`` gives the loop's worst paths on the placed and the final layout.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pin script (``flow/pin_groups.tcl``) places each interface as an ordered group from the first floorplan on, rather than leaving the order to the pin placer.
+It reads release 3.0's pin table for each pin's edge, layer and size and for the order along the edge, and puts each group's pins at equal steps over the group's span, each on a track of its layer.
+The east edge keeps 3.0's places stretched by 127.44 / 86.40, so the ring, clock, reset and scan pins keep both their order and their relative spacing.
+The script writes its result into the floorplan stage's folder (``pins.tcl``), and the floorplan check holds the layout's pins to that result, each group on its edge, in release 3.0's order and inside its span.
+
+=====  ===================================  ====  ==================================================
+Edge   Ports                                Pins  Span (um along the edge)
+=====  ===================================  ====  ==================================================
+North  ``ref_*``                            131   4.0 to 88.0, over the window pairs and their write channels
+South  ``pred_*``                           139   177.5 to 234.0, over the weighting logic, the packer and the weighting SRAM
+West   ``cmd_*``                            98    2.0 to 42.0, beside the command intake in the band south of the window SRAMs
+East   ``ring_*``, clocks, resets,          58    release 3.0's places times 127.44 / 86.40 (2.6 to 127.1)
+       ``scan_*``
+=====  ===================================  ====  ==================================================
+
+Grid, clock, spares and scan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is the 4.5:1 part's, laid out for the new width and height: M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7 straps at 21.6 um that are the supply pins.
+The query for channels walled by macros on both sides finds one, between the window pairs, and gives it its own M5 strap pair at x = 47.28 um.
+The channels west of SRAM 0 and east of SRAM 3 are open on one side, and the transpose column has no channel between walls.
+
+``core_clk`` enters at the east edge (y = 35.2 um) and the tree builder grows one tree as in the 4.5:1 part, with the SRAM taps chosen by arrival.
+The targets are those of the 4.5:1 part at 1.1 GHz: core skew within 80 ps with the SRAM clock pins, every port register within 40 ps of the core mean at SS and FF, every SRAM clock within 10 ps of its target offset, and hold repaired after routing toward 10 ps.
+We keep the target offset of -25 ps at SS and -22 ps at FF (section Target offset): the SRAMs, their channels and their registers are those of the 4.5:1 part, and the derivation rests on their hold and setup checks and on the skew bar, which at 1.1 GHz is 80 ps.
+
+Spares use the same mix and the same cover of the rows within 22 um, found on the derivative's floorplan.
+The small cluster goes to the sites in the channel between the window pairs and the channel east of them, over the window SRAMs' height only, since the band south of them is open.
+The scan order is the 4.5:1 part's rule (section Scan order) on the derivative's placement: nine balanced chains on the same scan ports, gate groups along four stripes.
+
+One flow for both layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage scripts are shared.
+Each layout's settings file in ``flow/layouts`` gives its grades, outline, macro places, pin rule and groups, grid straps, spare channels, scan stripes, SRAM tap targets and issue loop region, and the scripts find macros, channels and registers by query.
+``make LAYOUT=cortes_mc_2x1 ...`` runs any stage or check on the derivative in ``build/cortes_mc_2x1``, and both layouts start from the one synthesized netlist in ``build/cortes_mc/synth``.
+Release 3.0's settings hold the numbers that its layout was built with, and ``make gds`` for the 4.5:1 part fails unless the final DEF has the digest recorded in ``eco/release_3_0.txt``, because the next metal-only change on 3.0 needs the base layers that are in silicon.
+Nothing of the derivative enters the 4.5:1 part's DEF.
