@@ -1,7 +1,7 @@
 CORTES-MC design review
 =======================
 
-The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven, a review of the window framing check of release 1.2, which read only the requirements and the changed specification, added seven, a review of the 1.2 GHz grade's limits, made before they were fixed, added four, release 2.1's spare cells and scan order had a review of the plan (five cases) and one by a reviewer who read only the requirements and the changed plan (eleven cases), the plan of release 2.2's metal-only change had a review against 2.1's RTL, spare listing and sign-off configuration (three cases), and the plan of revision 3.0 had a review by one reviewer against release 2.2's RTL, bench and records (three cases).
+The plan was reviewed before design work by working concrete cases through it, a second review added four cases, a review of the three-lane design added five, a review of the power and area recovery (SRAM clock gates, inferred clock gates and the SRAM clock taps) added seven, a review of the window framing check of release 1.2, which read only the requirements and the changed specification, added seven, a review of the 1.2 GHz grade's limits, made before they were fixed, added four, release 2.1's spare cells and scan order had a review of the plan (five cases) and one by a reviewer who read only the requirements and the changed plan (eleven cases), the plan of release 2.2's metal-only change had a review against 2.1's RTL, spare listing and sign-off configuration (three cases), the plan of revision 3.0 had a review by one reviewer against release 2.2's RTL, bench and records (three cases), and the plan of the 2:1 derivative had a review by one reviewer who read the requirements and the derivative's plan, with the earlier sections as the built background, and checked the macro sizes against the kit's views (four cases).
 The speed grade changed no part of the architecture (pipeline depth, issue loop, floorplan and clock structure are release 1.2's), so its plan had no review beyond that of its limits.
 Each row gives the failing case, its severity, the fix, and the testbench run or flow check that covers it.
 The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
@@ -330,6 +330,26 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
      - Medium
      - Each SRAM's tap net and trim are chosen together, aimed at an early offset from the mean latency of its write registers that the read-hold and write-setup slacks justify.
      - ``make clock-skew``: each SRAM's offset from its target at SS and FF on the tree database and the final layout, failing beyond 10 ps (it fails on release 2.1's layout), and the count of SRAM inputs on hold cells
+   * - Derivative review, case 1
+     - The first arrangement put the command intake and the splitter in the band south of the window SRAMs, at least 57 um from the scheduler at the middle of the die. The loop takes the line need that the splitter registered one cycle earlier and advances the splitter in the issue cycle, so that would carry 115 to 250 um of wire through the one-cycle loop.
+     - High
+     - Only the command intake and its queue go into that band. The splitter and every register that the issue decision reads or updates, every register of the scheduler, stay in the loop's region of 20 x 20 um, which the placement stage holds as a region of the database.
+     - floorplan check, loop region rule (433 registers inside the box on the placed and the final layout; seen to fail with one moved out), ``make loop-paths`` at placement and on the final layout, and sign-off's slack
+   * - Derivative review, case 2
+     - Moving 3.0's numbers into shared scripts can reorder commands and move a tap, fill or spare cell, so the next metal-only change on 3.0 would be made on base layers that are not those in silicon.
+     - Medium
+     - Release 3.0's layout built from the new checkout must have the recorded final DEF digest, and a difference fails the build.
+     - ``make gds`` of the 4.5:1 part (``make released`` against ``eco/release_3_0.txt``), run in ``make signoff`` from a clean checkout
+   * - Derivative review, case 3
+     - The coarse box of 250 to 270 by 124 to 136 um with 34,000 um2 would admit starting utilizations from 52.4% to 57.6%, although the RTL is already frozen.
+     - Medium
+     - The outline is derived now from the floorplan's measured 17,364.8 um2 of instances: 472 rows and 4,761 sites, a die of 259.254 x 129.600 um. The specification's limits hold the height exactly and the width within two sites.
+     - sign-off's die width, height and area goals in every run of ``cortes_mc_2x1``, and the floorplan check's outline rules (472 rows of 4,761 sites, 53.00%, aspect 2.000)
+   * - Derivative review, case 4
+     - A pin table written from the first routed layout would freeze the pin placer's order, which interleaves the buses for wire length, against the rule that each interface keeps release 3.0's order.
+     - Low
+     - The pin script places each interface over its consumers as ordered groups from the first floorplan on, and the floorplan check holds the script's result.
+     - floorplan check, pin group rules (each group on its edge, in release 3.0's order, inside its span, equal to the script's result) on the derivative's placement in CI and on its final layout in ``make signoff``
 
 Tests of the second review
 --------------------------
