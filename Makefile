@@ -92,7 +92,7 @@ $(LAYOUT_DIR)/route.sha256: $(LAYOUT_DIR)/cts.def flow/corners.tcl flow/timing_r
 	$(digest)
 
 $(LAYOUT_DIR)/eco.sha256: $(LAYOUT_DIR)/routed.def constraints/cortes_mc_shift.sdc flow/corners.tcl flow/timing_report.tcl \
-  flow/eco.tcl FORCE
+  flow/eco.tcl $(FLOW_SETTINGS) FORCE
 	$(digest)
 
 $(LAYOUT_DIR)/gds.sha256: $(LAYOUT_DIR)/final.def flow/merge_gds.py FORCE
@@ -222,7 +222,8 @@ picture: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def
 	done
 	convert $(LAYOUT_DIR)/placed_full.png -resize 900x runs/placed$(TAG).png
 	convert $(LAYOUT_DIR)/final_full.png -resize 900x runs/routed$(TAG).png
-	python3 scripts/mark_spares.py $(LAYOUT_DIR)/spares.txt $(LAYOUT_DIR)/final_full.png runs/spares$(TAG).png
+	python3 scripts/mark_spares.py $(LAYOUT_DIR)/spares.txt $(LAYOUT_DIR)/final_full.png runs/spares$(TAG).png \
+	  --die $$(awk '/^die_um/ {print $$2, $$3}' $(LAYOUT_DIR)/floorplan.rpt)
 
 # The global route's demand against track capacity at the start of the routing stage, beside the picture
 .PHONY: congestion

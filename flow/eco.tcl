@@ -4,6 +4,7 @@ source [file dirname [info script]]/timing_report.tcl
 set out $::env(FLOW_OUT)
 read_db $out/routed.odb
 set block [ord::get_db_block]
+source $::env(FLOW_SETTINGS)
 
 # CONSTRAINTS OF BOTH MODES
 # The slow and fast scenes time the flow's functional constraints, with scan_en free as the tree stage
@@ -96,15 +97,91 @@ report_checks -path_delay min -scenes {fast fast_shift} -group_path_count 1 -fie
   >> $out/eco_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $out/eco_timing.rpt
 
+set cells_before [cell_snapshot $block]
+set nets_before [net_snapshot $block]
+
+# SRAM CLOCK TRIM ON EXTRACTED WIRES
+# Where the layout's settings give a window (sram_route_window, in ps), an SRAM clock that routing left further
+# than that from its target at SS or at FF gets the size of its tap buffer chosen again on the extracted wires,
+# among the tree stage's buffer sizes: the size whose larger error of the two corners is least, if that beats
+# the routed one. The repair below then legalises the buffer and routes its nets again. Release 3.0's layout
+# was built without this step (its settings give no window).
+set trimmed 0
+if {[info exists sram_route_window] && $sram_route_window ne ""} {
+  proc clock_arrival {pin scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no rising core_clk edge at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+  }
+  proc sram_errors {clock_pin registers} {
+    lmap scene {slow fast} {
+      set sum 0.0
+      foreach register $registers {
+        set sum [expr {$sum + [clock_arrival $register $scene]}]
+      }
+      expr {[clock_arrival $clock_pin $scene] - $sum / [llength $registers] - [dict get $::sram_target $scene]}
+    }
+  }
+  set register_clock_pins {}
+  foreach clock_pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    dict set register_clock_pins [get_full_name [get_cells -of_objects $clock_pin]] $clock_pin
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set macro_cell [lindex [lmap cell [get_cells -hierarchical -filter "ref_name == [[$inst getMaster] getName]"] \
+      {expr {[get_full_name $cell] eq $name ? $cell : [continue]}}] 0]
+    set clock_pin [get_pins -of_objects $macro_cell -filter "name == clk"]
+    set registers {}
+    foreach start [get_fanin -to [get_pins -of_objects $macro_cell -filter "direction == input && name != clk"] \
+        -flat -startpoints_only] {
+      set cell [get_full_name [get_cells -of_objects $start]]
+      if {[dict exists $register_clock_pins $cell]} {
+        lappend registers [dict get $register_clock_pins $cell]
+      }
+    }
+    set registers [lsort -unique $registers]
+    # The tap buffer: the clock gate's driver, or the driver of the delay cell that drives the gate
+    set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set buffer [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+    if {[string match {HB*} [[$buffer getMaster] getName]]} {
+      set buffer [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    }
+    if {![string match {sram_clkbuf*} [$buffer getName]]} {
+      error "$name: no tap buffer found before its clock gate"
+    }
+    set errors [sram_errors $clock_pin $registers]
+    if {max(abs([lindex $errors 0]), abs([lindex $errors 1])) <= $sram_route_window} continue
+    set routed_size [string map {_ASAP7_75t_L {}} [[$buffer getMaster] getName]]
+    set best [list [expr {max(abs([lindex $errors 0]), abs([lindex $errors 1]))}] $routed_size {*}$errors]
+    foreach size {BUFx12f BUFx8 BUFx6f BUFx4f BUFx4 BUFx3 BUFx2} {
+      $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+      lassign [sram_errors $clock_pin $registers] slow_error fast_error
+      set worst [expr {max(abs($slow_error), abs($fast_error))}]
+      if {$worst < [lindex $best 0] - 0.05} {
+        set best [list $worst $size $slow_error $fast_error]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]_ASAP7_75t_L]
+    if {[lindex $best 1] ne $routed_size} {
+      set trimmed 1
+    }
+    puts [format "ECO: SRAM %s routed %+.1f / %+.1f ps from its targets at SS / FF with %s, trimmed to %s: %+.1f / %+.1f ps" \
+      $name {*}$errors $routed_size [lindex $best 1] {*}[lrange $best 2 3]]
+  }
+}
+
 # INCREMENTAL REPAIR
 # Only what fails is repaired, hold wherever it keeps less than its margin. Cells that the repair left as they
 # were are locked while the new and resized ones are legalised, so that nothing else moves, and the nets whose
 # pins changed or moved lose their wires ahead of the incremental routes.
-set cells_before [cell_snapshot $block]
-set nets_before [net_snapshot $block]
 set routed 0
-if {$setup_failing || $hold_failing || $limits_failing} {
-  puts "ECO: repairing (setup $setup_failing, hold $hold_failing, limits $limits_failing)"
+if {$setup_failing || $hold_failing || $limits_failing || $trimmed} {
+  puts "ECO: repairing (setup $setup_failing, hold $hold_failing, limits $limits_failing, SRAM clock trim $trimmed)"
   step_time eco_repair {
     global_route -start_incremental
     if {$limits_failing} {

@@ -63,6 +63,8 @@ set scan_stripes 4
 # the tree stage aims earlier by what routing was seen to add
 set sram_target {slow -25.0 fast -22.0}
 set sram_aim {slow -28.0 fast -24.0}
+# No SRAM clock is trimmed again after routing; release 3.0 was built so
+set sram_route_window {}
 
 # ISSUE LOOP
 # The loop's registers: every register of the scheduler (the splitter, the issue state, the first broadcast

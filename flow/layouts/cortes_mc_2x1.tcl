@@ -79,6 +79,9 @@ set scan_stripes 4
 # CLOCK TREE
 set sram_target {slow -25.0 fast -22.0}
 set sram_aim {slow -28.0 fast -24.0}
+# After routing, an SRAM clock further than this (ps) from its target at SS or FF gets its tap buffer sized
+# again on the extracted wires (routing moved window SRAM 0 10.7 ps early against the tree stage's estimate)
+set sram_route_window 5.0
 
 # ISSUE LOOP
 # The loop's registers: every register of the scheduler (the splitter, the issue state, the first broadcast
