@@ -225,10 +225,17 @@ picture: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/final.def
 	python3 scripts/mark_spares.py $(LAYOUT_DIR)/spares.txt $(LAYOUT_DIR)/final_full.png runs/spares$(TAG).png \
 	  --die $$(awk '/^die_um/ {print $$2, $$3}' $(LAYOUT_DIR)/floorplan.rpt)
 
+# Both parts' routed pictures side by side at one scale (um per pixel), for the README
+.PHONY: parts-picture
+parts-picture: runs/routed.png runs/routed_2x1.png
+	mkdir -p build
+	convert runs/routed_2x1.png -resize $$((900 * 259254 / 397008))x build/parts_right.png
+	convert runs/routed.png build/parts_right.png -background black -gravity south +append +repage -resize 900x runs/parts.png
+
 # The global route's demand against track capacity at the start of the routing stage, beside the picture
 .PHONY: congestion
 channels_cortes_mc := --region window:50.9:58.9 --region window_east:92.4:100.4 --region transpose:228.5:238.5
-channels_cortes_mc_2x1 := --region window:42.5:50.5 --region window_east:83.9:91.9
+channels_cortes_mc_2x1 := --region window:42.5:50.5 --region window_east:83.9:91.9 --region transpose_pins:168.3:176.3
 CHANNELS := $(channels_$(LAYOUT))
 congestion: $(LAYOUT_DIR)/cts.def
 	$(call run_route_guides,$(LAYOUT_DIR),$(LAYOUT_DIR)/route_guides.txt,$(LAYOUT_DIR)/route_guides.log)
