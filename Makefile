@@ -1,7 +1,8 @@
 # LAYOUTS
-# One flow builds both parts from the same synthesized netlist: the 4.5:1 part (cortes_mc), built for the
-# 1.2 GHz grade and signed off at both grades, and the 2:1 derivative (cortes_mc_2x1), built and signed off at
-# 1.1 GHz. LAYOUT=cortes_mc_2x1 on the command line names the derivative; each layout's outline, macro places,
+# One flow builds both parts from the same synthesized netlist: the 4.5:1 part (cortes_mc), signed off at both
+# grades, and the 2:1 derivative (cortes_mc_2x1), signed off and offered at 1.1 GHz. Both layouts are built
+# for the 1.2 GHz grade's constraints, so that the derivative keeps the 4.5:1 part's setup room at 1.1 GHz for
+# a later metal-only change (a spare gate costs 75 to 80 ps at SS). LAYOUT=cortes_mc_2x1 on the command line names the derivative; each layout's outline, macro places,
 # pins, grid, spare channels, scan stripes and clock tap targets are in flow/layouts/LAYOUT.tcl.
 LAYOUTS := cortes_mc cortes_mc_2x1
 LAYOUT ?= cortes_mc
@@ -9,7 +10,7 @@ ifeq ($(filter $(LAYOUT),$(LAYOUTS)),)
 $(error LAYOUT is one of $(LAYOUTS), not $(LAYOUT))
 endif
 build_grade_cortes_mc := 1.2
-build_grade_cortes_mc_2x1 := 1.1
+build_grade_cortes_mc_2x1 := 1.2
 grades_cortes_mc := 1.1 1.2
 grades_cortes_mc_2x1 := 1.1
 configs_cortes_mc := cortes_mc cortes_mc_1g2
@@ -77,10 +78,11 @@ $(LAYOUT_DIR)/floorplan.sha256: $(SYNTH_DIR)/cortes_mc.v $(FUNC_SDC) $(BUILD)/co
   $(FLOW_SETTINGS) flow/pins.tcl flow/pin_groups.tcl FORCE
 	$(digest)
 
-$(LAYOUT_DIR)/scan_swap.sha256: $(LAYOUT_DIR)/floorplan.odb flow/scan_swap.tcl FORCE
+$(LAYOUT_DIR)/scan_swap.sha256: $(LAYOUT_DIR)/floorplan.odb $(FUNC_SDC) $(BUILD)/core_grade.txt flow/scan_swap.tcl FORCE
 	$(digest)
 
-$(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/scan_swap.odb $(LAYOUT_DIR)/spare_sites.txt flow/place.tcl flow/spares.tcl \
+$(LAYOUT_DIR)/place.sha256: $(LAYOUT_DIR)/scan_swap.odb $(FUNC_SDC) $(BUILD)/core_grade.txt $(LAYOUT_DIR)/spare_sites.txt \
+  flow/place.tcl flow/spares.tcl \
   flow/spare_mix.txt flow/scan_stitch.tcl flow/place_checks.tcl $(FLOW_SETTINGS) FORCE
 	$(digest)
 

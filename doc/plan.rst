@@ -1233,6 +1233,8 @@ The second SoC of the family has one decoder core and a slot of about 2:1 for th
 The derivative ``cortes_mc_2x1`` is release 3.0's RTL, bench and synthesized netlist in that slot at 1.1 GHz; it is not offered at 1.2 GHz.
 Function, clocks, modes, ports, port budgets, ring, scan ports and every limit other than the outline are those of ``cortes_mc``.
 Its layout is its own: outline, macro and pin places, power grid, clock tree, spare sites, scan order and hand-off views.
+Like the 4.5:1 part, it is built for the 1.2 GHz grade's constraints and signed off at 1.1 GHz, so that it keeps the 4.5:1 part's setup room at 1.1 GHz for a later metal-only change, where a spare gate 25 um from its cone costs 75 to 80 ps at SS.
+A first build for 1.1 GHz signed off at +21.0 ps at SS, too little for such a change in the lanes (record *Derivative for a 2:1 slot*).
 Release 3.0's layout stays the released 4.5:1 part at both grades, built from the same checkout.
 
 =============================  ===================================  ===================================
@@ -1241,7 +1243,7 @@ Item                           4.5:1 part (``cortes_mc``,           2:1 derivati
 =============================  ===================================  ===================================
 RTL, bench, netlist            release 3.0                          the same files and the same netlist,
                                                                     synthesized for the 1.2 GHz grade
-layout built for               1.2 GHz, signed off at 1.1 and 1.2   1.1 GHz, signed off at 1.1
+layout built for               1.2 GHz, signed off at 1.1 and 1.2   1.2 GHz, signed off at 1.1
 die                            397.008 x 88.560 um, 4.483:1         259.254 x 129.600 um, 2.000:1
 pins                           release 1.0's places (``flow/        ordered groups over their consumers,
                                pins.tcl``)                          in release 3.0's order along each edge
