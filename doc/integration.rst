@@ -1,8 +1,10 @@
 CORTES-MC integration notes
 ===========================
 
-CORTES-MC is a flat ASAP7 hard macro with seven SRAM macros inside.
-The SoC places one copy in each of its two decoder cores, between the reference cache to the north and reconstruction to the south, with the motion-vector unit to the west and the register ring and clock entry to the east.
+CORTES-MC is a flat ASAP7 hard macro with seven SRAM macros inside, in two parts with the same function and ports.
+The 4.5:1 part (``cortes_mc``) goes into the SoC with two decoder cores, one copy in each, between the reference cache to the north and reconstruction to the south, with the motion-vector unit to the west and the register ring and clock entry to the east.
+The 2:1 derivative (``cortes_mc_2x1``) goes into the family's SoC with one decoder core, in a slot of about 2:1 with the same neighbours on the same sides; it is offered at 1.1 GHz only (section The 2:1 derivative).
+Every section before that one describes the 4.5:1 part, and each holds for the derivative too unless that section says otherwise.
 Its ports and their behaviour are specified in *CORTES-MC interface*, and its floorplan and clocking in *CORTES-MC specification*.
 These notes give what the integrator needs to place and time the block from its views.
 One layout serves both speed grades, with ``core_clk`` at 1.1 GHz or 1.2 GHz, so the same views fit the same slot, and only the func constraints differ by grade.
@@ -418,11 +420,13 @@ Releases
 --------
 
 Each release builds from its commit with ``make signoff`` in a clean checkout.
-The outline, the pins and the abstract LEF have not changed since release 1.0's pins were frozen in 1.1.
+The 4.5:1 part's outline, pins and abstract LEF have not changed since release 1.0's pins were frozen in 1.1.
 
 =========  ===========  ==========================================================================================
 Release    Commit       Contents
 =========  ===========  ==========================================================================================
+3.1        ``7e48cf2``  the 2:1 derivative ``cortes_mc_2x1`` at 1.1 GHz, from 3.0's RTL and netlist in an outline of
+                        its own; 3.0's layout rebuilt unchanged (section The 2:1 derivative)
 3.0        ``9ad89c7``  new base layers for the same slot: the saturating counters in the RTL, the ring reset
                         stated cycle by cycle, SRAM clock taps chosen by arrival, hold repaired on the routed
                         layout, and the flow's timer held to sign-off's
@@ -439,6 +443,98 @@ Release 2.2 rebuilds 2.1's layout from that commit's RTL, checks it against 2.1'
 patches to a copy and makes the change in metal alone. Releases before 2.0 were signed off against the lock of
 their time, so a clean checkout of one of them with today's limits beside it fails only the lock check, on the
 files that changed since (the bench, the width and height goals and the 1.2 GHz limits).
+
+The 2:1 derivative
+------------------
+
+``cortes_mc_2x1`` is release 3.0's RTL and netlist in a layout of its own (release 3.1), offered at 1.1 GHz.
+Its ports and their behaviour, clocks, port budgets, resets, test modes, chains and ports of the chains are the 4.5:1 part's (sections Clocks to Test), and its top module is ``cortes_mc``.
+The block is built like the 4.5:1 part, for the 1.2 GHz grade's constraints, and signed off at 1.1 GHz only.
+
+View sets
+~~~~~~~~~
+
+===========================  ================================  ======================================  ==========================
+Part                         Views                             Built by                                Final DEF digest
+===========================  ================================  ======================================  ==========================
+4.5:1, 1.1 and 1.2 GHz       ``build/cortes_mc/views``         ``make views``                          ``eco/release_3_0.txt``
+2:1, 1.1 GHz                 ``build/cortes_mc_2x1/views``     ``make LAYOUT=cortes_mc_2x1 views``     ``eco/release_3_1_2x1.txt``
+===========================  ================================  ======================================  ==========================
+
+Both sets hold the files of section Views under the same names, so they must be kept apart by folder: the abstracts, GDS, netlists, models, SPEF files and spare listings differ.
+The derivative's set has one func constraint file, ``cortes_mc_func_1g1.sdc``, and ``cortes_mc_shift.sdc``.
+
+Outline, pins and supply
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 259.254 um wide and 129.600 um tall (33,599 um2), with its origin at the lower left corner and the block placed in R0.
+Pin shapes, layers, the track and origin rules of section Outline and placement, the routing layers and the obstructions are the 4.5:1 part's.
+Each interface keeps release 3.0's order along its edge, as an ordered group over the logic that it serves:
+
+==========  =============================================  ======  =====  ===========================================
+Edge        Ports                                          Layer   Pins   Pin centres along the edge (um)
+==========  =============================================  ======  =====  ===========================================
+North       ``ref_*``                                      M5      131    x 4.332 to 87.660, over the window SRAMs
+South       ``pred_*``                                     M5      139    x 177.708 to 233.820, over the output logic
+West        ``cmd_*``                                      M4      98     y 2.220 to 41.772, beside the command intake
+East        ``ring_*``, clocks, resets, ``scan_*``         M4      58     y 2.604 to 127.068; ``core_clk`` at 35.196,
+                                                                          ``ring_clk`` at 13.644, the ring data at
+                                                                          9.132 to 20.604
+==========  =============================================  ======  =====  ===========================================
+
+The derivative's views list every pin with its place (the abstract LEF), and the floorplan stage writes the same list as ``pins.tcl`` in its build folder.
+
+The supply pins are twelve VDD and twelve VSS M7 straps, 0.544 um wide, running from 1.071 um to 128.529 um above the bottom edge.
+VDD straps lie at x = 3.896 um + 21.6 um k and VSS straps at x = 2.808 um + 21.6 um k, for k from 0 to 11.
+The block's static drop was measured with the SoC grid reaching each strap at 32.4 um and 97.2 um above the bottom edge, and the SoC grid must reach every strap at least at those two heights.
+
+Metal-only changes on the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative holds 646 spare cells in 33 clusters (0.98% of the placed cell area) in the same mix as the 4.5:1 part, every standard cell within 25 um of a cluster.
+Its listing is ``cortes_mc_spares.txt`` among its views, and ``runs/spares_listing_2x1.txt`` in the repository.
+A change follows section Metal-only changes with ``LAYOUT=cortes_mc_2x1`` on every make target, starting from the layout whose final DEF has the digest of ``eco/release_3_1_2x1.txt``.
+Being built for the 1.2 GHz grade's constraints, it keeps about as much setup room at 1.1 GHz as the 4.5:1 part.
+The worst setup slack at SS into each unit's cells (``make LAYOUT=cortes_mc_2x1 unit-slack`` on the release layout, router's extraction) leaves room for a one-gate change in every unit:
+
+==============  ===============  ===============
+Unit            2:1, 1.1 GHz     4.5:1, 1.1 GHz
+==============  ===============  ===============
+Command         +122.8 ps        +128.2 ps
+Window buffer   +118.7 ps        +113.4 ps
+H side          +93.2 ps         +87.3 ps
+Scheduler       +118.7 ps        +95.6 ps
+Transpose       +165.6 ps        +159.6 ps
+V side          +87.2 ps         +86.6 ps
+Weighting       +91.4 ps         +97.6 ps
+Output packer   +96.2 ps         +89.9 ps
+Core registers  +244.7 ps        +210.1 ps
+Ring registers  +709.8 ps        +697.0 ps
+==============  ===============  ===============
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout is release 3.1's, built by the release run of commit ``7e48cf2`` (record *Derivative for a 2:1 slot*); "sign-off" is the whole sign-off run of ``cortes_mc_2x1`` on it, "skew script" and "chain report" as below.
+
+==========================================================  ==========================================  ============
+Figure                                                      Value                                       Run
+==========================================================  ==========================================  ============
+``core_clk`` insertion to the mean register, SS / FF        259.7 / 153.8 ps                            skew script
+``core_clk`` earliest and latest sink, SS                   227.0 and 272.3 ps                          skew script
+``core_clk`` earliest and latest sink, FF                   127.5 and 161.2 ps                          skew script
+core-domain skew with the SRAM clock pins, SS / FF          45.3 / 33.8 ps (target 80 ps)               skew script
+core-domain skew without them, SS / FF                      30.2 / 14.5 ps                              skew script
+SRAM clocks from their target offset, SS / FF               -6.1 to +1.9 / -2.9 to +4.1 ps (10 ps)      skew script
+port registers from the core mean, SS / FF                  11.4 / 6.2 ps (target 40 ps)                skew script
+setup slack, func, SS, at 1.1 GHz                           @@SETUP_SS@@                                sign-off
+hold slack, func and shift, FF                              @@HOLD_FF@@                                 sign-off
+port slack and model accuracy by interface                  @@MODELS@@                                  views
+static IR drop per rail                                     @@IR@@ (limit 3%)                           sign-off
+power on the bench workload                                 @@POWER@@                                   sign-off
+chain lengths, ``scan_in[7:0]``                             1,580 and 1,581 flops, spares included      chain report
+chain length, ``scan_in[8]``                                155 flops                                   chain report
+==========================================================  ==========================================  ============
 
 Figures of the current layout
 -----------------------------

@@ -1324,6 +1324,9 @@ The channels west of SRAM 0 and east of SRAM 3 are open on one side, and the tra
 ``core_clk`` enters at the east edge (y = 35.2 um) and the tree builder grows one tree as in the 4.5:1 part, with the SRAM taps chosen by arrival.
 The targets are those of the 4.5:1 part at 1.1 GHz: core skew within 80 ps with the SRAM clock pins, every port register within 40 ps of the core mean at SS and FF, every SRAM clock within 10 ps of its target offset, and hold repaired after routing toward 10 ps.
 We keep the target offset of -25 ps at SS and -22 ps at FF (section Target offset): the SRAMs, their channels and their registers are those of the 4.5:1 part, and the derivation rests on their hold and setup checks and on the skew bar, which at 1.1 GHz is 80 ps.
+In the derivative, routing moved single SRAM clocks 10 to 16 ps early against the tree stage's estimate (window SRAM 0 and transpose bank 1, whose taps hang on long upper-level tree nets), more than the 3 ps that the aim allows for.
+So the ECO stage takes each SRAM's offset again on the extracted wires, and where an SRAM lies more than 5 ps from its target at SS or FF it sizes that SRAM's tap buffer again among the tree stage's seven sizes, keeping the size whose larger error of the two corners is least; the repair then legalises the buffer and routes its nets again.
+The 4.5:1 part's settings give no such window, so its layout stays release 3.0's.
 
 Spares use the same mix and the same cover of the rows within 22 um, found on the derivative's floorplan.
 The small cluster goes to the sites in the channel between the window pairs and the channel east of them, over the window SRAMs' height only, since the band south of them is open.
