@@ -527,11 +527,11 @@ core-domain skew with the SRAM clock pins, SS / FF          45.3 / 33.8 ps (targ
 core-domain skew without them, SS / FF                      30.2 / 14.5 ps                              skew script
 SRAM clocks from their target offset, SS / FF               -6.1 to +1.9 / -2.9 to +4.1 ps (10 ps)      skew script
 port registers from the core mean, SS / FF                  11.4 / 6.2 ps (target 40 ps)                skew script
-setup slack, func, SS, at 1.1 GHz                           @@SETUP_SS@@                                sign-off
-hold slack, func and shift, FF                              @@HOLD_FF@@                                 sign-off
-port slack and model accuracy by interface                  @@MODELS@@                                  views
-static IR drop per rail                                     @@IR@@ (limit 3%)                           sign-off
-power on the bench workload                                 @@POWER@@                                   sign-off
+setup slack, func, SS, at 1.1 GHz                           +91.9 ps                                    sign-off
+hold slack, func and shift, FF                              +13.2 ps                                    sign-off
+port slack and model accuracy by interface                  within 9.3 ps of the flat block             views
+static IR drop per rail                                     2.06% (limit 3%)                            sign-off
+power on the bench workload                                 50.53 mW                                    sign-off
 chain lengths, ``scan_in[7:0]``                             1,580 and 1,581 flops, spares included      chain report
 chain length, ``scan_in[8]``                                155 flops                                   chain report
 ==========================================================  ==========================================  ============

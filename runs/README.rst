@@ -487,3 +487,63 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 9,494
      - ``release_3_0.rst``: SIGNOFF PASS for both configurations (29 passed each, faults, goals and lock among them, ``--record``), 16 of 16 own steps, 111 minutes; final DEF digest equal to the development build's (``eco/release_3_0.txt``); 50.8 and 55.5 mW, IR 1.50% and 1.63%; SRAM clocks within 6.9 ps of their targets
+   * - before 4860068
+     - 2:1 derivative, run A: first build at 1.1 GHz, with the flow of 4860068 before its spare channel fix
+     - final
+     - +45.2 (flow)
+     - 0
+     - +11.8 (flow, FF)
+     - 0
+     - 0 router
+     - 9,499
+     - ``derivative_2x1.rst``: first placement +30.4 ps, spare channel spans read the band south of the window SRAMs as channel
+   * - 4860068
+     - 2:1 derivative, run B: spare channels fixed, 1.1 GHz
+     - final
+     - +13.0 (flow)
+     - 0
+     - +12.2 (flow, FF)
+     - 0
+     - 0 router
+     - 9,438
+     - ``derivative_2x1.rst``: skew script FAIL, window SRAM 0 -18.0 ps from its target at SS; first sign-off stopped on IR drop sources of the 4.5:1 part
+   * - 1a54071
+     - 2:1 derivative, run C: SRAM clock trim after routing, 1.1 GHz, sign-off without --record
+     - sign-off
+     - +21.0
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0 router, 0 DRC
+     - 9,439
+     - ``derivative_2x1.rst``: 29 passed, record failed (no --record row); too little setup for a metal-only change in the lanes
+   * - 7e48cf2
+     - 2:1 derivative, run D: built for the 1.2 GHz constraints (development build of the release commit)
+     - final
+     - +13.7 at 1.2 GHz (flow)
+     - 0
+     - +12.0 (flow, FF)
+     - 0
+     - 0 router
+     - 9,436
+     - ``derivative_2x1.rst``: skew script PASS, SRAM clocks within 6.1 ps of their targets; final DEF digest in ``eco/release_3_1_2x1.txt``
+   * - 7e48cf2
+     - continuous integration from a fresh clone, both layouts
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19 of 19 steps passed in 974 s (16.2 minutes), run at low priority beside the release run
+   * - 7e48cf2
+     - release 3.1, ``make signoff`` from a clean checkout
+     - sign-off of three configurations
+     - +89.7, +16.3 and +91.9 (2:1)
+     - 0
+     - +13.1 and +13.2 (2:1), FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,494 and 9,436 (2:1)
+     - ``derivative_2x1.rst``: SIGNOFF PASS for cortes_mc, cortes_mc_1g2 and cortes_mc_2x1 (29 passed each, ``--record``), 30 of 30 steps, 154 minutes; 3.0's final DEF digest unchanged, the derivative's equal to ``eco/release_3_1_2x1.txt``; derivative 50.53 mW, IR 2.06%, 53,634 cells, models within 9.3 ps

@@ -33,3 +33,20 @@ cortes_mc_1g2,setup_slack_ns,0.016331
 cortes_mc_1g2,synth_cells,50928
 cortes_mc_1g2,timed_endpoints,56045
 cortes_mc_1g2,wire_length_um,440821
+cortes_mc_2x1,bench_lanes,3
+cortes_mc_2x1,bench_large_block_cycles,247
+cortes_mc_2x1,bench_small_block_cycles,68.83
+cortes_mc_2x1,cell_area_um2,9436.1
+cortes_mc_2x1,core_area_um2,32764.1
+cortes_mc_2x1,die_area_um2,33599.3
+cortes_mc_2x1,excepted_endpoints,316
+cortes_mc_2x1,exceptions,16
+cortes_mc_2x1,hold_slack_ns,0.01317
+cortes_mc_2x1,large_block_cycles_at_4_lanes,185.25
+cortes_mc_2x1,max_delays_ns,1.7423
+cortes_mc_2x1,period_ns,0.909
+cortes_mc_2x1,power_mw,50.5321
+cortes_mc_2x1,setup_slack_ns,0.091874
+cortes_mc_2x1,synth_cells,50615
+cortes_mc_2x1,timed_endpoints,56019
+cortes_mc_2x1,wire_length_um,434729
