@@ -151,15 +151,19 @@ unit-slack: $(LAYOUT_DIR)/final.def
 	  cat $(BUILD)/unit_slack_$$grade.txt; \
 	done
 
-# Worst setup paths into and out of the issue loop's registers at SS, on the placed layout with estimated wires
-# and on the final layout with the router's extraction
+# Worst setup paths into and out of the issue loop's registers at SS and each grade that the part is offered at,
+# on the placed layout with estimated wires and on the final layout with the router's extraction
 .PHONY: loop-paths
 loop-paths: $(LAYOUT_DIR)/final.def
-	for stage in placed final; do \
-	  LOOP_PATHS_DEF=$(LAYOUT_DIR)/$$stage.def LOOP_PATHS_SPEF=$$([ $$stage = final ] && echo $(LAYOUT_DIR)/final.spef) \
-	    LOOP_PATHS_OUT=$(BUILD)/loop_paths_$$stage.txt \
-	    openroad -threads 4 -no_splash -exit -log $(BUILD)/loop_paths_$$stage.log scripts/loop_paths.tcl > /dev/null || exit 1; \
-	  cat $(BUILD)/loop_paths_$$stage.txt; \
+	for grade in $(CORE_GRADES); do \
+	  for stage in placed final; do \
+	    CORE_GRADE=$$grade LOOP_PATHS_DEF=$(LAYOUT_DIR)/$$stage.def \
+	      LOOP_PATHS_SPEF=$$([ $$stage = final ] && echo $(LAYOUT_DIR)/final.spef) \
+	      LOOP_PATHS_OUT=$(BUILD)/loop_paths_$${stage}_$$grade.txt \
+	      openroad -threads 4 -no_splash -exit -log $(BUILD)/loop_paths_$${stage}_$$grade.log scripts/loop_paths.tcl \
+	      > /dev/null || exit 1; \
+	    cat $(BUILD)/loop_paths_$${stage}_$$grade.txt; \
+	  done; \
 	done
 
 # Shift-mode hold cells in front of scan inputs, by cause, on the final layout at FF
