@@ -80,7 +80,7 @@ Bits     Field           Meaning
 40:39    ``filt_x``      VP9 and AV1 horizontal filter (0 regular, 1 smooth, 2 sharp, 3 bilinear)
 42:41    ``filt_y``      VP9 and AV1 vertical filter
 45:43    ``denom``       HEVC and H.264 log2 weight denominator, 0 to 7
-54:46    ``w0``          HEVC and H.264: signed 9-bit weight of L0. AV1: unsigned forward weight (0 to 16)
+54:46    ``w0``          HEVC and H.264: signed 9-bit weight of L0. AV1: unsigned forward weight
 63:55    ``w1``          HEVC and H.264: signed 9-bit weight of L1. AV1: unsigned backward weight
 71:64    ``o0``          signed 8-bit offset of L0 in 8-bit units, scaled by << (bd - 8)
 79:72    ``o1``          signed 8-bit offset of L1
@@ -91,7 +91,7 @@ The decoder puts an L1-only prediction in the L0 fields with ``bi`` = 0.
 The L1 fields are ignored when ``bi`` = 0, the filter fields for HEVC and H.264, and the weighting fields where the standard and flags do not use them.
 The standard and the bit depth come from the MODE register as the core holds it when the command is accepted.
 Fractions count in quarters for HEVC and H.264 luma, in eighths for HEVC and H.264 chroma, and in sixteenths for VP9 and AV1.
-The weights are not checked, and AV1 takes them as unsigned 9-bit values.
+The weights are not checked. AV1 takes them as unsigned 9-bit values (0 to 511), of which its streams use 0 to 16.
 
 Rejected commands
 ~~~~~~~~~~~~~~~~~

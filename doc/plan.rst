@@ -117,10 +117,82 @@ f  k0  k1  k2  k3
 H.264 luma uses the six-tap [1, -5, 20, 20, -5, 1] in k[0..5] whatever the fraction.
 H.264 chroma uses [8 - f, f] in k[0..1] for the eighth-sample fraction f.
 
-VP9 and AV1 use the tables below by sixteenth-sample fraction f and the command's filter type (``filt_x`` for the H pass, ``filt_y`` for the V pass).
-Bilinear is [0, 0, 0, 128 - 8f, 8f, 0, 0, 0].
+VP9 and AV1 select a kernel by sixteenth-sample fraction f and the command's filter type (``filt_x`` for the H pass, ``filt_y`` for the V pass).
+Bilinear is [0, 0, 0, 128 - 8f, 8f, 0, 0, 0] in both standards.
+Regular, smooth and sharp come from each standard's own tables, which agree only at f = 0.
 
-Regular:
+VP9 takes its tables from the VP9 Bitstream and Decoding Process Specification.
+
+VP9 regular:
+
+==  ==  ==  ===  ===  ===  ===  ==  ==
+ f  k0  k1   k2   k3   k4   k5  k6  k7
+==  ==  ==  ===  ===  ===  ===  ==  ==
+ 0   0   0    0  128    0    0   0   0
+ 1   0   1   -5  126    8   -3   1   0
+ 2  -1   3  -10  122   18   -6   2   0
+ 3  -1   4  -13  118   27   -9   3  -1
+ 4  -1   4  -16  112   37  -11   4  -1
+ 5  -1   5  -18  105   48  -14   4  -1
+ 6  -1   5  -19   97   58  -16   5  -1
+ 7  -1   6  -19   88   68  -18   5  -1
+ 8  -1   6  -19   78   78  -19   6  -1
+ 9  -1   5  -18   68   88  -19   6  -1
+10  -1   5  -16   58   97  -19   5  -1
+11  -1   4  -14   48  105  -18   5  -1
+12  -1   4  -11   37  112  -16   4  -1
+13  -1   3   -9   27  118  -13   4  -1
+14   0   2   -6   18  122  -10   3  -1
+15   0   1   -3    8  126   -5   1   0
+==  ==  ==  ===  ===  ===  ===  ==  ==
+
+VP9 smooth:
+
+==  ==  ==  ==  ===  ==  ==  ==  ==
+ f  k0  k1  k2   k3  k4  k5  k6  k7
+==  ==  ==  ==  ===  ==  ==  ==  ==
+ 0   0   0   0  128   0   0   0   0
+ 1  -3  -1  32   64  38   1  -3   0
+ 2  -2  -2  29   63  41   2  -3   0
+ 3  -2  -2  26   63  43   4  -4   0
+ 4  -2  -3  24   62  46   5  -4   0
+ 5  -2  -3  21   60  49   7  -4   0
+ 6  -1  -4  18   59  51   9  -4   0
+ 7  -1  -4  16   57  53  12  -4  -1
+ 8  -1  -4  14   55  55  14  -4  -1
+ 9  -1  -4  12   53  57  16  -4  -1
+10   0  -4   9   51  59  18  -4  -1
+11   0  -4   7   49  60  21  -3  -2
+12   0  -4   5   46  62  24  -3  -2
+13   0  -4   4   43  63  26  -2  -2
+14   0  -3   2   41  63  29  -2  -2
+15   0  -3   1   38  64  32  -1  -3
+==  ==  ==  ==  ===  ==  ==  ==  ==
+
+VP9 sharp:
+
+==  ==  ==  ===  ===  ===  ===  ==  ==
+ f  k0  k1   k2   k3   k4   k5  k6  k7
+==  ==  ==  ===  ===  ===  ===  ==  ==
+ 0   0   0    0  128    0    0   0   0
+ 1  -1   3   -7  127    8   -3   1   0
+ 2  -2   5  -13  125   17   -6   3  -1
+ 3  -3   7  -17  121   27  -10   5  -2
+ 4  -4   9  -20  115   37  -13   6  -2
+ 5  -4  10  -23  108   48  -16   8  -3
+ 6  -4  10  -24  100   59  -19   9  -3
+ 7  -4  11  -24   90   70  -21  10  -4
+ 8  -4  11  -23   80   80  -23  11  -4
+ 9  -4  10  -21   70   90  -24  11  -4
+10  -3   9  -19   59  100  -24  10  -4
+11  -3   8  -16   48  108  -23  10  -4
+12  -2   6  -13   37  115  -20   9  -4
+13  -2   5  -10   27  121  -17   7  -3
+14  -1   3   -6   17  125  -13   5  -2
+15   0   1   -3    8  127   -7   3  -1
+==  ==  ==  ===  ===  ===  ===  ==  ==
+
+AV1 regular:
 
 ==  ==  ==  ===  ===  ===  ===  ==  ==
  f  k0  k1   k2   k3   k4   k5  k6  k7
@@ -143,7 +215,7 @@ Regular:
 15   0   0   -2    8  126   -6   2   0
 ==  ==  ==  ===  ===  ===  ===  ==  ==
 
-Sharp:
+AV1 sharp:
 
 ==  ==  ==  ===  ===  ===  ===  ==  ==
  f  k0  k1   k2   k3   k4   k5  k6  k7
@@ -166,7 +238,7 @@ Sharp:
 15   0   2   -2    8  126   -6   2  -2
 ==  ==  ==  ===  ===  ===  ===  ==  ==
 
-Smooth:
+AV1 smooth:
 
 ==  ==  ==  ==  ===  ==  ==  ==  ==
  f  k0  k1  k2   k3  k4  k5  k6  k7
@@ -189,11 +261,11 @@ Smooth:
 15   0   0   2   34  62  28   2   0
 ==  ==  ==  ==  ===  ==  ==  ==  ==
 
-AV1 replaces regular and sharp by the four-tap regular table, and smooth by the four-tap smooth table, in the H pass when the block width is 4 or less and in the V pass when the block height is 4 or less.
+AV1 replaces its regular and sharp by the four-tap regular table, and its smooth by the four-tap smooth table, in the H pass when the block width is 4 or less and in the V pass when the block height is 4 or less.
 The width and height are those of the command, not of the sub-block.
 Bilinear stays bilinear, and VP9 never uses the four-tap tables.
 
-Four-tap regular:
+AV1 four-tap regular:
 
 ==  ==  ==  ===  ===  ===  ===  ==  ==
  f  k0  k1   k2   k3   k4   k5  k6  k7
@@ -216,7 +288,7 @@ Four-tap regular:
 15   0   0   -2    8  126   -4   0   0
 ==  ==  ==  ===  ===  ===  ===  ==  ==
 
-Four-tap smooth:
+AV1 four-tap smooth:
 
 ==  ==  ==  ==  ===  ==  ==  ==  ==
  f  k0  k1  k2   k3  k4  k5  k6  k7
@@ -342,6 +414,11 @@ For HEVC, L = denom + 14 - bd.
 For AV1 the weighted flag selects the distance-weighted compound, and it is ignored for uni-prediction.
 VP9 ignores it.
 
+HEVC and H.264 weights are signed 9-bit values (-256 to 255), and AV1 weights are unsigned 9-bit values (0 to 511).
+The weighting therefore multiplies by 10-bit signed weights, extended by standard when the pass constants are prepared.
+The products (16-bit stored P0, 17-bit P1) fit 26 bits and the sum with the rounding term fits 28 bits.
+The largest case is AV1 at 10 bits with both weights at 511, where 511 x (36,956 + 36,956) + 128 = 37,769,160 (P0 and P1 at their maxima in section Storage of the first list) is below 2^27.
+
 Storage of the first list
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -359,6 +436,11 @@ The extremes come from the fraction with the largest tap sums on both axes, with
   P0 ranges from (-56 x 23,529 - 184 x 7,161 + 64) >>> 7 = -20,588 to (184 x 23,529 + 56 x 7,161 + 64) >>> 7 = 36,956.
 
 Less 8,192, HEVC lies between -25,072 and 25,055 and AV1 between -28,780 and 28,764, so both fit a signed 16-bit word.
+
+VP9 reaches its largest tap sums with sharp at f = 8 ([-4, 11, -23, 80, 80, -23, 11, -4], positive taps 182, negative taps -54), which lie inside AV1's.
+At 10 bits its H accumulator therefore ranges from -55,242 to 186,186 (at 8 bits from -13,770 to 46,410), well inside the 20-bit sum of the H lane.
+The H pass clips, so the V pass sees samples of at most 1,023 and its accumulator has the same range, and it clips again.
+VP9's I and P0 are therefore samples, which fit their 16-bit containers as they are.
 
 Window framing check
 --------------------

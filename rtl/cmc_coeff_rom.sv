@@ -41,8 +41,72 @@ module cmc_coeff_rom
     endcase
   endfunction
 
-  // VP9 AND AV1 EIGHT-TAP
-  function automatic logic [7:0][8:0] regular(input logic [3:0] f);
+  // VP9 EIGHT-TAP
+  function automatic logic [7:0][8:0] vp9_regular(input logic [3:0] f);
+    case (f)
+      4'd0:  return kernel( 0, 0,   0, 128,   0,   0, 0,  0);
+      4'd1:  return kernel( 0, 1,  -5, 126,   8,  -3, 1,  0);
+      4'd2:  return kernel(-1, 3, -10, 122,  18,  -6, 2,  0);
+      4'd3:  return kernel(-1, 4, -13, 118,  27,  -9, 3, -1);
+      4'd4:  return kernel(-1, 4, -16, 112,  37, -11, 4, -1);
+      4'd5:  return kernel(-1, 5, -18, 105,  48, -14, 4, -1);
+      4'd6:  return kernel(-1, 5, -19,  97,  58, -16, 5, -1);
+      4'd7:  return kernel(-1, 6, -19,  88,  68, -18, 5, -1);
+      4'd8:  return kernel(-1, 6, -19,  78,  78, -19, 6, -1);
+      4'd9:  return kernel(-1, 5, -18,  68,  88, -19, 6, -1);
+      4'd10: return kernel(-1, 5, -16,  58,  97, -19, 5, -1);
+      4'd11: return kernel(-1, 4, -14,  48, 105, -18, 5, -1);
+      4'd12: return kernel(-1, 4, -11,  37, 112, -16, 4, -1);
+      4'd13: return kernel(-1, 3,  -9,  27, 118, -13, 4, -1);
+      4'd14: return kernel( 0, 2,  -6,  18, 122, -10, 3, -1);
+      default: return kernel( 0, 1,  -3,   8, 126,  -5, 1,  0);
+    endcase
+  endfunction
+
+  function automatic logic [7:0][8:0] vp9_smooth(input logic [3:0] f);
+    case (f)
+      4'd0:  return kernel( 0,  0,  0, 128,  0,  0,  0,  0);
+      4'd1:  return kernel(-3, -1, 32,  64, 38,  1, -3,  0);
+      4'd2:  return kernel(-2, -2, 29,  63, 41,  2, -3,  0);
+      4'd3:  return kernel(-2, -2, 26,  63, 43,  4, -4,  0);
+      4'd4:  return kernel(-2, -3, 24,  62, 46,  5, -4,  0);
+      4'd5:  return kernel(-2, -3, 21,  60, 49,  7, -4,  0);
+      4'd6:  return kernel(-1, -4, 18,  59, 51,  9, -4,  0);
+      4'd7:  return kernel(-1, -4, 16,  57, 53, 12, -4, -1);
+      4'd8:  return kernel(-1, -4, 14,  55, 55, 14, -4, -1);
+      4'd9:  return kernel(-1, -4, 12,  53, 57, 16, -4, -1);
+      4'd10: return kernel( 0, -4,  9,  51, 59, 18, -4, -1);
+      4'd11: return kernel( 0, -4,  7,  49, 60, 21, -3, -2);
+      4'd12: return kernel( 0, -4,  5,  46, 62, 24, -3, -2);
+      4'd13: return kernel( 0, -4,  4,  43, 63, 26, -2, -2);
+      4'd14: return kernel( 0, -3,  2,  41, 63, 29, -2, -2);
+      default: return kernel( 0, -3,  1,  38, 64, 32, -1, -3);
+    endcase
+  endfunction
+
+  function automatic logic [7:0][8:0] vp9_sharp(input logic [3:0] f);
+    case (f)
+      4'd0:  return kernel( 0,  0,   0, 128,   0,   0,  0,  0);
+      4'd1:  return kernel(-1,  3,  -7, 127,   8,  -3,  1,  0);
+      4'd2:  return kernel(-2,  5, -13, 125,  17,  -6,  3, -1);
+      4'd3:  return kernel(-3,  7, -17, 121,  27, -10,  5, -2);
+      4'd4:  return kernel(-4,  9, -20, 115,  37, -13,  6, -2);
+      4'd5:  return kernel(-4, 10, -23, 108,  48, -16,  8, -3);
+      4'd6:  return kernel(-4, 10, -24, 100,  59, -19,  9, -3);
+      4'd7:  return kernel(-4, 11, -24,  90,  70, -21, 10, -4);
+      4'd8:  return kernel(-4, 11, -23,  80,  80, -23, 11, -4);
+      4'd9:  return kernel(-4, 10, -21,  70,  90, -24, 11, -4);
+      4'd10: return kernel(-3,  9, -19,  59, 100, -24, 10, -4);
+      4'd11: return kernel(-3,  8, -16,  48, 108, -23, 10, -4);
+      4'd12: return kernel(-2,  6, -13,  37, 115, -20,  9, -4);
+      4'd13: return kernel(-2,  5, -10,  27, 121, -17,  7, -3);
+      4'd14: return kernel(-1,  3,  -6,  17, 125, -13,  5, -2);
+      default: return kernel( 0,  1,  -3,   8, 127,  -7,  3, -1);
+    endcase
+  endfunction
+
+  // AV1 EIGHT-TAP
+  function automatic logic [7:0][8:0] av1_regular(input logic [3:0] f);
     case (f)
       4'd0:  return kernel(0, 0,   0, 128,   0,   0, 0, 0);
       4'd1:  return kernel(0, 2,  -6, 126,   8,  -2, 0, 0);
@@ -63,7 +127,7 @@ module cmc_coeff_rom
     endcase
   endfunction
 
-  function automatic logic [7:0][8:0] sharp(input logic [3:0] f);
+  function automatic logic [7:0][8:0] av1_sharp(input logic [3:0] f);
     case (f)
       4'd0:  return kernel( 0,  0,   0, 128,   0,   0,  0,  0);
       4'd1:  return kernel(-2,  2,  -6, 126,   8,  -2,  2,  0);
@@ -84,7 +148,7 @@ module cmc_coeff_rom
     endcase
   endfunction
 
-  function automatic logic [7:0][8:0] smooth(input logic [3:0] f);
+  function automatic logic [7:0][8:0] av1_smooth(input logic [3:0] f);
     case (f)
       4'd0:  return kernel(0,  0,  0, 128,  0,  0,  0, 0);
       4'd1:  return kernel(0,  2, 28,  62, 34,  2,  0, 0);
@@ -106,7 +170,7 @@ module cmc_coeff_rom
   endfunction
 
   // AV1 FOUR-TAP, FOR BLOCK SIDES OF 4 OR LESS
-  function automatic logic [7:0][8:0] regular_short(input logic [3:0] f);
+  function automatic logic [7:0][8:0] av1_regular_short(input logic [3:0] f);
     case (f)
       4'd0:  return kernel(0, 0,   0, 128,   0,   0, 0, 0);
       4'd1:  return kernel(0, 0,  -4, 126,   8,  -2, 0, 0);
@@ -127,7 +191,7 @@ module cmc_coeff_rom
     endcase
   endfunction
 
-  function automatic logic [7:0][8:0] smooth_short(input logic [3:0] f);
+  function automatic logic [7:0][8:0] av1_smooth_short(input logic [3:0] f);
     case (f)
       4'd0:  return kernel(0, 0,  0, 128,  0,  0, 0, 0);
       4'd1:  return kernel(0, 0, 30,  62, 34,  2, 0, 0);
@@ -149,13 +213,11 @@ module cmc_coeff_rom
   endfunction
 
   // SELECTION
-  logic av1_short;
   logic signed [8:0] chroma_left;
   logic signed [8:0] chroma_right;
   logic signed [8:0] bilinear_left;
   logic signed [8:0] bilinear_right;
 
-  assign av1_short = (standard == STD_AV1) && short_kernel;
   assign chroma_left = {5'd0, 4'd8 - {1'b0, frac[2:0]}};
   assign chroma_right = {6'd0, frac[2:0]};
   assign bilinear_left = {1'b0, 8'd128 - {1'b0, frac, 3'd0}};
@@ -166,11 +228,19 @@ module cmc_coeff_rom
       STD_HEVC: coef = chroma ? hevc_chroma(frac[2:0]) : hevc_luma(frac[1:0]);
       STD_H264: coef = chroma ? kernel(chroma_left, chroma_right, 0, 0, 0, 0, 0, 0)
                               : kernel(1, -5, 20, 20, -5, 1, 0, 0);
+      STD_VP9: begin
+        case (filt)
+          FILT_REGULAR: coef = vp9_regular(frac);
+          FILT_SMOOTH: coef = vp9_smooth(frac);
+          FILT_SHARP: coef = vp9_sharp(frac);
+          default: coef = kernel(0, 0, 0, bilinear_left, bilinear_right, 0, 0, 0);
+        endcase
+      end
       default: begin
         case (filt)
-          FILT_REGULAR: coef = av1_short ? regular_short(frac) : regular(frac);
-          FILT_SMOOTH: coef = av1_short ? smooth_short(frac) : smooth(frac);
-          FILT_SHARP: coef = av1_short ? regular_short(frac) : sharp(frac);
+          FILT_REGULAR: coef = short_kernel ? av1_regular_short(frac) : av1_regular(frac);
+          FILT_SMOOTH: coef = short_kernel ? av1_smooth_short(frac) : av1_smooth(frac);
+          FILT_SHARP: coef = short_kernel ? av1_regular_short(frac) : av1_sharp(frac);
           default: coef = kernel(0, 0, 0, bilinear_left, bilinear_right, 0, 0, 0);
         endcase
       end

@@ -42,8 +42,8 @@ module cmc_weight
   logic               early_weighted;
   logic               early_list;
   logic [2:0]         early_denom;
-  logic [8:0]         early_w0;
-  logic [8:0]         early_w1;
+  logic signed [9:0]  early_w0;       // AV1 zero-extended, others sign-extended
+  logic signed [9:0]  early_w1;
   logic signed [10:0] early_o0;
   logic signed [11:0] early_offset_sum;
   logic [3:0]         early_level;
@@ -51,7 +51,9 @@ module cmc_weight
   logic [1:0]         early_index;
   logic signed [10:0] scaled_o0;
   logic signed [10:0] scaled_o1;
+  logic               weight_sign;
 
+  assign weight_sign = cur_pass.standard != STD_AV1;
   assign scaled_o0 = 11'(signed'(cur_pass.o0)) <<< (cur_pass.bd10 ? 2 : 0);
   assign scaled_o1 = 11'(signed'(cur_pass.o1)) <<< (cur_pass.bd10 ? 2 : 0);
 
@@ -62,8 +64,8 @@ module cmc_weight
     early_weighted <= cur_pass.weighted;
     early_list <= cur_pass.list;
     early_denom <= cur_pass.denom;
-    early_w0 <= cur_pass.w0;
-    early_w1 <= cur_pass.w1;
+    early_w0 <= {weight_sign && cur_pass.w0[8], cur_pass.w0};
+    early_w1 <= {weight_sign && cur_pass.w1[8], cur_pass.w1};
     early_o0 <= scaled_o0;
     early_offset_sum <= 12'(scaled_o0) + 12'(scaled_o1) + 12'sd1;
     early_level <= 4'(cur_pass.denom) + (cur_pass.bd10 ? 4'd4 : 4'd6);
@@ -72,18 +74,18 @@ module cmc_weight
   end
 
   // PASS CONSTANTS, SECOND STAGE
-  logic signed [8:0]  plan_m0;
-  logic signed [8:0]  plan_m1;
+  logic signed [9:0]  plan_m0;
+  logic signed [9:0]  plan_m1;
   logic signed [27:0] plan_round;
   logic [3:0]         plan_shift;
   logic signed [10:0] plan_offset;
   logic signed [27:0] weight_bias;
 
-  assign weight_bias = 28'(signed'(early_w0)) <<< 13;
+  assign weight_bias = 28'(early_w0) <<< 13;
 
   always_comb begin
-    plan_m0 = 9'sd1;
-    plan_m1 = 9'sd0;
+    plan_m0 = 10'sd1;
+    plan_m1 = 10'sd0;
     plan_round = '0;
     plan_shift = 4'd0;
     plan_offset = '0;
@@ -93,34 +95,34 @@ module cmc_weight
           plan_round = early_bd10 ? 28'sd8 : 28'sd32;
           plan_shift = early_bd10 ? 4'd4 : 4'd6;
         end else if (!early_bi) begin
-          plan_m0 = signed'(early_w0);
+          plan_m0 = early_w0;
           plan_round = 28'sd1 <<< (early_level - 4'd1);
           plan_shift = early_level;
           plan_offset = early_o0;
         end else if (!early_weighted) begin
-          plan_m1 = 9'sd1;
+          plan_m1 = 10'sd1;
           plan_round = (early_bd10 ? 28'sd16 : 28'sd64) + 28'sd8192;
           plan_shift = early_bd10 ? 4'd5 : 4'd7;
         end else begin
-          plan_m0 = signed'(early_w0);
-          plan_m1 = signed'(early_w1);
+          plan_m0 = early_w0;
+          plan_m1 = early_w1;
           plan_round = (28'(early_offset_sum) <<< early_level) + weight_bias;
           plan_shift = early_level + 4'd1;
         end
       end
       STD_H264: begin
         if (!early_bi && early_weighted) begin
-          plan_m0 = signed'(early_w0);
+          plan_m0 = early_w0;
           plan_round = (early_denom == 3'd0) ? 28'sd0 : (28'sd1 <<< (early_denom - 3'd1));
           plan_shift = 4'(early_denom);
           plan_offset = early_o0;
         end else if (early_bi && !early_weighted) begin
-          plan_m1 = 9'sd1;
+          plan_m1 = 10'sd1;
           plan_round = 28'sd1;
           plan_shift = 4'd1;
         end else if (early_bi) begin
-          plan_m0 = signed'(early_w0);
-          plan_m1 = signed'(early_w1);
+          plan_m0 = early_w0;
+          plan_m1 = early_w1;
           plan_round = 28'sd1 <<< early_denom;
           plan_shift = 4'(early_denom) + 4'd1;
           plan_offset = 11'(early_offset_sum >>> 1);
@@ -128,19 +130,19 @@ module cmc_weight
       end
       STD_VP9: begin
         if (early_bi) begin
-          plan_m1 = 9'sd1;
+          plan_m1 = 10'sd1;
           plan_round = 28'sd1;
           plan_shift = 4'd1;
         end
       end
       default: begin
         if (early_bi && !early_weighted) begin
-          plan_m1 = 9'sd1;
+          plan_m1 = 10'sd1;
           plan_round = 28'sd16 + 28'sd8192;
           plan_shift = 4'd5;
         end else if (early_bi) begin
-          plan_m0 = signed'(early_w0);
-          plan_m1 = signed'(early_w1);
+          plan_m0 = early_w0;
+          plan_m1 = early_w1;
           plan_round = 28'sd128 + weight_bias;
           plan_shift = 4'd8;
         end
@@ -148,8 +150,8 @@ module cmc_weight
     endcase
   end
 
-  logic signed [8:0]  next_m0;
-  logic signed [8:0]  next_m1;
+  logic signed [9:0]  next_m0;
+  logic signed [9:0]  next_m1;
   logic signed [27:0] next_round;
   logic [3:0]         next_shift;
   logic signed [10:0] next_offset;
@@ -177,8 +179,8 @@ module cmc_weight
   // ACTIVE PASS CONSTANTS
   // They switch as the first row of a pass enters; the vertical side keeps three idle rows ahead of
   // it, so the rows of the previous pass have left every stage by then.
-  logic signed [8:0]  pass_m0;
-  logic signed [8:0]  pass_m1;
+  logic signed [9:0]  pass_m0;
+  logic signed [9:0]  pass_m1;
   logic signed [27:0] pass_round;
   logic [3:0]         pass_shift;
   logic signed [10:0] pass_offset;
