@@ -242,7 +242,8 @@ STATUS bits:
   It is kept in the ring domain and reads without delay.
 
 Busy and the four counters live in the core and reach the ring as a copy of one core cycle, refreshed continuously.
-Core not ready is formed in the ring domain from its view of the core's reset and mode request.
+Core not ready is formed in the core and reaches the ring as a single synchronized level.
+While it reads 1, busy and the four counters read 0.
 A read returns the state that the core had no more than 24 ring cycles before the answered header leaves, so a read that starts 24 ring cycles after the last change returns the current value.
 With the core out of reset, mode transfer pending falls within 24 ring cycles of the write that raised it.
 
@@ -273,8 +274,8 @@ If the ring is in reset, the core waits for the ring to leave reset and send its
 The core is ready within 24 ring cycles of the rise of ``core_rst_n``, or of the rise of ``ring_rst_n`` if that comes later.
 
 The ring keeps running through a core reset alone.
-While the ring sees the core in reset, STATUS reads core not ready = 1 and busy = 0, and the counters read 0.
-After the reset they follow the core's fresh counters, which start from 0.
+STATUS reads core not ready = 1 from the time the ring sees the reset until the ring sees the mode set arrive, with busy and the counters at 0 (section Registers).
+The counters then follow the core's fresh counters, which start from 0.
 
 Ring reset
 ~~~~~~~~~~

@@ -932,7 +932,8 @@ Each clock gate's enable includes the local reset, so gated flops see it, and th
 
 A core reset alone clears the whole core, including its mode copy, its counters and all commands, windows and blocks in flight.
 On leaving reset the core requests a mode set from the ring and holds ``cmd_ready`` and ``ref_tready`` low until that set has arrived, so the first command uses the modes that the ring holds.
-The ring keeps running, and its status copy reads as cleared while it sees the core in reset.
+The core takes as its set only a transfer that the ring started after the core's release (section Mode and status crossings).
+The ring keeps running, and its status copy reads as cleared while it sees the core not ready.
 
 A ring reset alone returns the ring registers to their defaults and loses the frames on the ring.
 The core keeps running.
@@ -952,23 +953,50 @@ Minimum reset lengths
 
 Each reset must last long enough to pass its own synchronizer and fan-out stages, to give each gated flop one clock edge, and to be seen by the other domain through a two-flop synchronizer, which takes up to three periods of the other clock:
 
-* The core reset needs 2 synchronizer + 2 fan-out + 1 gated edge = 5 core cycles, plus 3 ring periods = 15 ns = 16.5 core cycles, in total 21.5 core cycles.
-  We require 24 core cycles (21.8 ns).
+* The core reset needs 2 synchronizer + 2 fan-out + 1 gated edge = 5 core cycles, plus 3 ring periods = 15 ns, in total 21.5 core cycles at 1.1 GHz and 23 at 1.2 GHz.
+  We require 24 core cycles (21.8 ns at 1.1 GHz, 20.0 ns at 1.2 GHz).
 * The ring reset needs 2 synchronizer + 2 fan-out + 1 gated edge = 5 ring cycles, plus 3 core periods = 2.73 ns = 0.55 ring cycles, in total 5.55 ring cycles.
   We require 8 ring cycles (40 ns).
+
+The core reset must also outlast a mode transfer that the ring starts before it sees the core in reset, so that the core drops that transfer as stale.
+Its request has to be high at the core's request synchronizer before that synchronizer takes its first sample after the release.
+With ``core_rst_n`` falling at time 0, core period Tc and ring period Tr = 5 ns, the latest such request arrives as follows:
+
+========================================================================  ===========  =========  =========
+Step                                                                      Bound        1.1 GHz    1.2 GHz
+========================================================================  ===========  =========  =========
+Reset synchronizer asserts, two fan-out stages, ``awake`` cleared         3 Tc         2.73 ns    2.50 ns
+``awake`` to the ring's synchronizer (crossing bound)                     Tc           0.91 ns    0.83 ns
+Ring's awake synchronizer, the last edge that can start a transfer        3 Tr         15.00 ns   15.00 ns
+Request flop to the core's request synchronizer (crossing bound)          Tc           0.91 ns    0.83 ns
+Request at the core's synchronizer, at the latest                         5 Tc + 3 Tr  19.55 ns   19.17 ns
+========================================================================  ===========  =========  =========
+
+The ring's synchronizer can resolve the falling ``awake`` one edge late, so a transfer can still start on the third ring edge after it arrives.
+On the core side the release passes two synchronizer edges and two fan-out stages, and the request synchronizer takes its first sample on the fifth core edge after ``core_rst_n`` rises, at least 4 Tc after the rise.
+A reset of length L therefore covers the transfer when L + 4 Tc >= 5 Tc + 3 Tr, that is L >= Tc + 3 Tr.
+This is 15.91 ns (17.5 core cycles) at 1.1 GHz and 15.83 ns (19.0 core cycles) at 1.2 GHz with a 200 MHz ring clock.
+The 24 core cycles leave 5.9 ns at 1.1 GHz and 4.2 ns at 1.2 GHz.
+A transfer that the ring starts after it sees the core awake again raises its request at least two ring edges after the core's first sample, so it is always seen low first and delivered.
 
 Mode and status crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ring sends the mode set (``standard`` and ``bd10``) by a four-phase handshake after each MODE write, after the ring leaves reset and on the core's request after a core reset.
 A write during a running transfer is sent when that transfer completes, so the last value written always reaches the core.
+After a core reset the core takes only a request that its synchronizer has seen low since the release.
+Its request synchronizer reads 0 for two cycles after the reset, so the core judges the first real sample, one cycle after ``awake`` rises.
+A request that is high there was raised before or during the core's reset and is acknowledged without being delivered, so the ring's sender completes it and is free to send the current MODE on the core's request.
+The status crossing delivers a request raised before the ring's reset, since dropping it would delay the first copy after a ring reset beyond the times of *CORTES-MC interface*, section Ring reset.
 The core applies a mode set only to commands accepted after it arrives, and a command keeps the modes it was accepted with.
 
 Status (busy and the four counters, 65 bits, with WINDOW_ERROR_COUNT in the top 16) crosses the other way by a repeating four-phase handshake, the whole set at once from one core cycle.
 One round trip takes four synchronized crossings, each at most 3 cycles of the receiving clock plus one register, which is 8 ring cycles and 8 core cycles (47 ns, under 10 ring cycles).
 Adding the delivery of the newest snapshot (4 ring cycles) and the node's read gives about 16 ring cycles.
 We specify 24 ring cycles as the bound for the crossings seen at the ports.
-The ring forms core not ready itself, from its synchronized view of the core's reset and of the core's mode request.
+Core not ready is one flop in the core, set by the core's reset and cleared when the mode set arrives.
+It reaches the ring through a single two-flop synchronizer (``u_ring_regs.u_not_ready_sync``), which alone gives the STATUS bit.
+The ring's copy of busy and the counters reads as cleared while that synchronized level is 1, so a STATUS read never shows a ready, idle core while the core is in reset or waiting for its set.
 
 After a ring reset alone the receiving half restarts from its reset, and the first status copy is taken once the ring's reset has passed its synchronizer and fan-out (4 ring cycles) and the ring sees the core awake again (3 more), with the core's request crossing in 3 ring cycles at most if it has to be raised again, about 10 ring cycles in all.
 We specify that the first copy arrives within 24 ring cycles of the rise of ``ring_rst_n``.

@@ -41,6 +41,7 @@ module cmc_cmd_intake
   // Ready is only high while the register is empty or leaving.
   logic        accept;
   logic        held_valid;
+  logic        held_first;      // first cycle of a command in the register
   logic [79:0] held_data;
   mode_t       held_mode;
   logic        held_leave;
@@ -51,10 +52,12 @@ module cmc_cmd_intake
   always_ff @(posedge clk) begin
     if (rst) begin
       held_valid <= 1'b0;
+      held_first <= 1'b0;
       held_data <= '0;
       held_mode <= '0;
     end else begin
       held_valid <= held_valid_next;
+      held_first <= accept;
       if (cmd_ready) begin
         held_data <= cmd_data[79:0];
         held_mode <= mode;
@@ -189,7 +192,8 @@ module cmc_cmd_intake
 
   // READY AND STATISTICS
   // Ready is decided a cycle ahead: the capture register must be free, or able to move into the queue,
-  // in the cycle of the next transfer.
+  // in the cycle of the next transfer. Both counts are taken in a command's first cycle in the capture
+  // register, since a legal command can wait there for the queue without bound.
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_ready <= 1'b0;
@@ -197,7 +201,7 @@ module cmc_cmd_intake
       stat_error <= 1'b0;
     end else begin
       cmd_ready <= mode_valid && (!held_valid_next || occupancy_next < DEPTH);
-      stat_accept <= write;
+      stat_accept <= held_first && legal;
       stat_error <= held_valid && !legal;
     end
   end

@@ -9,6 +9,7 @@ module cmc_core_regs
   output mode_t       mode,
   output logic        mode_valid,
   output logic        mode_request,       // to the ring domain
+  output logic        not_ready,          // to the ring domain
   input  logic        stat_accept,
   input  logic        stat_error,
   input  logic        block_done,
@@ -42,6 +43,15 @@ module cmc_core_regs
       mode_request <= 1'b0;
     end else begin
       mode_request <= !mode_valid && !mode_recv_valid;
+    end
+  end
+
+  // Core not ready, from reset until the mode set arrives
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      not_ready <= 1'b1;
+    end else begin
+      not_ready <= !mode_valid && !mode_recv_valid;
     end
   end
 

@@ -1,6 +1,7 @@
 // Four-phase request and acknowledge crossing of a data word held stable by the sender.
 module cmc_handshake #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit DROP_STALE = 1'b0  // deliver only a request seen low after the receiver's reset
 ) (
   input  logic             send_clk,
   input  logic             send_rst,
@@ -63,7 +64,30 @@ module cmc_handshake #(
     end
   end
 
-  assign recv_valid = request_synced && !acknowledge;
+  // With DROP_STALE a request that is already high in the first real sample after the receiver's reset is
+  // acknowledged but not delivered, so the sender completes it and can send again. The request synchronizer
+  // reads 0 for two cycles after the reset, so that sample is judged one cycle after awake rises.
+  logic fresh;
+
+  if (DROP_STALE) begin : g_drop_stale
+    logic settled;
+
+    always_ff @(posedge recv_clk) begin
+      if (recv_rst) begin
+        settled <= 1'b0;
+        fresh <= 1'b0;
+      end else begin
+        settled <= awake;
+        if (settled && !request_synced) begin
+          fresh <= 1'b1;
+        end
+      end
+    end
+  end else begin : g_keep_stale
+    assign fresh = 1'b1;
+  end
+
+  assign recv_valid = request_synced && !acknowledge && fresh;
   assign recv_data = held_data;
 
   // CONTROL SYNCHRONIZERS

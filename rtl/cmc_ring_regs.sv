@@ -12,10 +12,10 @@ module cmc_ring_regs
   output logic [15:0] reg_read_data,
   input  logic        mode_send_ready,
   input  logic        mode_send_busy,
-  input  logic        core_awake,         // core out of reset, as seen by the ring
   output logic        mode_send_start,
   output mode_t       mode,
   input  logic        core_mode_request,  // from the core domain
+  input  logic        core_not_ready,     // from the core domain
   input  logic        status_valid,
   input  logic [64:0] status_data         // WINDOW_ERROR_COUNT, busy, CMD_COUNT, ERROR_COUNT, BLOCK_COUNT
 );
@@ -76,7 +76,19 @@ module cmc_ring_regs
 
   assign mode_send_start = pending && mode_send_ready;
 
+  // CORE NOT READY
+  logic not_ready_synced;
+
+  cmc_sync #(.WIDTH(1)) u_not_ready_sync (
+    .clk(clk),
+    .rst(rst),
+    .d(core_not_ready),
+    .q(not_ready_synced)
+  );
+
   // STATUS COPY
+  // The copy reads as cleared while the core is not ready, from the same synchronizer as the STATUS bit,
+  // so a read never pairs a cleared busy with a ready core.
   logic        core_busy;
   logic [15:0] cmd_count;
   logic [15:0] error_count;
@@ -84,7 +96,7 @@ module cmc_ring_regs
   logic [15:0] window_error_count;
 
   always_ff @(posedge clk) begin
-    if (rst || !core_awake) begin
+    if (rst || not_ready_synced) begin
       core_busy <= 1'b0;
       cmd_count <= '0;
       error_count <= '0;
@@ -102,7 +114,7 @@ module cmc_ring_regs
   // READ
   logic [15:0] status_value;
 
-  assign status_value = {13'd0, pending || mode_send_busy, !core_awake || request_synced, core_busy};
+  assign status_value = {13'd0, pending || mode_send_busy, not_ready_synced, core_busy};
 
   always_comb begin
     case (reg_address)

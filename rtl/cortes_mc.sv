@@ -83,9 +83,9 @@ module cortes_mc
   logic        mode_send_ready;
   logic        mode_send_busy;
   logic        mode_send_start;
-  logic        core_awake;
   mode_t       ring_mode;
   logic        mode_request;
+  logic        core_not_ready;
   logic        status_valid;
   logic [64:0] status_data;
 
@@ -111,10 +111,10 @@ module cortes_mc
     .reg_read_data(reg_read_data),
     .mode_send_ready(mode_send_ready),
     .mode_send_busy(mode_send_busy),
-    .core_awake(core_awake),
     .mode_send_start(mode_send_start),
     .mode(ring_mode),
     .core_mode_request(mode_request),
+    .core_not_ready(core_not_ready),
     .status_valid(status_valid),
     .status_data(status_data)
   );
@@ -126,14 +126,17 @@ module cortes_mc
   logic        status_send_start;
   logic [64:0] status_send_data;
 
-  cmc_handshake #(.WIDTH($bits(mode_t))) u_mode_crossing (
+  // A mode set raised before the core's release is dropped, and the ring resends MODE on the core's request.
+  // The ring takes core not ready from the core's own level, so the sender's view of the core is not needed.
+  /* verilator lint_off PINCONNECTEMPTY */
+  cmc_handshake #(.WIDTH($bits(mode_t)), .DROP_STALE(1'b1)) u_mode_crossing (
     .send_clk(ring_clk),
     .send_rst(ring_rst),
     .send_start(mode_send_start),
     .send_data(ring_mode),
     .send_ready(mode_send_ready),
     .send_busy(mode_send_busy),
-    .send_peer_awake(core_awake),
+    .send_peer_awake(),
     .recv_clk(core_clk),
     .recv_rst(core_rst),
     .recv_valid(mode_recv_valid),
@@ -141,7 +144,6 @@ module cortes_mc
   );
 
   // The status is sent continuously, so its progress and the ring's state are not needed
-  /* verilator lint_off PINCONNECTEMPTY */
   cmc_handshake #(.WIDTH(65)) u_status_crossing (
     .send_clk(core_clk),
     .send_rst(core_rst),
@@ -174,6 +176,7 @@ module cortes_mc
     .mode(mode),
     .mode_valid(mode_valid),
     .mode_request(mode_request),
+    .not_ready(core_not_ready),
     .stat_accept(stat_accept),
     .stat_error(stat_error),
     .block_done(block_done),
