@@ -994,9 +994,10 @@ Status (busy and the four counters, 65 bits, with WINDOW_ERROR_COUNT in the top 
 One round trip takes four synchronized crossings, each at most 3 cycles of the receiving clock plus one register, which is 8 ring cycles and 8 core cycles (47 ns, under 10 ring cycles).
 Adding the delivery of the newest snapshot (4 ring cycles) and the node's read gives about 16 ring cycles.
 We specify 24 ring cycles as the bound for the crossings seen at the ports.
-Core not ready is one flop in the core, set by the core's reset and cleared when the mode set arrives.
-It reaches the ring through a single two-flop synchronizer (``u_ring_regs.u_not_ready_sync``), which alone gives the STATUS bit.
-The ring's copy of busy and the counters reads as cleared while that synchronized level is 1, so a STATUS read never shows a ready, idle core while the core is in reset or waiting for its set.
+Core ready is one flop in the core, cleared by the core's reset and set when the mode set arrives.
+It reaches the ring through a single two-flop synchronizer (``u_ring_regs.u_ready_sync``), whose inverse alone gives the STATUS bit core not ready.
+The synchronizer resets to 0, so the ring reads the core as not ready until it has taken the core's level after a ring reset.
+The ring's copy of busy and the counters reads as cleared while the synchronized level is 0, so a STATUS read never shows a ready, idle core while the core is in reset or waiting for its set.
 
 After a ring reset alone the receiving half restarts from its reset, and the first status copy is taken once the ring's reset has passed its synchronizer and fan-out (4 ring cycles) and the ring sees the core awake again (3 more), with the core's request crossing in 3 ring cycles at most if it has to be raised again, about 10 ring cycles in all.
 We specify that the first copy arrives within 24 ring cycles of the rise of ``ring_rst_n``.

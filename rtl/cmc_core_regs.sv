@@ -9,7 +9,7 @@ module cmc_core_regs
   output mode_t       mode,
   output logic        mode_valid,
   output logic        mode_request,       // to the ring domain
-  output logic        not_ready,          // to the ring domain
+  output logic        ready,              // to the ring domain
   input  logic        stat_accept,
   input  logic        stat_error,
   input  logic        block_done,
@@ -46,12 +46,12 @@ module cmc_core_regs
     end
   end
 
-  // Core not ready, from reset until the mode set arrives
+  // Core ready, from the mode set's arrival until the next reset
   always_ff @(posedge clk) begin
     if (rst) begin
-      not_ready <= 1'b1;
+      ready <= 1'b0;
     end else begin
-      not_ready <= !mode_valid && !mode_recv_valid;
+      ready <= mode_valid || mode_recv_valid;
     end
   end
 

@@ -15,7 +15,7 @@ module cmc_ring_regs
   output logic        mode_send_start,
   output mode_t       mode,
   input  logic        core_mode_request,  // from the core domain
-  input  logic        core_not_ready,     // from the core domain
+  input  logic        core_ready,         // from the core domain
   input  logic        status_valid,
   input  logic [64:0] status_data         // WINDOW_ERROR_COUNT, busy, CMD_COUNT, ERROR_COUNT, BLOCK_COUNT
 );
@@ -76,14 +76,16 @@ module cmc_ring_regs
 
   assign mode_send_start = pending && mode_send_ready;
 
-  // CORE NOT READY
-  logic not_ready_synced;
+  // CORE READY
+  // The level crosses as ready, so that the synchronizer's reset value reads not ready until it has taken
+  // the core's level after a ring reset
+  logic ready_synced;
 
-  cmc_sync #(.WIDTH(1)) u_not_ready_sync (
+  cmc_sync #(.WIDTH(1)) u_ready_sync (
     .clk(clk),
     .rst(rst),
-    .d(core_not_ready),
-    .q(not_ready_synced)
+    .d(core_ready),
+    .q(ready_synced)
   );
 
   // STATUS COPY
@@ -96,7 +98,7 @@ module cmc_ring_regs
   logic [15:0] window_error_count;
 
   always_ff @(posedge clk) begin
-    if (rst || not_ready_synced) begin
+    if (rst || !ready_synced) begin
       core_busy <= 1'b0;
       cmd_count <= '0;
       error_count <= '0;
@@ -114,7 +116,7 @@ module cmc_ring_regs
   // READ
   logic [15:0] status_value;
 
-  assign status_value = {13'd0, pending || mode_send_busy, not_ready_synced, core_busy};
+  assign status_value = {13'd0, pending || mode_send_busy, !ready_synced, core_busy};
 
   always_comb begin
     case (reg_address)

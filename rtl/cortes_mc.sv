@@ -85,7 +85,7 @@ module cortes_mc
   logic        mode_send_start;
   mode_t       ring_mode;
   logic        mode_request;
-  logic        core_not_ready;
+  logic        core_ready;
   logic        status_valid;
   logic [64:0] status_data;
 
@@ -114,7 +114,7 @@ module cortes_mc
     .mode_send_start(mode_send_start),
     .mode(ring_mode),
     .core_mode_request(mode_request),
-    .core_not_ready(core_not_ready),
+    .core_ready(core_ready),
     .status_valid(status_valid),
     .status_data(status_data)
   );
@@ -176,7 +176,7 @@ module cortes_mc
     .mode(mode),
     .mode_valid(mode_valid),
     .mode_request(mode_request),
-    .not_ready(core_not_ready),
+    .ready(core_ready),
     .stat_accept(stat_accept),
     .stat_error(stat_error),
     .block_done(block_done),

@@ -60,7 +60,7 @@ reason = "the ring reset asserts asynchronously and is released through its own 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_regs.mode_request", "u_core_regs.not_ready", "u_mode_crossing.request", "u_mode_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge"]
+from = ["u_core_regs.mode_request", "u_core_regs.ready", "u_mode_crossing.request", "u_mode_crossing.acknowledge", "u_status_crossing.request", "u_status_crossing.acknowledge"]
 reason = "request and acknowledge of the four-phase mode and status handshakes, the core's request for a mode set and its not-ready level"
 
 [[crossing]]
