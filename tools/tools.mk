@@ -126,6 +126,23 @@ poppy sim --top ring_reset_tb --seed 1 $(1) tests/ring_reset/ring_reset_tb.sv > 
 grep -q 'RING RESET PASS' $(2)/ring_reset.log
 endef
 
+# CORE NOT READY SIMULATION
+# run_core_not_ready SOURCES FOLDER: the RTL through repeated core resets at random phases at each grade's
+# period, with every synchronizer taking a change of its input one edge late at random (CMC_SYNC_JITTER), and
+# the ring's STATUS word checked in every ring cycle
+define run_core_not_ready
+mkdir -p $(2)
+status=0; \
+for period in 0.909 0.833; do \
+  poppy sim --top core_not_ready_tb --seed 1 -D CMC_SYNC_JITTER tests/core_not_ready/cmc_sync_jitter.sv $(1) \
+    tests/core_not_ready/core_not_ready_tb.sv \
+    +period_ns=$$period > $(2)/core_not_ready_$$period.log 2>&1 || status=1; \
+  grep -E '^(ERROR|CORE NOT READY|[0-9]+ releases)' $(2)/core_not_ready_$$period.log; \
+  grep -q 'CORE NOT READY PASS' $(2)/core_not_ready_$$period.log || status=1; \
+done; \
+exit $$status
+endef
+
 # HAND-OFF VIEWS
 # run_views FOLDER [LAYOUT]: timing models of each mode at each corner, one session each, then the abstract, the
 # netlist and the integrator's constraints, of func mode at each grade and of shift mode, from the final
