@@ -333,6 +333,12 @@ xprop-final: $(LAYOUT_DIR)/final.def
 ring-reset: $(RTL_FILES) tests/ring_reset/ring_reset_tb.sv
 	$(call run_ring_reset,$(wildcard models/*.v) $(RTL_FILES),$(BUILD)/ring_reset)
 
+# CORE NOT READY
+# Core resets at random phases, with the synchronizers resolving at random, and STATUS checked each ring cycle
+.PHONY: core-not-ready
+core-not-ready: $(RTL_FILES) $(wildcard tests/core_not_ready/*.sv)
+	$(call run_core_not_ready,$(wildcard models/*.v) $(RTL_FILES),$(BUILD)/core_not_ready)
+
 # METAL-ONLY CHANGE ON THE RELEASED LAYOUT
 # A later change in metal and vias alone starts from the released layout, which the stages above rebuild and
 # eco/release_3_0.txt checks by its final DEF digest. Its RTL and bench changes are patches in eco/ applied to

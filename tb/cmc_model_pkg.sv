@@ -44,8 +44,67 @@ package cmc_model_pkg;
 
   localparam int H264_LUMA [6] = '{1, -5, 20, 20, -5, 1};
 
-  // VP9 AND AV1 KERNELS
-  localparam int EIGHT_REGULAR [16][8] = '{
+  // VP9 KERNELS
+  // From the VP9 bitstream specification's subpel filters, by sixteenth-sample fraction
+  localparam int VP9_REGULAR [16][8] = '{
+    '{ 0, 0,   0, 128,   0,   0, 0,  0},
+    '{ 0, 1,  -5, 126,   8,  -3, 1,  0},
+    '{-1, 3, -10, 122,  18,  -6, 2,  0},
+    '{-1, 4, -13, 118,  27,  -9, 3, -1},
+    '{-1, 4, -16, 112,  37, -11, 4, -1},
+    '{-1, 5, -18, 105,  48, -14, 4, -1},
+    '{-1, 5, -19,  97,  58, -16, 5, -1},
+    '{-1, 6, -19,  88,  68, -18, 5, -1},
+    '{-1, 6, -19,  78,  78, -19, 6, -1},
+    '{-1, 5, -18,  68,  88, -19, 6, -1},
+    '{-1, 5, -16,  58,  97, -19, 5, -1},
+    '{-1, 4, -14,  48, 105, -18, 5, -1},
+    '{-1, 4, -11,  37, 112, -16, 4, -1},
+    '{-1, 3,  -9,  27, 118, -13, 4, -1},
+    '{ 0, 2,  -6,  18, 122, -10, 3, -1},
+    '{ 0, 1,  -3,   8, 126,  -5, 1,  0}
+  };
+
+  localparam int VP9_SMOOTH [16][8] = '{
+    '{ 0,  0,  0, 128,  0,  0,  0,  0},
+    '{-3, -1, 32,  64, 38,  1, -3,  0},
+    '{-2, -2, 29,  63, 41,  2, -3,  0},
+    '{-2, -2, 26,  63, 43,  4, -4,  0},
+    '{-2, -3, 24,  62, 46,  5, -4,  0},
+    '{-2, -3, 21,  60, 49,  7, -4,  0},
+    '{-1, -4, 18,  59, 51,  9, -4,  0},
+    '{-1, -4, 16,  57, 53, 12, -4, -1},
+    '{-1, -4, 14,  55, 55, 14, -4, -1},
+    '{-1, -4, 12,  53, 57, 16, -4, -1},
+    '{ 0, -4,  9,  51, 59, 18, -4, -1},
+    '{ 0, -4,  7,  49, 60, 21, -3, -2},
+    '{ 0, -4,  5,  46, 62, 24, -3, -2},
+    '{ 0, -4,  4,  43, 63, 26, -2, -2},
+    '{ 0, -3,  2,  41, 63, 29, -2, -2},
+    '{ 0, -3,  1,  38, 64, 32, -1, -3}
+  };
+
+  localparam int VP9_SHARP [16][8] = '{
+    '{ 0,  0,   0, 128,   0,   0,  0,  0},
+    '{-1,  3,  -7, 127,   8,  -3,  1,  0},
+    '{-2,  5, -13, 125,  17,  -6,  3, -1},
+    '{-3,  7, -17, 121,  27, -10,  5, -2},
+    '{-4,  9, -20, 115,  37, -13,  6, -2},
+    '{-4, 10, -23, 108,  48, -16,  8, -3},
+    '{-4, 10, -24, 100,  59, -19,  9, -3},
+    '{-4, 11, -24,  90,  70, -21, 10, -4},
+    '{-4, 11, -23,  80,  80, -23, 11, -4},
+    '{-4, 10, -21,  70,  90, -24, 11, -4},
+    '{-3,  9, -19,  59, 100, -24, 10, -4},
+    '{-3,  8, -16,  48, 108, -23, 10, -4},
+    '{-2,  6, -13,  37, 115, -20,  9, -4},
+    '{-2,  5, -10,  27, 121, -17,  7, -3},
+    '{-1,  3,  -6,  17, 125, -13,  5, -2},
+    '{ 0,  1,  -3,   8, 127,  -7,  3, -1}
+  };
+
+  // AV1 KERNELS
+  localparam int AV1_REGULAR [16][8] = '{
     '{0, 0,   0, 128,   0,   0, 0, 0},
     '{0, 2,  -6, 126,   8,  -2, 0, 0},
     '{0, 2, -10, 122,  18,  -4, 0, 0},
@@ -64,7 +123,7 @@ package cmc_model_pkg;
     '{0, 0,  -2,   8, 126,  -6, 2, 0}
   };
 
-  localparam int EIGHT_SHARP [16][8] = '{
+  localparam int AV1_SHARP [16][8] = '{
     '{ 0,  0,   0, 128,   0,   0,  0,  0},
     '{-2,  2,  -6, 126,   8,  -2,  2,  0},
     '{-2,  6, -12, 124,  16,  -6,  4, -2},
@@ -83,7 +142,7 @@ package cmc_model_pkg;
     '{ 0,  2,  -2,   8, 126,  -6,  2, -2}
   };
 
-  localparam int EIGHT_SMOOTH [16][8] = '{
+  localparam int AV1_SMOOTH [16][8] = '{
     '{0,  0,  0, 128,  0,  0,  0, 0},
     '{0,  2, 28,  62, 34,  2,  0, 0},
     '{0,  0, 26,  62, 36,  4,  0, 0},
@@ -326,6 +385,19 @@ package cmc_model_pkg;
     return (a + b + 1) >>> 1;
   endfunction
 
+  // Eight-tap kernels of regular, smooth and sharp by standard
+  function automatic int vp9_tap(int filt, int frac, int index);
+    if (filt == SMOOTH) return VP9_SMOOTH[frac][index];
+    if (filt == SHARP) return VP9_SHARP[frac][index];
+    return VP9_REGULAR[frac][index];
+  endfunction
+
+  function automatic int av1_tap(int filt, int frac, int index);
+    if (filt == SMOOTH) return AV1_SMOOTH[frac][index];
+    if (filt == SHARP) return AV1_SHARP[frac][index];
+    return AV1_REGULAR[frac][index];
+  endfunction
+
   function automatic void kernel(int standard, int chroma, int frac, int filt, bit short_kernel,
                                  output int k[8]);
     for (int i = 0; i < 8; i++) k[i] = 0;
@@ -345,12 +417,10 @@ package cmc_model_pkg;
       for (int i = 0; i < 8; i++) k[i] = FOUR_SMOOTH[frac][i];
     end else if (standard == AV1 && short_kernel) begin
       for (int i = 0; i < 8; i++) k[i] = FOUR_REGULAR[frac][i];
-    end else if (filt == SMOOTH) begin
-      for (int i = 0; i < 8; i++) k[i] = EIGHT_SMOOTH[frac][i];
-    end else if (filt == SHARP) begin
-      for (int i = 0; i < 8; i++) k[i] = EIGHT_SHARP[frac][i];
+    end else if (standard == VP9) begin
+      for (int i = 0; i < 8; i++) k[i] = vp9_tap(filt, frac, i);
     end else begin
-      for (int i = 0; i < 8; i++) k[i] = EIGHT_REGULAR[frac][i];
+      for (int i = 0; i < 8; i++) k[i] = av1_tap(filt, frac, i);
     end
   endfunction
 

@@ -41,6 +41,11 @@ module cortes_mc_tb;
   // STATUS CROSSING
   localparam int STATUS_ROUNDS = 40;
   localparam int STATUS_POLLS = 12;         // three ring cycles each, past the 24-cycle bound
+  localparam int HELD_RING_CYCLES = 60;     // with no command taken, before CMD_COUNT is read
+
+  // MODE WRITES CUT BY RESETS
+  localparam int MODE_CUT_TRIALS = 15;      // core reset falls from 0.1 to 4.3 ns after the write's idle edge
+  localparam int MODE_CUT_PHASES = 6;       // per reset, for both resets
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -434,6 +439,21 @@ module cortes_mc_tb;
     foreach (pictures[0].sample[i]) begin
       pictures[0].sample[i] = value0;
       pictures[1].sample[i] = value1;
+    end
+  endfunction
+
+  // Columns of two values, by the parity of x
+  function automatic void fill_columns(int even_value, int odd_value);
+    for (int list = 0; list < 2; list++) begin
+      for (int y = 0; y < PICTURE_SIDE; y++) begin
+        for (int x = 0; x < PICTURE_SIDE; x++) pictures[list].set(x, y, (x % 2) ? odd_value : even_value);
+      end
+    end
+  endfunction
+
+  function automatic void fill_random_top(int top);
+    for (int list = 0; list < 2; list++) begin
+      foreach (pictures[list].sample[i]) pictures[list].sample[i] = int'($urandom_range(top));
     end
   endfunction
 
@@ -913,6 +933,28 @@ module cortes_mc_tb;
     c.frac_y0 = 5;
     hand_check("H.264 chroma flat", c, '{80, 80, 0, 0});
 
+    // VP9 over columns of 255 and 0, regular 1 from window column 0 = 255: even outputs take the taps
+    // 0 - 5 + 8 + 1 = 4, (4 x 255 + 64) >> 7 = 8, odd ones 1 + 126 - 3 = 124, (124 x 255 + 64) >> 7 = 247
+    fill_columns(0, 255);
+    c = model_command(VP9, 8, 0, 0, 8, 4);
+    c.frac_x0 = 1;
+    hand_check("VP9 regular 1 over alternate columns", c, '{8, 247, 8, 247});
+
+    // AV1 weights above 255 are unsigned. Flat 255, P0 = P1 = 4080, (4080 x 256) >> 4 = 65280, clipped to 255.
+    // Flat 50 at 10 bits, w0 300: P0 = 800, (800 x 300) >> 4 = 15000, (15000 + 8) >> 4 = 938
+    fill_constant(255, 255);
+    c = model_command(AV1, 8, 0, 1, 8, 8);
+    c.weighted = 1;
+    c.frac_x0 = 8;
+    c.frac_y1 = 8;
+    c.w0 = 256;
+    hand_check("AV1 weight 256", c, '{255, 255, 255, 255});
+    fill_constant(50, 50);
+    c.bd = 10;
+    c.w0 = 300;
+    hand_check("AV1 weight 300, 10 bits", c, '{938, 938, 938, 938});
+    check_kernel_tables();
+
     // Two-pass peaks of the extreme pattern: HEVC 8 bits 33150, HEVC 10 bits 33247, AV1 sharp 10 bits 36956
     kernel(HEVC, 0, 2, 0, 0, k);
     fill_extreme(k, 255);
@@ -990,6 +1032,43 @@ module cortes_mc_tb;
     end
     mode_standard = HEVC;
   endtask
+
+  // Eight-tap rows sum to 128, and VP9's rows f and 16 - f mirror each other. VP9 and AV1 share only
+  // fraction 0 and bilinear.
+  function automatic void check_kernel_tables();
+    int vp9[8];
+    int av1[8];
+    int mirror[8];
+    int sum;
+    int vp9_first[8] = '{0, 1, -5, 126, 8, -3, 1, 0};
+    kernel(VP9, 0, 1, REGULAR, 0, vp9);
+    if (vp9 != vp9_first) fail("model check: VP9 regular fraction 1");
+    for (int filt = REGULAR; filt <= BILINEAR; filt++) begin
+      for (int frac = 0; frac < 16; frac++) begin
+        kernel(VP9, 0, frac, filt, 0, vp9);
+        kernel(AV1, 0, frac, filt, 0, av1);
+        kernel(VP9, 0, (16 - frac) % 16, filt, 0, mirror);
+        sum = 0;
+        foreach (vp9[i]) sum += vp9[i];
+        if (sum != 128) fail($sformatf("model check: VP9 filter %0d fraction %0d sums to %0d", filt, frac, sum));
+        sum = 0;
+        foreach (av1[i]) sum += av1[i];
+        if (sum != 128) fail($sformatf("model check: AV1 filter %0d fraction %0d sums to %0d", filt, frac, sum));
+        kernel(AV1, 0, frac, filt, 1, av1);
+        sum = 0;
+        foreach (av1[i]) sum += av1[i];
+        if (sum != 128) fail($sformatf("model check: AV1 short filter %0d fraction %0d sums to %0d", filt, frac, sum));
+        kernel(AV1, 0, frac, filt, 0, av1);
+        if ((vp9 == av1) != (frac == 0 || filt == BILINEAR)) begin
+          fail($sformatf("model check: VP9 and AV1 filter %0d fraction %0d", filt, frac));
+        end
+        for (int i = 0; i < 8; i++) begin
+          if (frac != 0 && vp9[i] != mirror[7 - i]) fail($sformatf("model check: VP9 filter %0d fraction %0d mirror",
+                                                                  filt, frac));
+        end
+      end
+    end
+  endfunction
 
   // Output order of a 16x16 integer block over a ramp, from the specification's beat layout
   function automatic void ramp_order_check(int x0, int y0);
@@ -1337,6 +1416,75 @@ module cortes_mc_tb;
         end
         wait_idle();
       end
+    end
+    check_counters();
+  endtask
+
+  // TEST: VP9 KERNELS
+  // Every fraction of regular, smooth and sharp on both axes, over random windows at both bit depths, after
+  // the alternate-column case worked in the model check
+  task automatic test_vp9_kernels();
+    command_t c;
+    set_mode(VP9, 8);
+    fill_columns(0, 255);
+    c = base_command(0, 0, 8, 4);
+    c.frac_x0 = 1;
+    send_at(c, 10, 20, 10, 20);
+    wait_idle();
+    fill_random();
+    for (int bd = 8; bd <= 10; bd += 2) begin
+      set_mode(VP9, bd);
+      for (int filt = REGULAR; filt <= SHARP; filt++) begin
+        for (int frac = 0; frac < 16; frac++) begin
+          c = base_command(0, frac % 2, 8, 8);
+          c.filt_x = filt;
+          c.filt_y = (frac < 8) ? filt : (filt + 1) % 3;
+          c.frac_x0 = frac;
+          c.frac_y0 = (frac + 5) % 16;
+          c.frac_x1 = (frac + 11) % 16;
+          c.frac_y1 = 15 - frac;
+          send(c);
+        end
+      end
+      wait_idle();
+    end
+    check_counters();
+  endtask
+
+  // TEST: AV1 WEIGHTS ABOVE 255
+  // The flat cases of the model check, then random weights from 256 to 511 over windows scaled so that most
+  // predictions stay below the clip
+  task automatic test_av1_weights();
+    command_t c;
+    int weights[3][2] = '{'{256, 0}, '{0, 300}, '{511, 511}};
+    set_mode(AV1, 8);
+    fill_constant(255, 255);
+    foreach (weights[i]) begin
+      c = base_command(0, 1, 8, 8);
+      c.weighted = 1;
+      c.frac_x0 = 8;
+      c.frac_y1 = 8;
+      c.w0 = weights[i][0];
+      c.w1 = weights[i][1];
+      send(c);
+    end
+    wait_idle();
+    for (int bd = 8; bd <= 10; bd += 2) begin
+      set_mode(AV1, bd);
+      for (int i = 0; i < 16; i++) begin
+        c = base_command(0, 1, (i % 4 == 3) ? 4 : 8 << (i % 2), 8);
+        randomize_fields(c);
+        c.weighted = 1;
+        c.w0 = $urandom_range(511, 256);
+        c.w1 = (i % 3 == 0) ? int'($urandom_range(16)) : int'($urandom_range(511, 256));
+        if (i % 5 == 0) begin
+          c.w1 = c.w0;
+          c.w0 = $urandom_range(16);
+        end
+        fill_random_top((((1 << bd) - 1) * 20) / (c.w0 + c.w1));
+        send(c);
+      end
+      wait_idle();
     end
     check_counters();
   endtask
@@ -1959,9 +2107,38 @@ module cortes_mc_tb;
     check_counters();
   endtask
 
+  // CMD_COUNT counts a legal command when the port takes it, also while its windows are held back and it
+  // waits in the intake. The port stops taking commands, and the count is read once none has been taken for
+  // HELD_RING_CYCLES.
+  task automatic test_held_commands();
+    int first_count;
+    int taken;
+    int rounds;
+    fill_random();
+    set_mode(HEVC, 8);
+    wait_idle();
+    first_count = accepted_legal;
+    ref_taken = 0;
+    ref_cap = 0;
+    for (int i = 0; i < 6; i++) send(base_command(0, 0, 16, 16));
+    rounds = 0;
+    do begin
+      taken = accepted_legal;
+      ring_cycles(HELD_RING_CYCLES);
+      rounds++;
+      if (rounds > 20) abort("the port kept taking commands with no window beat sent");
+    end while (accepted_legal != taken);
+    $display("CMD_COUNT with windows held back: %0d of 6 commands taken, read %0.1f ring cycles after the last",
+             taken - first_count, ($realtime - accept_time) / RING_PERIOD);
+    expect_register(REG_CMD_COUNT, count_reading(REG_CMD_COUNT, taken), "CMD_COUNT with windows held back");
+    ref_cap = -1;
+    check_counters();
+  endtask
+
   task automatic test_ring();
     if (selected("registers")) test_ring_registers();
     if (selected("status_latency")) test_status_latency();
+    if (selected("held_commands")) run_own_part(PART_HELD_COMMANDS);
     if (selected("window_saturation")) run_window_part("saturation");
   endtask
 
@@ -2083,10 +2260,46 @@ module cortes_mc_tb;
     part = "";
   endtask
 
+  // A MODE write of AV1 is crossing when core_rst_n falls, 0.1 to 4.3 ns after the edge that takes its idle
+  // cycle, and HEVC is written during the reset. The command waiting at the port must be predicted as HEVC.
+  task automatic test_reset_cuts_mode_write();
+    command_t c;
+    real fall;
+    fill_random();
+    cmd_gap_pct = 0;
+    ref_gap_pct = 0;
+    pred_stall_pct = 0;
+    for (int trial = 0; trial < MODE_CUT_TRIALS; trial++) begin
+      fall = 0.1 + 4.2 * trial / (MODE_CUT_TRIALS - 1);
+      part = $sformatf("core reset %0.2f ns after the idle edge of a MODE write", fall);
+      set_mode(HEVC, 8);
+      wait_idle();
+      ring_cycles(trial % 3);
+      out_runs.delete();
+      ring_send_run(2, ring_header(0, 0, 1, REG_MODE), mode_word(AV1, 8));
+      @(posedge ring_clk);
+      #(fall);
+      core_reset_begin();
+      ring_send_run(2, ring_header(0, 0, 1, REG_MODE), mode_word(HEVC, 8));
+      c = base_command(0, 0, 8, 8);
+      c.frac_x0 = 1 + trial % 3;
+      c.frac_y0 = 3 - trial % 3;
+      send(c);
+      core_reset_end(CORE_RESET_CYCLES);
+      ring_cycles(6);
+      out_runs.delete();
+      expect_register(REG_MODE, mode_word(HEVC, 8), "MODE after the core reset");
+      wait_idle();
+    end
+    part = "";
+    check_counters();
+  endtask
+
   // TEST: CORE RESET ALONE
   task automatic test_core_reset();
     logic [15:0] value;
     int length;
+    if (selected("mode_write")) run_own_part(PART_CORE_RESET_MODE_WRITE);
     if (selected("waiting_command")) test_reset_waiting_command();
     if (selected("mid_window")) test_reset_mid_window();
     if (selected("window_count")) run_window_part("core_reset");
@@ -2374,10 +2587,85 @@ module cortes_mc_tb;
     part = "";
   endtask
 
+  // Both resets at their minimum lengths around a MODE write of VP9 over AV1: core_rst_n falls just before the
+  // edge that takes the write's data word, and ring_rst_n just after the second edge from there. cmd_ready
+  // stays 0 until the ring has left reset and sent its defaults, which takes more than three ring cycles after
+  // ring_rst_n rises, and the commands waiting at the port use HEVC at 8 bits.
+  task automatic test_resets_cut_mode_write();
+    command_t c;
+    real core_lead;
+    real ring_lag;
+    real core_release;
+    fill_random();
+    cmd_gap_pct = 0;
+    ref_gap_pct = 0;
+    pred_stall_pct = 0;
+    for (int pair = 0; pair < MODE_CUT_PHASES * MODE_CUT_PHASES; pair++) begin
+      core_lead = 0.1 + 0.3 * (pair % MODE_CUT_PHASES);
+      ring_lag = 0.1 + 0.3 * (pair / MODE_CUT_PHASES);
+      part = $sformatf("core reset %0.1f ns before the MODE data edge, ring reset %0.1f ns after edge 2 from it",
+                       core_lead, ring_lag);
+      set_mode(AV1, 8);
+      wait_idle();
+      out_runs.delete();
+      @(posedge ring_clk);
+      fork
+        begin
+          #(RING_PERIOD * 0.2);
+          ring_in_valid = 1'b1;
+          ring_in_data = ring_header(0, 0, 1, REG_MODE);
+          ring_step();
+          ring_in_data = mode_word(VP9, 8);
+          ring_step();
+          ring_in_valid = 1'b0;
+          ring_cycles(2);
+          #(ring_lag);
+          ring_reset_pulse(RING_RESET_CYCLES);
+        end
+        begin
+          #(2.0 * RING_PERIOD - core_lead);
+          core_reset_begin();
+          core_cycles(8);
+          mode_standard = HEVC;
+          mode_bd = 8;
+          for (int i = 0; i < 2; i++) begin
+            c = base_command(0, i, 8, 8);
+            c.frac_x0 = 1 + i;
+            c.frac_y0 = 2;
+            c.frac_x1 = 3;
+            c.frac_y1 = 1;
+            send(c);
+          end
+          core_reset_end(CORE_RESET_CYCLES);
+          core_release = $realtime;
+          while (ring_rst_n !== 1'b1 || $realtime - ring_release_time < 3.0 * RING_PERIOD) begin
+            @(negedge core_clk);
+            if (cmd_ready === 1'b1) begin
+              if (ring_rst_n !== 1'b1) begin
+                fail($sformatf("cmd_ready high %0.3f ns after core_rst_n rose, with ring_rst_n still low",
+                               $realtime - core_release));
+              end else begin
+                fail($sformatf("cmd_ready high %0.3f ns after ring_rst_n rose, before the defaults can have come",
+                               $realtime - ring_release_time));
+              end
+              break;
+            end
+          end
+        end
+      join
+      ring_recover();
+      expect_register(REG_MODE, 16'h0000, "MODE after both resets");
+      wait_idle();
+    end
+    part = "";
+    check_counters();
+  endtask
+
   task automatic test_both_resets();
     command_t c;
     int core_length;
     int ring_length;
+    if (selected("mode_write")) run_own_part(PART_BOTH_RESETS_MODE_WRITE);
     if (selected("status_copy")) test_status_after_resets();
     if (!selected("rounds")) return;
     fill_random();
@@ -2884,6 +3172,50 @@ module cortes_mc_tb;
     wait (!error_saturation_run);
   endtask
 
+  // PARTS IN PROCESSES OF THEIR OWN
+  // One process for each, for the same reason as the window parts
+  localparam int PART_VP9_KERNELS = 1;
+  localparam int PART_AV1_WEIGHTS = 2;
+  localparam int PART_HELD_COMMANDS = 3;
+  localparam int PART_CORE_RESET_MODE_WRITE = 4;
+  localparam int PART_BOTH_RESETS_MODE_WRITE = 5;
+  int own_part = 0;
+
+  initial begin
+    wait (own_part == PART_VP9_KERNELS);
+    test_vp9_kernels();
+    own_part = 0;
+  end
+
+  initial begin
+    wait (own_part == PART_AV1_WEIGHTS);
+    test_av1_weights();
+    own_part = 0;
+  end
+
+  initial begin
+    wait (own_part == PART_HELD_COMMANDS);
+    test_held_commands();
+    own_part = 0;
+  end
+
+  initial begin
+    wait (own_part == PART_CORE_RESET_MODE_WRITE);
+    test_reset_cuts_mode_write();
+    own_part = 0;
+  end
+
+  initial begin
+    wait (own_part == PART_BOTH_RESETS_MODE_WRITE);
+    test_resets_cut_mode_write();
+    own_part = 0;
+  end
+
+  task automatic run_own_part(int code);
+    own_part = code;
+    wait (own_part == 0);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2905,6 +3237,8 @@ module cortes_mc_tb;
         if (selected("chroma_switch")) test_chroma_switch();
         if (selected("offset_switch")) test_offset_switch();
         if (selected("hand_cases")) send_hand_cases();
+        if (selected("vp9_kernels")) run_own_part(PART_VP9_KERNELS);
+        if (selected("av1_weights")) run_own_part(PART_AV1_WEIGHTS);
         if (selected("window_framing")) run_window_part("framing");
       end
       "standards": test_standards(22, 15);
