@@ -15,8 +15,8 @@ grades_cortes_mc := 1.1 1.2
 grades_cortes_mc_2x1 := 1.1
 configs_cortes_mc := cortes_mc cortes_mc_1g2
 configs_cortes_mc_2x1 := cortes_mc_2x1
-released_digest_cortes_mc := eco/release_3_0.txt
-released_digest_cortes_mc_2x1 := eco/release_3_1_2x1.txt
+released_digest_cortes_mc := eco/release_3_2.txt
+released_digest_cortes_mc_2x1 := eco/release_3_2_2x1.txt
 
 SYNTH_BUILD := build/cortes_mc
 SYNTH_DIR := $(SYNTH_BUILD)/synth
@@ -341,7 +341,7 @@ core-not-ready: $(RTL_FILES) $(wildcard tests/core_not_ready/*.sv)
 
 # METAL-ONLY CHANGE ON THE RELEASED LAYOUT
 # A later change in metal and vias alone starts from the released layout, which the stages above rebuild and
-# eco/release_3_0.txt checks by its final DEF digest. Its RTL and bench changes are patches in eco/ applied to
+# eco/release_3_2.txt checks by its final DEF digest. Its RTL and bench changes are patches in eco/ applied to
 # a copy, and eco/metal_change.txt and eco/spares_used.txt give its spare connections (integration notes,
 # section Metal-only changes). Release 2.2 made its change this way on release 2.1.
 ECO := build/$(LAYOUT)_eco

@@ -188,7 +188,7 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
    * - Window check, case 5
      - The plan's status word was said to hold busy, core ready and four counters in 65 bits, which is 66.
      - Low
-     - The word is busy and the four counters, 65 bits with WINDOW_ERROR_COUNT in the top 16, and core not ready is formed on the ring side.
+     - The word is busy and the four counters, 65 bits with WINDOW_ERROR_COUNT in the top 16, and core not ready crosses to the ring by a synchronizer of its own.
      - ring, part ``window_wrap``, and the counter reads that every run makes
    * - Window check, case 6
      - A ``ref_tlast`` taken on the three edges after ``core_rst_n`` falls may still count, so the row that said the cut window is never counted was wrong for those edges.
@@ -338,18 +338,59 @@ The fixes are part of *CORTES-MC specification* and *CORTES-MC interface*.
    * - Derivative review, case 2
      - Moving 3.0's numbers into shared scripts can reorder commands and move a tap, fill or spare cell, so the next metal-only change on 3.0 would be made on base layers that are not those in silicon.
      - Medium
-     - Release 3.0's layout built from the new checkout must have the recorded final DEF digest, and a difference fails the build.
-     - ``make gds`` of the 4.5:1 part (``make released`` against ``eco/release_3_0.txt``), run in ``make signoff`` from a clean checkout
+     - Each part's layout built from the checkout must have the final DEF digest recorded at its release, and a difference fails the build.
+     - ``make gds`` of the 4.5:1 part and ``make released`` of each part (against ``eco/release_3_2.txt`` and ``eco/release_3_2_2x1.txt``), run in ``make signoff`` from a clean checkout
    * - Derivative review, case 3
      - The coarse box of 250 to 270 by 124 to 136 um with 34,000 um2 would admit starting utilizations from 52.4% to 57.6%, although the RTL is already frozen.
      - Medium
      - The outline is derived now from the floorplan's measured 17,364.8 um2 of instances: 472 rows and 4,761 sites, a die of 259.254 x 129.600 um. The specification's limits hold the height exactly and the width within two sites.
-     - sign-off's die width, height and area goals in every run of ``cortes_mc_2x1``, and the floorplan check's outline rules (472 rows of 4,761 sites, 53.00%, aspect 2.000)
+     - sign-off's die width, height and area goals in every run of ``cortes_mc_2x1``, and the floorplan check's outline rules (472 rows of 4,761 sites, at most 53.2%, aspect 2.000)
    * - Derivative review, case 4
      - A pin table written from the first routed layout would freeze the pin placer's order, which interleaves the buses for wire length, against the rule that each interface keeps release 3.0's order.
      - Low
      - The pin script places each interface over its consumers as ordered groups from the first floorplan on, and the floorplan check holds the script's result.
      - floorplan check, pin group rules (each group on its edge, in release 3.0's order, inside its span, equal to the script's result) on the derivative's placement in CI and on its final layout in ``make signoff``
+
+Defects found at the ports of release 3.1
+-----------------------------------------
+
+Five cases run through the ports of release 3.1's RTL failed.
+Release 3.2 repairs them in the RTL, the specification and the reference model, and lays out both parts again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 7 31 20
+
+   * - Defect
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A VP9 8x4 luma block, regular filter at horizontal fraction 1, over columns of 255 and 0 gave 4 and 251 where VP9's kernel gives 8 and 247, because the coefficient ROM and the model took AV1's eight-tap tables for VP9.
+     - High
+     - VP9's regular, smooth and sharp tables are selected by the standard (specification, section Coefficients). Their tap sums stay inside AV1's, so no width changes.
+     - directed run, parts ``vp9_kernels`` and the model's table check, and every VP9 block of the random runs
+   * - P2
+     - A MODE write whose transfer was crossing when ``core_rst_n`` fell reached the core after the reset ahead of the ring's current MODE, and with both resets ``cmd_ready`` rose during the ring reset with a wiped value.
+     - High
+     - The mode crossing's receiver delivers only a request first seen low after its release and acknowledges a stale one without delivering it. 24 core cycles of reset cover the abandoned transfer (specification, section Minimum reset lengths).
+     - core_reset and both_resets runs, parts ``mode_write`` (15 phases and 36 phase pairs)
+   * - P3
+     - Six legal commands with no reference beats: four were accepted, and CMD_COUNT read 3.
+     - Medium
+     - A legal command is counted in its first cycle in the capture register.
+     - ring run, part ``held_commands``
+   * - P4
+     - AV1 bi-weighted with w0 = 256 over an all-255 window gave 0 for 255, since weights above 255 entered the products as negative.
+     - Low
+     - AV1's weights enter the weighting as unsigned 10-bit constants, and HEVC and H.264 weights as signed ones.
+     - directed run, part ``av1_weights`` (256 to 511)
+   * - P5
+     - Core not ready was formed in the ring from two synchronizers of one core edge, which can resolve a ring cycle apart, so STATUS could read 0x0000 mid not-ready.
+     - Low
+     - Core ready is one core flop that reaches the ring through one synchronizer.
+     - ``make core-not-ready`` (160 core resets with every synchronizer taking a change one edge late at random, STATUS checked every ring cycle)
 
 Tests of the second review
 --------------------------

@@ -1258,6 +1258,11 @@ The stage prints, for each SRAM, the tap net, the trim and the predicted offset 
 Routing has moved the SRAM clocks later against their registers than the placement estimate shows, by 3 ps at SS and 2 ps at FF on average over three builds and by 5 to 10 ps at SS for the transpose banks.
 The tree stage therefore aims 3 ps earlier at SS and 2 ps earlier at FF than the targets.
 
+The tree stage's repair then moves the registers' arrivals and the taps' loads, by up to 5 ps at single SRAMs, and routing has moved single SRAM clocks by up to 24 ps where the tap hangs on a long upper-level tree net (window SRAM 0 in both parts).
+So each layout's settings give a window of 5 ps.
+After the tree stage's repair, and again on the extracted wires after routing, an SRAM that lies further than that from its target at SS or FF gets its tap buffer sized again among the seven sizes, keeping the size whose larger error of the two corners is least.
+After routing, the repair then legalises the buffer and routes its nets again.
+
 The skew script (``make clock-skew`` on the routed layout with extracted parasitics, ``make clock-skew-tree`` on the tree stage's database with placement wires) prints every SRAM's offset and its distance from the target at both corners.
 It fails when one SRAM lies more than 10 ps from its target at either corner.
 It also counts the SRAM input bits driven by a hold cell, that is an instance that hold repair named ``hold<n>``, or one of the kit's delay cells (``HB*xp67``) that is not an SRAM clock trim.
@@ -1371,8 +1376,10 @@ We take 472 rows (127.44 um), which puts the die at 2:1, and ceil(32,763.8 / 127
 The core then holds 32,764.1 um2 and starts at 53.00%.
 With the 1.08 um margins the die is 259.254 x 129.600 um, 33,599 um2, with an aspect of 2.000.
 The specification's limits hold the height at 472 rows and the width within two sites of 4,761, since another thread count can move the synthesized area by a few um2.
-The derivative's settings hold these rows and sites as fixed numbers, and the floorplan stage stops when a netlist no longer fits them at 53%.
-The floorplan check holds the rows and sites and reports the starting utilization (53.00%) and the aspect (2.000).
+The slot and the specification's limits fix this die.
+The netlist with VP9's kernels, AV1's unsigned weights and the mode crossing's receiver rule places 17,419.8 um2 of instances, so it starts the same core at 53.17%.
+The derivative's settings hold the rows and sites as fixed numbers, and the floorplan stage stops when a netlist no longer fits them at 53.2%.
+The floorplan check holds the rows and sites and reports the starting utilization (53.17%) and the aspect (2.000).
 
 Arrangement
 ~~~~~~~~~~~
@@ -1435,9 +1442,7 @@ The channels west of SRAM 0 and east of SRAM 3 are open on one side, and the tra
 ``core_clk`` enters at the east edge (y = 35.2 um) and the tree builder grows one tree as in the 4.5:1 part, with the SRAM taps chosen by arrival.
 The targets are those of the 4.5:1 part at 1.1 GHz: core skew within 80 ps with the SRAM clock pins, every port register within 40 ps of the core mean at SS and FF, every SRAM clock within 10 ps of its target offset, and hold repaired after routing toward 10 ps.
 We keep the target offset of -25 ps at SS and -22 ps at FF (section Target offset): the SRAMs, their channels and their registers are those of the 4.5:1 part, and the derivation rests on their hold and setup checks and on the skew bar, which at 1.1 GHz is 80 ps.
-In the derivative, routing moved single SRAM clocks 10 to 16 ps early against the tree stage's estimate (window SRAM 0 and transpose bank 1, whose taps hang on long upper-level tree nets), more than the 3 ps that the aim allows for.
-So the ECO stage takes each SRAM's offset again on the extracted wires, and where an SRAM lies more than 5 ps from its target at SS or FF it sizes that SRAM's tap buffer again among the tree stage's seven sizes, keeping the size whose larger error of the two corners is least; the repair then legalises the buffer and routes its nets again.
-The 4.5:1 part's settings give no such window, so its layout stays release 3.0's.
+The derivative's taps are sized again after the tree stage's repair and after routing, with the same 5 ps window as the 4.5:1 part's (section SRAM clock taps).
 
 Spares use the same mix and the same cover of the rows within 22 um, found on the derivative's floorplan.
 The small cluster goes to the sites in the channel between the window pairs and the channel east of them, over the window SRAMs' height only, since the band south of them is open.

@@ -68,6 +68,19 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
+# Setup repair takes out buffers that it finds needless, a port's own buffer among them, which leaves the port
+# on the logic. Every port buffer is therefore kept as it is from here on.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk ring_clk}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {[string match {BUF*} [[$buffer getMaster] getName]]} {
+    $buffer setDoNotTouch 1
+  }
+}
+
 # SRAM CLOCK GATES
 # Each SRAM is clocked through a gate of its own. The tree builder would put the gates on a tree of their
 # own, clocked far from the registers around them; their clock pins are taken off here and hung on the
@@ -399,6 +412,34 @@ repair_timing -hold -hold_margin 10
 set_dont_use {HB*xp67_ASAP7_75t_*}
 set_dont_touch [get_cells spare_*_flop_*]
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
+
+# SRAM CLOCK TRIM AFTER REPAIR
+# The repair moves the registers' arrivals and the taps' loads, by up to 5 ps at single SRAMs of the 2:1
+# derivative. Where the layout's settings give a window (sram_route_window), an SRAM clock that is now further
+# than that from its target at SS or FF gets its tap buffer sized again, to the size whose larger error of the
+# two corners is least.
+if {[info exists sram_route_window] && $sram_route_window ne ""} {
+  estimate_parasitics -placement
+  foreach pin $sram_clock_pins {
+    set buffer [lindex [dict get $taps $pin] 0]
+    set errors [lmap offset [sram_offsets $pin] target [dict values $sram_target] {expr {$offset - $target}}]
+    set worst [expr {max(abs([lindex $errors 0]), abs([lindex $errors 1]))}]
+    if {$worst <= $sram_route_window} continue
+    set placed_size [string map {_ASAP7_75t_L {}} [[$buffer getMaster] getName]]
+    set best [list $worst $placed_size {*}$errors]
+    foreach size $buffer_trims {
+      $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+      set trial [lmap offset [sram_offsets $pin] target [dict values $sram_target] {expr {$offset - $target}}]
+      set trial_worst [expr {max(abs([lindex $trial 0]), abs([lindex $trial 1]))}]
+      if {$trial_worst < [lindex $best 0] - 0.05} {
+        set best [list $trial_worst $size {*}$trial]
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]_ASAP7_75t_L]
+    puts [format "SRAM clock gate %s: after repair %+.1f / %+.1f ps from the targets at SS / FF with %s, trimmed to\
+      %s: %+.1f / %+.1f ps" [[$pin getInst] getName] {*}$errors $placed_size [lindex $best 1] {*}[lrange $best 2 3]]
+  }
+}
 detailed_placement
 check_placement
 puts [format "step repair %.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]

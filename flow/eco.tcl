@@ -104,8 +104,7 @@ set nets_before [net_snapshot $block]
 # Where the layout's settings give a window (sram_route_window, in ps), an SRAM clock that routing left further
 # than that from its target at SS or at FF gets the size of its tap buffer chosen again on the extracted wires,
 # among the tree stage's buffer sizes: the size whose larger error of the two corners is least, if that beats
-# the routed one. The repair below then legalises the buffer and routes its nets again. Release 3.0's layout
-# was built without this step (its settings give no window).
+# the routed one. The repair below then legalises the buffer and routes its nets again.
 set trimmed 0
 if {[info exists sram_route_window] && $sram_route_window ne ""} {
   proc clock_arrival {pin scene} {

@@ -40,9 +40,11 @@ step function signoff run signoff/cortes_mc.toml --only lock,design,bench,covera
 step bench_1g2 signoff run signoff/cortes_mc_1g2.toml --only lock,design,bench --out build/signoff/ci_bench_1g2 -j 8
 step lock_2x1 signoff run signoff/cortes_mc_2x1.toml --only lock,design --out build/signoff/ci_lock_2x1 -j 8
 
-# RING RESET
-# The release forced one edge early and one edge late as well, which the sign-off bench cannot do
+# RING RESET AND CORE NOT READY
+# The release forced one edge early and one edge late as well, and synchronizers resolving a cycle late, which
+# the sign-off bench cannot do
 step ring_reset make ring-reset
+step core_not_ready make core-not-ready
 
 # FLOW THROUGH PLACEMENT, BOTH LAYOUTS
 step placement both_placements

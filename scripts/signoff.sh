@@ -22,7 +22,7 @@ step() {
 
 # LAYOUTS TO GDS
 # The 4.5:1 part from the RTL, built for the faster grade, ending with the repair on extracted wires; make gds
-# fails unless its final DEF is release 3.0's. Then the 2:1 derivative from the same netlist, at 1.1 GHz, whose
+# fails unless its final DEF is release 3.2's. Then the 2:1 derivative from the same netlist, at 1.1 GHz, whose
 # final DEF is checked against the digest recorded for it
 step layout make gds
 step metal_only_base make eco-base
@@ -63,9 +63,10 @@ step scan_chains_2x1 make LAYOUT=cortes_mc_2x1 scan-shift-final
 step reset_unknowns_2x1 make LAYOUT=cortes_mc_2x1 xprop-final
 step slvt_2x1 python3 scripts/check_slvt.py build/cortes_mc_2x1/layout/final.def
 
-# RING RESET RELEASES
+# RING RESET RELEASES AND CORE NOT READY
 # On the RTL, which both parts share
 step ring_reset make ring-reset
+step core_not_ready make core-not-ready
 
 if [ "$failed" -ne 0 ]; then
   echo "failed:$failures"

@@ -1,6 +1,6 @@
 # LAYOUT SETTINGS OF THE 4.5:1 PART (cortes_mc, cortes_mc_1g2)
 # Read by the stage scripts of the shared flow (flow/README in the specification's section Layouts). These are
-# the numbers that release 3.0's layout was built with; its final DEF digest is recorded in eco/release_3_0.txt,
+# the numbers that release 3.2's layout was built with; its final DEF digest is recorded in eco/release_3_2.txt,
 # so a change here changes the part in silicon and fails the build.
 
 set layout_name cortes_mc
@@ -63,8 +63,9 @@ set scan_stripes 4
 # the tree stage aims earlier by what routing was seen to add
 set sram_target {slow -25.0 fast -22.0}
 set sram_aim {slow -28.0 fast -24.0}
-# No SRAM clock is trimmed again after routing; release 3.0 was built so
-set sram_route_window {}
+# After the tree stage's repair and after routing, an SRAM clock further than this (ps) from its target at SS or
+# FF gets its tap buffer sized again (routing moved window SRAM 0 15.7 ps early at SS against the tree stage)
+set sram_route_window 5.0
 
 # ISSUE LOOP
 # The loop's registers: every register of the scheduler (the splitter, the issue state, the first broadcast

@@ -11,11 +11,13 @@ set grades {1.1}
 # OUTLINE
 # Release 3.0's netlist places 17,364.8 um2 of instances at the floorplan; at 53% that needs 32,763.8 um2 of
 # core. 472 rows (127.44 um) put the die at 2:1, and ceil(32,763.8 / 127.44 / 0.054) = 4,761 sites (257.094 um)
-# hold it, so the core starts at 53.00% and the die is 259.254 x 129.600 um with the 1.08 um margins
+# hold it, so the core starts at 53.00% and the die is 259.254 x 129.600 um with the 1.08 um margins. The slot
+# and the specification's limits fix that die, so the netlist with VP9's kernels, AV1's unsigned weights and the
+# mode crossing's receiver rule (17,419.8 um2 of instances) starts at 53.17% in the same core
 set outline_rows 472
 set outline_sites 4761
 set outline_margin 1.08
-set outline_utilization 0.53
+set outline_utilization 0.532
 # Die width over height that the floorplan check accepts, about the slot's 2:1
 set outline_aspect {1.95 2.05}
 
@@ -79,8 +81,8 @@ set scan_stripes 4
 # CLOCK TREE
 set sram_target {slow -25.0 fast -22.0}
 set sram_aim {slow -28.0 fast -24.0}
-# After routing, an SRAM clock further than this (ps) from its target at SS or FF gets its tap buffer sized
-# again on the extracted wires (routing moved window SRAM 0 10.7 ps early against the tree stage's estimate)
+# After the tree stage's repair and after routing, an SRAM clock further than this (ps) from its target at SS or
+# FF gets its tap buffer sized again (the repair moved window SRAM 0 by 4.6 ps and routing by up to 24 ps)
 set sram_route_window 5.0
 
 # ISSUE LOOP
