@@ -355,25 +355,25 @@ Metal-only changes
 The layout holds 778 spare cells in 41 clusters for changes in the metal and via layers alone, and every standard cell lies within 25 um of a cluster.
 ``cortes_mc_spares.txt`` among the views lists every spare with its kind, cell, place, cluster and tie nets (section *Spare cells* of the specification gives the mix).
 A change can neither resize a cell nor swap its threshold, and a spare gate 25 um from its cone costs 75 to 80 ps at SS, more where its wire has to cross an SRAM wall on M6.
-The table gives the worst setup slack at SS into the cells of each unit on the 3.0 layout, and the grade at which a change with one spare gate in such a cone would be signed off.
+The table gives the worst setup slack at SS into the cells of each unit on the 3.2 layout, and the grade at which a change with one spare gate in such a cone would be signed off.
 A path away from the worst one has more room, and its own slack decides.
 
 ==============  ==============  ==============  =================================
 Unit            Slack, 1.1 GHz  Slack, 1.2 GHz  A one-gate change signs off at
 ==============  ==============  ==============  =================================
-Command         +128.2 ps       +54.8 ps        1.1 GHz
-Window buffer   +113.4 ps       +40.0 ps        1.1 GHz
-H side          +87.3 ps        +13.9 ps        1.1 GHz
-Scheduler       +95.6 ps        +22.2 ps        1.1 GHz
-Transpose       +159.6 ps       +86.2 ps        both grades
-V side          +86.6 ps        +13.2 ps        1.1 GHz
-Weighting       +97.6 ps        +24.2 ps        1.1 GHz
-Output packer   +89.9 ps        +16.5 ps        1.1 GHz
-Core registers  +210.1 ps       +136.7 ps       both grades
-Ring registers  +697.0 ps       +621.3 ps       both grades
+Command         +133.5 ps       +60.1 ps        1.1 GHz
+Window buffer   +120.8 ps       +47.4 ps        1.1 GHz
+H side          +102.2 ps       +28.8 ps        1.1 GHz
+Scheduler       +143.3 ps       +69.9 ps        1.1 GHz
+Transpose       +158.4 ps       +85.0 ps        both grades
+V side          +94.5 ps        +21.1 ps        1.1 GHz
+Weighting       +83.8 ps        +10.4 ps        1.1 GHz
+Output packer   +100.1 ps       +26.7 ps        1.1 GHz
+Core registers  +188.4 ps       +115.0 ps       both grades
+Ring registers  +698.9 ps       +623.2 ps       both grades
 ==============  ==============  ==============  =================================
 
-The figures come from ``make unit-slack`` on the release 3.0 layout (commit ``9ad89c7``), timed with the router's extraction.
+The figures come from ``make unit-slack`` on the release 3.2 layout (commit ``d928f4f``), timed with the router's extraction.
 A change in the lanes, the scheduler, the weighting, the packer, the command intake or the window buffer is therefore signed off for the 1.1 GHz part, and for the 1.2 GHz part only if its own paths keep their slack.
 
 A metal-only change is made on the final database of the release:
@@ -425,6 +425,8 @@ The 4.5:1 part's outline, pins and abstract LEF have not changed since release 1
 =========  ===========  ==========================================================================================
 Release    Commit       Contents
 =========  ===========  ==========================================================================================
+3.2        ``d928f4f``  new base layers for both parts: VP9's own eight-tap kernels, AV1's weights unsigned, the
+                        mode set after a core reset, CMD_COUNT of a waiting command and core not ready in the RTL
 3.1        ``7e48cf2``  the 2:1 derivative ``cortes_mc_2x1`` at 1.1 GHz, from 3.0's RTL and netlist in an outline of
                         its own; 3.0's layout rebuilt unchanged (section The 2:1 derivative)
 3.0        ``9ad89c7``  new base layers for the same slot: the saturating counters in the RTL, the ring reset
@@ -447,7 +449,7 @@ files that changed since (the bench, the width and height goals and the 1.2 GHz 
 The 2:1 derivative
 ------------------
 
-``cortes_mc_2x1`` is release 3.0's RTL and netlist in a layout of its own (release 3.1), offered at 1.1 GHz.
+``cortes_mc_2x1`` is the 4.5:1 part's RTL and netlist in a layout of its own (since release 3.1), offered at 1.1 GHz.
 Its ports and their behaviour, clocks, port budgets, resets, test modes, chains and ports of the chains are the 4.5:1 part's (sections Clocks to Test), and its top module is ``cortes_mc``.
 The block is built like the 4.5:1 part, for the 1.2 GHz grade's constraints, and signed off at 1.1 GHz only.
 
@@ -457,8 +459,8 @@ View sets
 ===========================  ================================  ======================================  ==========================
 Part                         Views                             Built by                                Final DEF digest
 ===========================  ================================  ======================================  ==========================
-4.5:1, 1.1 and 1.2 GHz       ``build/cortes_mc/views``         ``make views``                          ``eco/release_3_0.txt``
-2:1, 1.1 GHz                 ``build/cortes_mc_2x1/views``     ``make LAYOUT=cortes_mc_2x1 views``     ``eco/release_3_1_2x1.txt``
+4.5:1, 1.1 and 1.2 GHz       ``build/cortes_mc/views``         ``make views``                          ``eco/release_3_2.txt``
+2:1, 1.1 GHz                 ``build/cortes_mc_2x1/views``     ``make LAYOUT=cortes_mc_2x1 views``     ``eco/release_3_2_2x1.txt``
 ===========================  ================================  ======================================  ==========================
 
 Both sets hold the files of section Views under the same names, so they must be kept apart by folder: the abstracts, GDS, netlists, models, SPEF files and spare listings differ.
@@ -493,53 +495,53 @@ Metal-only changes on the derivative
 
 The derivative holds 646 spare cells in 33 clusters (0.98% of the placed cell area) in the same mix as the 4.5:1 part, every standard cell within 25 um of a cluster.
 Its listing is ``cortes_mc_spares.txt`` among its views, and ``runs/spares_listing_2x1.txt`` in the repository.
-A change follows section Metal-only changes with ``LAYOUT=cortes_mc_2x1`` on every make target, starting from the layout whose final DEF has the digest of ``eco/release_3_1_2x1.txt``.
+A change follows section Metal-only changes with ``LAYOUT=cortes_mc_2x1`` on every make target, starting from the layout whose final DEF has the digest of ``eco/release_3_2_2x1.txt``.
 Being built for the 1.2 GHz grade's constraints, it keeps about as much setup room at 1.1 GHz as the 4.5:1 part.
-The worst setup slack at SS into each unit's cells (``make LAYOUT=cortes_mc_2x1 unit-slack`` on the release layout, router's extraction) leaves room for a one-gate change in every unit:
+The worst setup slack at SS into each unit's cells (``make LAYOUT=cortes_mc_2x1 unit-slack`` on the release 3.2 layout, router's extraction) leaves room for a one-gate change in every unit:
 
 ==============  ===============  ===============
 Unit            2:1, 1.1 GHz     4.5:1, 1.1 GHz
 ==============  ===============  ===============
-Command         +122.8 ps        +128.2 ps
-Window buffer   +118.7 ps        +113.4 ps
-H side          +93.2 ps         +87.3 ps
-Scheduler       +118.7 ps        +95.6 ps
-Transpose       +165.6 ps        +159.6 ps
-V side          +87.2 ps         +86.6 ps
-Weighting       +91.4 ps         +97.6 ps
-Output packer   +96.2 ps         +89.9 ps
-Core registers  +244.7 ps        +210.1 ps
-Ring registers  +709.8 ps        +697.0 ps
+Command         +162.0 ps        +133.5 ps
+Window buffer   +115.5 ps        +120.8 ps
+H side          +90.3 ps         +102.2 ps
+Scheduler       +124.0 ps        +143.3 ps
+Transpose       +198.8 ps        +158.4 ps
+V side          +89.9 ps         +94.5 ps
+Weighting       +90.9 ps         +83.8 ps
+Output packer   +96.3 ps         +100.1 ps
+Core registers  +194.7 ps        +188.4 ps
+Ring registers  +705.6 ps        +698.9 ps
 ==============  ===============  ===============
 
 Figures of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout is release 3.1's, built by the release run of commit ``7e48cf2`` (record *Derivative for a 2:1 slot*); "sign-off" is the whole sign-off run of ``cortes_mc_2x1`` on it, "skew script" and "chain report" as below.
+The layout is release 3.2's, built by the release run of commit ``d928f4f`` (record *Release 3.2*); "sign-off" is the whole sign-off run of ``cortes_mc_2x1`` on it, "skew script" and "chain report" as below.
 
 ==========================================================  ==========================================  ============
 Figure                                                      Value                                       Run
 ==========================================================  ==========================================  ============
-``core_clk`` insertion to the mean register, SS / FF        259.7 / 153.8 ps                            skew script
-``core_clk`` earliest and latest sink, SS                   227.0 and 272.3 ps                          skew script
-``core_clk`` earliest and latest sink, FF                   127.5 and 161.2 ps                          skew script
-core-domain skew with the SRAM clock pins, SS / FF          45.3 / 33.8 ps (target 80 ps)               skew script
-core-domain skew without them, SS / FF                      30.2 / 14.5 ps                              skew script
-SRAM clocks from their target offset, SS / FF               -6.1 to +1.9 / -2.9 to +4.1 ps (10 ps)      skew script
-port registers from the core mean, SS / FF                  11.4 / 6.2 ps (target 40 ps)                skew script
-setup slack, func, SS, at 1.1 GHz                           +91.9 ps                                    sign-off
-hold slack, func and shift, FF                              +13.2 ps                                    sign-off
-port slack and model accuracy by interface                  within 9.3 ps of the flat block             views
-static IR drop per rail                                     2.06% (limit 3%)                            sign-off
-power on the bench workload                                 50.53 mW                                    sign-off
-chain lengths, ``scan_in[7:0]``                             1,580 and 1,581 flops, spares included      chain report
-chain length, ``scan_in[8]``                                155 flops                                   chain report
+``core_clk`` insertion to the mean register, SS / FF        275.7 / 164.4 ps                            skew script
+``core_clk`` earliest and latest sink, SS                   241.9 and 286.2 ps                          skew script
+``core_clk`` earliest and latest sink, FF                   135.7 and 170.2 ps                          skew script
+core-domain skew with the SRAM clock pins, SS / FF          44.3 / 34.5 ps (target 80 ps)               skew script
+core-domain skew without them, SS / FF                      21.7 / 10.5 ps                              skew script
+SRAM clocks from their target offset, SS / FF               -8.0 to +4.8 / -6.3 to +7.9 ps (10 ps)      skew script
+port registers from the core mean, SS / FF                  11.2 / 4.0 ps (target 40 ps)                skew script
+setup slack, func, SS, at 1.1 GHz                           +95.7 ps                                    ign-off
+hold slack, func and shift, FF                              +12.8 ps                                    ign-off
+port slack and model accuracy by interface                  within 8.9 ps of the flat block             views
+static IR drop per rail                                     2.04% (limit 3%)                            ign-off
+power on the bench workload                                 52.21 mW                                    ign-off
+chain lengths, ``scan_in[7:0]``                             1,581 and 1,582 flops, spares included      chain report
+chain length, ``scan_in[8]``                                157 flops                                   chain report
 ==========================================================  ==========================================  ============
 
 Figures of the current layout
 -----------------------------
 
-The layout is release 3.0's, built by the release run of commit ``9ad89c7`` (record *Release 3.0*).
+The layout is release 3.2's, built by the release run of commit ``d928f4f`` (record *Release 3.2*).
 "Sign-off" is the whole sign-off run of each grade on it, "skew script" and "chain report" the project's skew
 script and the stitching report of the same build, and "views" ``make check-views`` on the same layout.
 The outline, the pins and the abstract LEF are those of release 1.2, and so those of every release since 1.0.
@@ -547,24 +549,24 @@ The outline, the pins and the abstract LEF are those of release 1.2, and so thos
 ==========================================================  ==========================================  ============
 Figure                                                      Value                                       Run
 ==========================================================  ==========================================  ============
-``core_clk`` insertion to the mean register, SS / FF        277.8 / 170.2 ps                            skew script
-``core_clk`` earliest and latest sink, SS                   243.0 and 292.0 ps                          skew script
-``core_clk`` earliest and latest sink, FF                   144.3 and 178.0 ps                          skew script
-``ring_clk`` arrival at the registers, SS / TT / FF         127.3 / 95.3 / 77.8 ps                      sign-off
-core-domain skew with the SRAM clock pins, SS / FF          48.9 / 33.7 ps (target 80 ps, 73 at 1.2)    skew script
-core-domain skew without them, SS / FF                      35.0 / 16.6 ps                              skew script
-SRAM clocks from their target offset, SS / FF               -6.9 to +6.4 / -4.0 to +3.5 ps (10 ps)      skew script
-port registers from the core mean, SS / FF                  11.1 / 7.4 ps (target 40 ps)                skew script
-setup slack, func, SS, at 1.1 and 1.2 GHz                   +89.7 and +16.3 ps                          sign-off
-hold slack, func and shift, FF                              +13.1 ps                                    sign-off
-port slack and model accuracy by interface                  within 13.5 ps of the flat block            views
-static IR drop per rail, 1.1 and 1.2 GHz                    1.50% and 1.63% (limit 3%)                  sign-off
-power on the bench workload, 1.1 and 1.2 GHz                50.8 and 55.5 mW                            sign-off
-chain lengths, ``scan_in[7:0]``                             1,581 and 1,582 flops, spares included      chain report
-chain length, ``scan_in[8]``                                155 flops, one spare included               chain report
+``core_clk`` insertion to the mean register, SS / FF        277.9 / 169.8 ps                            skew script
+``core_clk`` earliest and latest sink, SS                   245.2 and 291.9 ps                          skew script
+``core_clk`` earliest and latest sink, FF                   145.5 and 178.5 ps                          skew script
+``ring_clk`` arrival at the registers, SS / TT / FF         133.3 / 101.3 / 83.6 ps                     sign-off
+core-domain skew with the SRAM clock pins, SS / FF          46.6 / 32.9 ps (target 80 ps, 73 at 1.2)    skew script
+core-domain skew without them, SS / FF                      26.0 / 14.6 ps                              skew script
+SRAM clocks from their target offset, SS / FF               -2.3 to +6.6 / -2.2 to +3.6 ps (10 ps)      skew script
+port registers from the core mean, SS / FF                  12.1 / 4.8 ps (target 40 ps)                skew script
+setup slack, func, SS, at 1.1 and 1.2 GHz                   +88.6 ps and +15.2 ps                       ign-off
+hold slack, func and shift, FF                              +13.2 ps                                    ign-off
+port slack and model accuracy by interface                  within 6.6 ps of the flat block             views
+static IR drop per rail, 1.1 and 1.2 GHz                    1.34% and 1.46% (limit 3%)                  ign-off
+power on the bench workload, 1.1 and 1.2 GHz                50.9 and 55.6 mW                            ign-off
+chain lengths, ``scan_in[7:0]``                             1,583 and 1,584 flops, spares included      chain report
+chain length, ``scan_in[8]``                                157 flops, one spare included               chain report
 ==========================================================  ==========================================  ============
 
 The earliest sink is the weighting SRAM's clock pin, which the taps place about 25 ps ahead of its write
 registers on purpose (*CORTES-MC specification*, section SRAM clock taps). Sign-off's ``ring_clk`` arrival and
-its own figure of the core mean (282.2 ps at SS) count the ``BUFx4_ASAP7_75t_R`` that its constraints put in
+its own figure of the core mean (281.9 ps at SS) count the ``BUFx4_ASAP7_75t_R`` that its constraints put in
 front of the clock pin, and are timed by another timer than the skew script.

@@ -1377,9 +1377,9 @@ The core then holds 32,764.1 um2 and starts at 53.00%.
 With the 1.08 um margins the die is 259.254 x 129.600 um, 33,599 um2, with an aspect of 2.000.
 The specification's limits hold the height at 472 rows and the width within two sites of 4,761, since another thread count can move the synthesized area by a few um2.
 The slot and the specification's limits fix this die.
-The netlist with VP9's kernels, AV1's unsigned weights and the mode crossing's receiver rule places 17,419.8 um2 of instances, so it starts the same core at 53.17%.
+The netlist with VP9's kernels, AV1's unsigned weights and the mode crossing's receiver rule places 17,419.8 um2 of instances at the floorplan stage, 53.17% of the same core.
 The derivative's settings hold the rows and sites as fixed numbers, and the floorplan stage stops when a netlist no longer fits them at 53.2%.
-The floorplan check holds the rows and sites and reports the starting utilization (53.17%) and the aspect (2.000).
+The floorplan check holds the rows and sites and reports the starting utilization of the floorplan's cells and macros (53.14%) and the aspect (2.000).
 
 Arrangement
 ~~~~~~~~~~~

@@ -547,3 +547,63 @@ the worst hold slack of the stage's own analysis. Area is the standard-cell area
      - 0 router, 0 DRC
      - 9,494 and 9,436 (2:1)
      - ``derivative_2x1.rst``: SIGNOFF PASS for cortes_mc, cortes_mc_1g2 and cortes_mc_2x1 (29 passed each, ``--record``), 30 of 30 steps, 154 minutes; 3.0's final DEF digest unchanged, the derivative's equal to ``eco/release_3_1_2x1.txt``; derivative 50.53 mW, IR 2.06%, 53,634 cells, models within 9.3 ps
+   * - b343158
+     - first layouts of the repaired RTL, both parts, built for 1.2 GHz
+     - sign-off slack and electrical
+     - +17.4 (1.2 GHz) and +90.7 (2:1)
+     - 0
+     - +13.0 and +13.0 (2:1), FF
+     - 0
+     - 
+     - 
+     - ``release_3_2.rst``: port buffer check failed on the 4.5:1 part (``core_rst_n`` met two reset flops with no buffer)
+   * - b343158
+     - port buffers kept through the repairs
+     - sign-off slack and electrical, own checks
+     - +90.2, +16.8 and +90.0 (2:1)
+     - 0
+     - +13.3 and +11.4 (2:1), FF
+     - 0
+     - 
+     - 
+     - ``release_3_2.rst``: skew script failed on the derivative, window SRAM 0 -11.3 ps at SS on the tree database and +12.7 ps on the final layout
+   * - 25d8139
+     - core ready crossing; derivative's taps sized again after the tree stage's repair
+     - own checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_3_2.rst``: derivative passed the skew script; the 4.5:1 part failed it on the final layout, window SRAM 0 -15.7 ps at SS
+   * - d928f4f
+     - both parts with the 5 ps tap window after the tree stage's repair and after routing
+     - sign-off slack and electrical, own checks
+     - +88.6, +15.2 and +95.7 (2:1)
+     - 0
+     - +13.2 and +12.8 (2:1), FF
+     - 0
+     - 
+     - 9,578.6 and 9,552.7 (2:1)
+     - ``release_3_2.rst``: skew script, floorplan and scan-hold passed on both parts; final DEF digests recorded in ``eco/release_3_2.txt`` and ``eco/release_3_2_2x1.txt``
+   * - d928f4f
+     - continuous integration from a fresh clone, both layouts
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 of 20 steps passed in 1121 s (18.7 minutes), run at low priority beside the release run
+   * - d928f4f
+     - release 3.2, ``make signoff`` from a clean checkout
+     - sign-off of three configurations
+     - +88.6, +15.2 and +95.7 (2:1)
+     - 0
+     - +13.2 and +12.8 (2:1), FF
+     - 0
+     - 0 router, 0 DRC
+     - 9,578.6 and 9,552.7 (2:1)
+     - ``release_3_2.rst``: SIGNOFF PASS for cortes_mc, cortes_mc_1g2 and cortes_mc_2x1 (29 passed each, ``--record``), 31 of 31 steps, 165 minutes; both final DEF digests equal to ``eco/release_3_2.txt`` and ``eco/release_3_2_2x1.txt``; 50.90, 55.58 and 52.21 mW, 54,872 and 54,464 cells, models within 6.6 and 8.9 ps
