@@ -298,7 +298,7 @@ After the release the core asks the ring for its mode set and is ready within 24
 The ring keeps running through a core reset.
 
 A ring reset alone returns the ring registers to their defaults (MODE to HEVC, 8 bits) and loses the frames on the ring, but the core keeps running.
-``ring_out_valid`` is 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls until the node forwards its first frame after the reset.
+``ring_out_valid`` is 0 after the third ``ring_clk`` edge after ``ring_rst_n`` falls until the node forwards its first frame after the reset.
 Frames whose header arrives on one of the first four ``ring_clk`` edges after the release are lost too, those on the fifth and sixth edge may be lost or answered, and later ones are answered (*CORTES-MC interface*, section Ring reset).
 
 Each reset input is bounded by one core period (909 ps, or 833.3 ps at 1.2 GHz and in shift mode) from the pin to its synchronizer, and has no hold requirement.

@@ -237,6 +237,7 @@ since busy compares those two.
 STATUS bits:
 
 * busy is 1 while a command is queued or in flight, or a beat is waiting to leave.
+  A rejected command never sets busy.
 * core not ready is 1 while the core is in reset or has not yet received its mode set after a reset, as seen by the ring.
 * mode transfer pending is 1 from the MODE write, the end of a ring reset or the core request that starts a mode transfer, until the core holds the ring's current MODE value.
   It is kept in the ring domain and reads without delay.
@@ -244,8 +245,8 @@ STATUS bits:
 Busy and the four counters live in the core and reach the ring as a copy of one core cycle, refreshed continuously.
 Core not ready is formed in the core and reaches the ring as a single synchronized level.
 While it reads 1, busy and the four counters read 0.
-A read returns the state that the core had no more than 24 ring cycles before the answered header leaves, so a read that starts 24 ring cycles after the last change returns the current value.
-With the core out of reset, mode transfer pending falls within 24 ring cycles of the write that raised it.
+A read returns the state that the port transfers had given the core no more than 24 ring cycles before the answered header leaves, so a read that starts 24 ring cycles after the last change returns the current value.
+With the core out of reset, mode transfer pending falls within 24 ring cycles of the write's header on ``ring_in``.
 
 Modes
 ~~~~~
@@ -275,15 +276,17 @@ The core is ready within 24 ring cycles of the rise of ``core_rst_n``, or of the
 
 The ring keeps running through a core reset alone.
 STATUS reads core not ready = 1 from the time the ring sees the reset until the ring sees the mode set arrive, with busy and the counters at 0 (section Registers).
+Commands and blocks taken on the first three edges after ``core_rst_n`` falls may still show in a read answered before the ring sees the reset.
 The counters then follow the core's fresh counters, which start from 0.
 
 Ring reset
 ~~~~~~~~~~
 
 ``ring_rst_n`` must stay low for at least 8 ``ring_clk`` cycles.
-``ring_out_valid`` is 0 from the third ``ring_clk`` edge after ``ring_rst_n`` falls until the node forwards its first frame after the reset.
+``ring_out_valid`` is 0 after the third ``ring_clk`` edge after ``ring_rst_n`` falls until the node forwards its first frame after the reset.
 A frame cut by the reset can leave as a single word, which the next node discards.
 Frames on the ring during the reset are lost.
+A frame whose idle cycle comes on the first two ``ring_clk`` edges after ``ring_rst_n`` falls may still be answered, and a MODE write so answered may reach the core before the defaults.
 
 A ring reset alone returns MODE to 0x0000 (HEVC, 8 bits) and does not stop the core.
 Once the ring is out of reset and sees the core out of reset it sends the default mode set.
@@ -309,7 +312,7 @@ A lost frame is neither answered nor forwarded.
 A frame in an answered cycle still needs the idle cycle before it (section Node rules).
 
 The ring's copy of busy and the four counters is cleared by the reset and refilled by the first status copy after it.
-That copy can be a snapshot that the core took before the reset, because a copy that the core has started stays requested through the ring's reset and is delivered after it.
+That copy can be a snapshot that the core took before the reset, no earlier than 24 ring cycles before ``ring_rst_n`` fell, because a copy that the core has started stays requested through the ring's reset and is delivered after it.
 The copy lands two edges after the first answered cycle at the earliest and three edges after it at the latest.
 An answered read takes its value two edges after its header, so with the core out of reset and holding its modes it returns:
 
@@ -320,7 +323,7 @@ MODE                0x0000, until MODE is written
 ID                  0x4D43
 STATUS              busy from the copy (0 before the first copy), core not ready 0, and mode
                     transfer pending 1 from the first answered cycle to the fifth after it
-                    (cycles 4 to 9 of any release). Pending then falls within 24 ring cycles of
+                    (cycles 5 to 10 after a nominal release). Pending then falls within 24 ring cycles of
                     the rise of ``ring_rst_n``.
 Counters            0 in the first answered cycle, 0 or the first copy in the next, and the copy
                     from the cycle after that
@@ -347,7 +350,8 @@ Both resets
 With both resets asserted, each must meet its own minimum length, and they may rise in either order.
 The core then becomes ready only after the ring has left reset and sent its defaults.
 
-A mode or status transfer that a reset cuts is abandoned and sent again in full once both sides are out of reset.
+A mode transfer that a reset cuts is abandoned and sent again in full once both sides are out of reset.
+A status copy cut by a ring reset can still be delivered after it (section Ring reset).
 Whatever the cycle of the transfer in which either reset starts, MODE and the core's modes agree afterwards, and the status copy follows the core.
 
 Requests that meet
@@ -386,6 +390,7 @@ Requests that meet
      - Returns the old or the new value, never a mix of bits.
    * - Reads of two registers in consecutive frames
      - Each value comes from the copy of one core cycle, and the two need not come from the same one.
+       Copies arrive in order, so a later read never returns an older copy than an earlier one, except after a reset.
    * - A window with more or fewer beats than its geometry gives
      - Counted once in WINDOW_ERROR_COUNT at its ``ref_tlast``.
        The block's predictions are undefined, its beat count, tag and ``pred_tlast`` are kept, and the next window is framed normally.

@@ -945,7 +945,8 @@ Commands accepted before that set arrives keep the modes that the core held.
 
 When both are reset, the release order is free.
 The core waits for the ring to leave reset and send its defaults before it accepts a command.
-A mode or status transfer cut by a reset of either side is abandoned, and the whole set is sent again once both sides are out of reset, so the two copies always agree in the end.
+A mode transfer cut by a reset of either side is abandoned, and the whole set is sent again once both sides are out of reset, so the two copies always agree in the end.
+A status copy cut by a ring reset can still be delivered after it (*CORTES-MC interface*, section Ring reset).
 The behaviour at the ports is given in *CORTES-MC interface*, section Resets.
 
 Minimum reset lengths
