@@ -529,11 +529,11 @@ core-domain skew with the SRAM clock pins, SS / FF          44.3 / 34.5 ps (targ
 core-domain skew without them, SS / FF                      21.7 / 10.5 ps                              skew script
 SRAM clocks from their target offset, SS / FF               -8.0 to +4.8 / -6.3 to +7.9 ps (10 ps)      skew script
 port registers from the core mean, SS / FF                  11.2 / 4.0 ps (target 40 ps)                skew script
-setup slack, func, SS, at 1.1 GHz                           +95.7 ps                                    ign-off
-hold slack, func and shift, FF                              +12.8 ps                                    ign-off
+setup slack, func, SS, at 1.1 GHz                           +95.7 ps                                    sign-off
+hold slack, func and shift, FF                              +12.8 ps                                    sign-off
 port slack and model accuracy by interface                  within 8.9 ps of the flat block             views
-static IR drop per rail                                     2.04% (limit 3%)                            ign-off
-power on the bench workload                                 52.21 mW                                    ign-off
+static IR drop per rail                                     2.04% (limit 3%)                            sign-off
+power on the bench workload                                 52.21 mW                                    sign-off
 chain lengths, ``scan_in[7:0]``                             1,581 and 1,582 flops, spares included      chain report
 chain length, ``scan_in[8]``                                157 flops                                   chain report
 ==========================================================  ==========================================  ============
@@ -557,11 +557,11 @@ core-domain skew with the SRAM clock pins, SS / FF          46.6 / 32.9 ps (targ
 core-domain skew without them, SS / FF                      26.0 / 14.6 ps                              skew script
 SRAM clocks from their target offset, SS / FF               -2.3 to +6.6 / -2.2 to +3.6 ps (10 ps)      skew script
 port registers from the core mean, SS / FF                  12.1 / 4.8 ps (target 40 ps)                skew script
-setup slack, func, SS, at 1.1 and 1.2 GHz                   +88.6 ps and +15.2 ps                       ign-off
-hold slack, func and shift, FF                              +13.2 ps                                    ign-off
+setup slack, func, SS, at 1.1 and 1.2 GHz                   +88.6 ps and +15.2 ps                       sign-off
+hold slack, func and shift, FF                              +13.2 ps                                    sign-off
 port slack and model accuracy by interface                  within 6.6 ps of the flat block             views
-static IR drop per rail, 1.1 and 1.2 GHz                    1.34% and 1.46% (limit 3%)                  ign-off
-power on the bench workload, 1.1 and 1.2 GHz                50.9 and 55.6 mW                            ign-off
+static IR drop per rail, 1.1 and 1.2 GHz                    1.34% and 1.46% (limit 3%)                  sign-off
+power on the bench workload, 1.1 and 1.2 GHz                50.9 and 55.6 mW                            sign-off
 chain lengths, ``scan_in[7:0]``                             1,583 and 1,584 flops, spares included      chain report
 chain length, ``scan_in[8]``                                157 flops, one spare included               chain report
 ==========================================================  ==========================================  ============

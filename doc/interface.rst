@@ -244,7 +244,7 @@ STATUS bits:
 
 Busy and the four counters live in the core and reach the ring as a copy of one core cycle, refreshed continuously.
 Core not ready is formed in the core and reaches the ring as a single synchronized level.
-While it reads 1, busy and the four counters read 0.
+From the ring cycle after it rises until it falls, busy and the four counters read 0.
 A read returns the state that the port transfers had given the core no more than 24 ring cycles before the answered header leaves, so a read that starts 24 ring cycles after the last change returns the current value.
 With the core out of reset, mode transfer pending falls within 24 ring cycles of the write's header on ``ring_in``.
 
@@ -275,7 +275,7 @@ If the ring is in reset, the core waits for the ring to leave reset and send its
 The core is ready within 24 ring cycles of the rise of ``core_rst_n``, or of the rise of ``ring_rst_n`` if that comes later.
 
 The ring keeps running through a core reset alone.
-STATUS reads core not ready = 1 from the time the ring sees the reset until the ring sees the mode set arrive, with busy and the counters at 0 (section Registers).
+STATUS reads core not ready = 1 from the time the ring sees the reset until the ring sees the mode set arrive, with busy and the counters at 0 from the next ring cycle (section Registers).
 Commands and blocks taken on the first three edges after ``core_rst_n`` falls may still show in a read answered before the ring sees the reset.
 The counters then follow the core's fresh counters, which start from 0.
 

@@ -933,7 +933,7 @@ Each clock gate's enable includes the local reset, so gated flops see it, and th
 A core reset alone clears the whole core, including its mode copy, its counters and all commands, windows and blocks in flight.
 On leaving reset the core requests a mode set from the ring and holds ``cmd_ready`` and ``ref_tready`` low until that set has arrived, so the first command uses the modes that the ring holds.
 The core takes as its set only a transfer that the ring started after the core's release (section Mode and status crossings).
-The ring keeps running, and its status copy reads as cleared while it sees the core not ready.
+The ring keeps running, and its status copy reads as cleared from the ring cycle after it sees the core not ready.
 
 A ring reset alone returns the ring registers to their defaults and loses the frames on the ring.
 The core keeps running.
@@ -998,7 +998,7 @@ We specify 24 ring cycles as the bound for the crossings seen at the ports.
 Core ready is one flop in the core, cleared by the core's reset and set when the mode set arrives.
 It reaches the ring through a single two-flop synchronizer (``u_ring_regs.u_ready_sync``), whose inverse alone gives the STATUS bit core not ready.
 The synchronizer resets to 0, so the ring reads the core as not ready until it has taken the core's level after a ring reset.
-The ring's copy of busy and the counters reads as cleared while the synchronized level is 0, so a STATUS read never shows a ready, idle core while the core is in reset or waiting for its set.
+The ring's copy of busy and the counters is cleared on each ring edge at which the synchronized level is 0, so it reads as cleared from the cycle after the level falls, and a STATUS read never shows a ready, idle core while the core is in reset or waiting for its set.
 
 After a ring reset alone the receiving half restarts from its reset, and the first status copy is taken once the ring's reset has passed its synchronizer and fan-out (4 ring cycles) and the ring sees the core awake again (3 more), with the core's request crossing in 3 ring cycles at most if it has to be raised again, about 10 ring cycles in all.
 We specify that the first copy arrives within 24 ring cycles of the rise of ``ring_rst_n``.
